@@ -40,9 +40,9 @@ Tower ``(r, c)`` is a seed when all of these hold, with towers outside the regio
 * ``E(r, c) > E`` of each earlier neighbour, ``(r-1, c-1)``, ``(r-1, c)``, ``(r-1, c+1)`` and ``(r, c-1)``;
 * ``E(r, c) >= E`` of each later neighbour, ``(r, c+1)``, ``(r+1, c-1)``, ``(r+1, c)`` and ``(r+1, c+1)``.
 
-Equal energies therefore give exactly one seed, the last in raster order, and no two seeds touch. Seeds are numbered 0 upwards in
-raster order. The first 32 are kept, and a region with more sets its seed-overflow flag. Seeds beyond the 32nd take no part in
-anything that follows.
+Two equal neighbours therefore give exactly one seed, the earlier in raster order, and no two seeds touch. Seeds are numbered 0 upwards in
+raster order. The first 32 are kept, and a region with more sets its seed-overflow flag. Seeds beyond the 32nd are treated as
+ordinary towers.
 
 Candidates
 ----------
@@ -57,14 +57,14 @@ Tower word
 
 The loader writes one 64-bit word per tower into its lane's tower memory.
 
-=========  ==========================================================
-bits       field
-=========  ==========================================================
-14:0       ``E``
-17:15      number of valid candidate slots, 0 to ``CANDIDATES``
-5i+22:5i+18  seed number of slot ``i``, for ``i`` below ``CANDIDATES``
-63:...     zero
-=========  ==========================================================
+=============  ==========================================================
+bits           field
+=============  ==========================================================
+14:0           ``E``
+17:15          number of valid candidate slots, 0 to ``CANDIDATES``
+5i+22:5i+18    seed number of slot ``i``, for ``i`` below ``CANDIDATES``
+63:43 or more  zero
+=============  ==========================================================
 
 Unused slots hold zero.
 
@@ -90,7 +90,7 @@ Weight
    w = WEIGHT[f] >> n       otherwise
    WEIGHT[f] = round(32768 x 2^(-f/32)),  f = 0 .. 31
 
-``WEIGHT`` runs from 32768 down to 22005 and is listed by the reference model. The nearest slot has ``delta = 0`` and so weight 32768
+``WEIGHT`` runs from 32768 down to 16743 and is listed by the reference model. The nearest slot has ``delta = 0`` and so weight 32768
 (1.0 in 1.15 format), whatever ``SHARPNESS`` holds.
 
 Fraction and shared energy
@@ -148,14 +148,23 @@ bits       field
 27:20      x of the final centroid
 35:28      y of the final centroid
 40:36      seed number
-44:41      region number modulo 16 (0 for the first region after reset)
+44:41      region number modulo 16, counting every region framed since a core reset from 0
 45         seed overflow (more than 32 seeds)
 46         empty region (no seeds; energy, position and seed number are zero)
 47         framing error (``tower_last`` not on beat 71)
 =========  ========================================================
 
 A region sends one record for each kept seed in seed order, ``cluster_last`` on the last. A region without seeds sends one record
-with the empty flag and ``cluster_last``. The flags are the same in every record of a region.
+with the empty flag and ``cluster_last``, which carries the region number and the other flags. The flags are the same in every record
+of a region. Beats dropped after a missing ``tower_last`` are not a region and are not counted.
+
+Partial-sum bank ``L x CANDIDATES + i`` belongs to slot ``i`` of lane ``L``.
+
+Full load
+---------
+
+Full load, for throughput and power, is 32 seeds in every region, as many candidate slots filled as 32 seeds that never touch allow
+(560 of 576 for ``CANDIDATES`` = 4), and random energies.
 
 Framing
 -------
@@ -279,12 +288,12 @@ accessed.
 Clocks, resets and modes
 ========================
 
-===============  ========  ===========================================  ============
-clock            port      func                                         scan
-===============  ========  ===========================================  ============
-core             ``clk``   1.25 ns, setup uncertainty 38 ps             10 ns shift
-configuration    ``pclk``  10 ns, asynchronous, setup uncertainty 300 ps  10 ns shift
-===============  ========  ===========================================  ============
+===============  ========  ==============================================  ============
+clock            port      func                                            scan
+===============  ========  ==============================================  ============
+core             ``clk``   1.25 ns, setup uncertainty 38 ps                10 ns shift
+configuration    ``pclk``  10 ns, asynchronous, setup uncertainty 300 ps   10 ns shift
+===============  ========  ==============================================  ============
 
 Hold uncertainty is 10 ps on both. The modes are ``func`` and ``scan`` (shift, ``scan_en`` high).
 
@@ -303,13 +312,13 @@ one domain alone therefore resets that domain's logic and both crossings, but ne
 Once both sides are out of reset, the ``pclk`` side sends every configuration register once, and the core sends its status once.
 The loader holds ``tower_ready`` low until the first configuration copy has landed.
 
-=================  ========================  ===================================================================
-reset              minimum length            reason
-=================  ========================  ===================================================================
-``rst_n``          16 ``clk`` cycles (20 ns)  two ``pclk`` periods, so that the ``pclk`` synchronizer samples it
-``presetn``        2 ``pclk`` cycles (20 ns)  one edge resets the registers; the second covers the synchronizer
-                                              in the ``clk`` domain, which then holds for at least 14 cycles
-=================  ========================  ===================================================================
+=============  ===========================  =====================================================================
+reset          minimum length               reason
+=============  ===========================  =====================================================================
+``rst_n``      16 ``clk`` cycles (20 ns)    two ``pclk`` periods, so that the ``pclk`` synchronizer samples it
+``presetn``    2 ``pclk`` cycles (20 ns)    one edge resets the registers, and the second lets the ``clk``
+                                            synchronizer see the reset for at least 14 cycles
+=============  ===========================  =====================================================================
 
 Within ``rst_n``'s 16 cycles the port register and the pipeline (3 cycles) and the held-open gates act, and the ``pclk``
 synchronizer sees the reset for at least one ``pclk`` edge. A longer reset changes nothing.
