@@ -1,0 +1,23 @@
+package clu_pkg;
+
+  parameter int CANDIDATES = 3;
+  localparam int SLOTS = 2 * CANDIDATES;
+
+  localparam int SEEDS = 32;
+  localparam int LANE_TOWERS = 72;
+  localparam int BEATS_PER_ROW = 6;
+
+  // tower word fields
+  localparam int ENERGY_BITS = 15;
+  localparam int COUNT_LSB = 15;
+  localparam int COUNT_BITS = 3;
+  localparam int SEED_LSB = 18;
+  localparam int SEED_BITS = 5;
+
+  // partial-sum word fields
+  localparam int SUM_BITS = 20;
+  localparam int MOMENT_BITS = 22;
+  localparam int MX_LSB = 20;
+  localparam int MY_LSB = 42;
+
+endpackage
