@@ -5,65 +5,135 @@ Design review
 The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault below was shown by a
 failing case and is fixed in the specification. A second round of cases, R16 to R18, came from reading the plan against the
-requirements after the first round. The last column names the bench run, script or flow run that covers the finding. The column
+requirements after the first round. The column "covered by" names the bench run, script or flow run that covers the finding. The column
 "seen to fail" records the broken copy of the RTL on which that check was seen to fail, where it has been done.
 
-========  ========  ==================================================  ==============================================  ============================  ==================
-finding   severity  failing case                                        fix                                             covered by                    seen to fail
-========  ========  ==================================================  ==============================================  ============================  ==================
-R1        serious   Regions back to back: the second region's seeds     One event record per event parity holds seed    ``test=workload``,            pending
-                    overwrite the single centroid table, seed count     positions, seed count, flags and the            back-to-back phase with
-                    and flags while the first still iterates.           configuration copy. The table is loaded from    different seed counts
-                                                                        it at the first pass, and final-pass results
-                                                                        go to the output, not the table.
-R2        serious   With both events busy, a third region's first       The loader accepts a first beat only when an    ``test=workload``,            pending
-                    rows enter the row buffer with no free state.       event is free.                                  three or more regions
-                                                                                                                        queued
-R3        serious   At quarter load a bypass register still holds a     Each bypass register has a valid bit cleared     ``test=quarter``,             pending
-                    seed's sum of the previous pass, and the first      at every pass start, and its tag holds the      record by record
-                    access of the next pass adds onto it.               event parity.
-R4        serious   Taking the first candidates by seed number drops    Candidates follow a fixed order of the 25       ``test=workload``;            pending
-                    a seed from its own tower's list on a dense         offsets, nearest first, so a seed is the first  ``test=border`` (crowded
-                    lattice.                                            candidate of its own tower.                     case)
-R5        serious   Two adjacent towers that both saturate give no      A seed exceeds its earlier neighbours and at    ``test=border`` (plateau and  pending
-                    seed with a strict maximum and two touching seeds   least equals its later ones.                    saturation cases)
-                    with a non-strict one.
-R6        serious   A configuration write while regions are in          The configuration copy is taken on a region's   ``test=apb``                  pending
-                    flight gives a region a mix of old and new          first beat and kept in its event record.
-                    values.
-R7        serious   ``rst_n`` low with no traffic: closed unit gates    Every clock gate is held open while the reset   ``test=reset_core``,          pending
-                    hide the reset from gated flops.                    pipeline is asserted.                           ``test=reset_min``; the
-                                                                                                                        four-state reset simulation
-R8        serious   Toggle handshakes reset on one side only lose the   Both ends of each crossing are reset by either  ``test=reset_core``,          pending
-                    configuration or send a false transfer.             reset; after release every register is sent     ``test=reset_apb``
-                                                                        once and ``tower_ready`` waits for it.
-R9        serious   An isolated seed's only candidate with a large      Weights are taken relative to the nearest       ``test=sharpness``            pending
-                    ``SHARPNESS``: the weight underflows and the        candidate, whose weight is exactly 1.
-                    normalization divides zero by zero.
-R10       serious   57,000 cells and 12% for scan on the first          The outline is set from trial synthesis with    trial synthesis and           not applicable
-                    outline start at 62 to 67% utilization, not 54%.    scan flops.                                     floorplan run; floorplan
-                                                                                                                        check in CI
-R11       serious   The macros' Liberty clock energy comes on top of    Macro clocks are gated by their access          whole sign-off run,           not applicable
-                    the stated macro power, so the drop budget rests    enables, straps are added on M7, and the M8     ``ir`` check
-                    on half the real current.                           and M9 mesh is sized for the real current.
-R12       serious   The insertion budget leaves out the trunk to        Unit gates stand in the trunk in place of       trial clock tree; insertion   not applicable
-                    sinks 200 um east and large leaf groups.            buffers, leaf groups are kept small, clock      and skew script
-                                                                        cells are swapped to SLVT after the tree.
-R13       minor     At quarter load most towers still have a            Per-tower lane registers load only for a        quarter-load power ratio      not applicable
-                    candidate, and the front end runs every beat.       tower with a candidate; the ratio is budgeted   script
-                                                                        unit by unit.
-R14       minor     The size key lets a netlist three times the plan    None. The key is a ceiling at twice the         trial synthesis record        not applicable
-                    pass.                                               planned size. ``CANDIDATES`` is set to come
-                                                                        nearest 50,000 cells as placed.
-R15       minor     A mean interval hides intervals of 400 and 560      The bench prints the largest interval of the    ``test=workload``             pending
-                    cycles.                                             back-to-back phase.
-R16       serious   A long output stall while the next region is        The output stalls the reducer, adder tree and   ``test=stalls`` (long stall   pending
-                    loaded: its first reduce enters the dividers that   dividers together; a region's first reduce      at a region's end)
-                    still hold the previous region's records.           waits until they have left the dividers.
-R17       serious   A core reset alone in mid-region, or one dropped    ``tower_last`` always ends a region, missing    ``test=stalls`` (framing      pending
-                    beat, shifts the framing of every later region.     beats are zero, extra beats are dropped up to   cases); ``test=reset_core``
-                                                                        ``tower_last``, and both are flagged.
-R18       serious   A zero-sum seed in the final pass takes its         The reducer carries the seed's centroid with    ``test=sharpness`` (equal     pending
-                    position from a table that the next region has      its sums, and the record uses that copy.        sharing of energy 1)
-                    already reloaded.
-========  ========  ==================================================  ==============================================  ============================  ==================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 16 20
+
+   * - finding
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - seen to fail
+   * - R1
+     - serious
+     - Regions back to back: the second region's seeds overwrite the single centroid table, seed count and flags while the first still iterates.
+     - One event record per event parity holds seed positions, seed count, flags and the configuration copy. The table is loaded from it at the first pass, and final-pass results go to the output, not the table.
+     - ``test=workload``, back-to-back phase with different seed counts
+     - both records written as one: ``test=workload`` fails (region number of the next region in region 0's records)
+   * - R2
+     - serious
+     - With both events busy, a third region's first rows enter the row buffer with no free state.
+     - The loader accepts a first beat only when an event is free.
+     - ``test=workload``, three or more regions queued
+     - admission without a free event: ``test=workload`` fails at the first back-to-back region
+   * - R3
+     - serious
+     - At quarter load a bypass register still holds a seed's sum of the previous pass, and the first access of the next pass adds onto it.
+     - Each bypass register has a valid bit cleared at every pass start, and its tag holds the event parity.
+     - ``test=workload``; ``test=quarter``
+     - valid bits never cleared: ``test=workload`` fails (a one-seed region with three times its energy); ``test=quarter`` passed on it, see the open items
+   * - R4
+     - serious
+     - Taking the first candidates by seed number drops a seed from its own tower's list on a dense lattice.
+     - Candidates follow a fixed order of the 25 offsets, nearest first, so a seed is the first candidate of its own tower.
+     - ``test=workload``; ``test=border`` (crowded case)
+     - offsets in raster order: ``test=workload`` fails at region 0
+   * - R5
+     - serious
+     - Two adjacent towers that both saturate give no seed with a strict maximum and two touching seeds with a non-strict one.
+     - A seed exceeds its earlier neighbours and at least equals its later ones.
+     - ``test=border`` (plateau and saturation cases)
+     - strict maximum on both sides: ``test=border`` fails (an empty record for a plateau)
+   * - R6
+     - serious
+     - A configuration write while regions are in flight gives a region a mix of old and new values.
+     - The configuration copy is taken on a region's first beat and kept for the region.
+     - ``test=apb``
+     - live values used: ``test=apb`` fails at region 0
+   * - R7
+     - serious
+     - ``rst_n`` low with no traffic: closed unit gates hide the reset from gated flops.
+     - Every clock gate is held open while the reset pipeline is asserted.
+     - ``test=reset_core``, ``test=reset_min``
+     - gates not held open: both runs fail
+   * - R8
+     - serious
+     - Toggle handshakes reset on one side only lose the configuration or send a false transfer.
+     - Both ends of each crossing are reset by either reset. After release every register is sent once, and ``tower_ready`` waits for it.
+     - ``test=reset_core``, ``test=reset_apb``, ``test=reset_min``
+     - core end reset by ``rst_n`` only: ``test=reset_min`` fails. The ``pclk`` end reset by ``presetn`` only passed every run, see the open items
+   * - R9
+     - serious
+     - An isolated seed's only candidate with a large ``SHARPNESS``: the weight underflows and the normalization divides zero by zero.
+     - Weights are taken relative to the nearest candidate, whose weight is exactly 1.
+     - ``test=sharpness``
+     - absolute distance used: every run fails, ``test=sharpness`` first
+   * - R10
+     - serious
+     - 57,000 cells and 12% for scan on the first outline start at 62 to 67% utilization, not 54%.
+     - The outline is set from trial synthesis with scan flops.
+     - floorplan stage and the floorplan check
+     - not applicable
+   * - R11
+     - serious
+     - The macros' Liberty clock energy comes on top of the stated macro power, so the drop budget rests on half the real current.
+     - Macro clocks are gated by their access enables, straps are added on M7, and the M8 and M9 mesh is sized for the real current.
+     - whole sign-off run, ``ir`` check (not yet run)
+     - not applicable
+   * - R12
+     - serious
+     - The insertion budget leaves out the trunk to sinks 200 um east and large leaf groups.
+     - Unit gates stand in the trunk in place of buffers, leaf groups are kept small, clock cells are swapped to SLVT after the tree.
+     - trial clock tree
+     - not applicable
+   * - R13
+     - minor
+     - At quarter load most towers still have a candidate, and the front end runs every beat.
+     - Per-tower lane registers load only for a tower with a candidate. The ratio is budgeted unit by unit.
+     - quarter-load power ratio script (not yet written)
+     - not applicable
+   * - R14
+     - minor
+     - The size key lets a netlist three times the plan pass.
+     - None. The key is a ceiling at twice the planned size. ``CANDIDATES`` is set to come nearest 50,000 cells as placed.
+     - trial synthesis record
+     - not applicable
+   * - R15
+     - minor
+     - A mean interval hides intervals of 400 and 560 cycles.
+     - The bench prints the largest interval of the back-to-back phase.
+     - ``test=workload``
+     - not broken
+   * - R16
+     - serious
+     - A long output stall while the next region is loaded: its first reduce enters the dividers that still hold the previous region's records.
+     - The output stalls the reducer, adder tree and dividers together. A region's first reduce waits until they have left the dividers.
+     - ``test=stalls`` (stalls of 500 and 700 cycles at a region's end)
+     - reducer and dividers never stalled: both ``test=stalls`` runs fail (a record lost). The wait before the first reduce was not broken on its own
+   * - R17
+     - serious
+     - A core reset alone in mid-region, or one dropped beat, shifts the framing of every later region.
+     - ``tower_last`` always ends a region, missing beats are zero, extra beats are dropped up to ``tower_last``, and both are flagged.
+     - ``test=stalls`` (framing cases), ``test=reset_core``
+     - 72 beats counted and ``tower_last`` ignored: both ``test=stalls`` runs fail
+   * - R18
+     - serious
+     - A zero-sum seed in the final pass takes its position from a table that the next region has already reloaded.
+     - The reducer carries the seed's centroid with its sums, and the record uses that copy.
+     - ``test=sharpness`` (equal sharing of energy 1)
+     - position read from the table at the output: ``test=sharpness`` fails (the next region's seed position)
+
+The broken copies were made one fault at a time in copies of the repository and run through the bench alone. They are not
+committed.
+
+Open items
+==========
+
+* R8: with the ``pclk`` end of the configuration crossing reset by ``presetn`` alone, every run passes, because at each core reset
+  of ``test=reset_core`` the request toggle happens to stand at 1. A test with two core resets separated by exactly one completed
+  write would catch it.
+* R3: ``test=quarter`` alone does not catch bypass valid bits that are never cleared, although ``test=workload`` does.

@@ -41,8 +41,9 @@ Tower stream
 
 ``tower_ready`` may be high before ``tower_valid``, and the source may hold ``tower_valid`` low between beats for any number of
 cycles. ``tower_data`` and ``tower_last`` are read only on a transfer. ``tower_ready`` is low while ``rst_n`` or its pipeline is
-asserted, until the first configuration copy has landed after reset, while no event is free at the first beat of a region, and while
-the loader completes a short region with zero beats. Between the beats of one region it is otherwise high, so the loader takes a beat
+asserted, until the first configuration copy has landed after reset, while no event is free at the first beat of a region, while
+the loader completes a short region with zero beats, and for about 26 cycles after a region's last beat while the loader flushes its
+row buffer. Between the beats of one region it is otherwise high, so the loader takes a beat
 every cycle.
 
 Cluster stream

@@ -205,7 +205,8 @@ Events and admission
 Two events (parity 0 and 1) can be in flight. Each owns a pair of tower memories (one per lane), a half of every partial-sum bank
 (words 0 to 31 for parity 0, 32 to 63 for parity 1) and an event record. The loader accepts a region's first beat only when an event
 is free and the first configuration copy after reset has landed, and otherwise holds ``tower_ready`` low. On that beat it takes the
-configuration copy (``THRESHOLD``, ``SHARPNESS``) into the event record, and every step of the region uses that copy. An event is
+configuration copy. ``THRESHOLD`` is held in the loader for the seed finder, and ``SHARPNESS`` goes into the event record for the
+lanes, so every step of the region uses that copy. An event is
 freed when its region's last record has been accepted at the output. Regions are processed in the order they arrive.
 
 Loading
@@ -328,7 +329,9 @@ Crossings
 
 Configuration crosses from ``pclk`` to ``clk`` as a request and acknowledge handshake: the bundle ``{THRESHOLD, SHARPNESS}`` is held
 stable in the ``pclk`` domain while a request toggle passes through ``clu_sync``, the core takes the bundle when it sees the toggle
-change, and returns an acknowledge toggle. A write during a transfer is sent by the next transfer. Status (the region counters)
+change, and returns an acknowledge toggle. A write during a transfer is sent by the next transfer. After a core reset the core
+end of both crossings stays in reset until it has also seen the ``pclk`` end's reset, so that a request toggle left from before the
+reset never lands old values. The first copy after a ``rst_n`` alone can therefore take about three ``pclk`` cycles longer. Status (the region counters)
 crosses back the same way. Every crossing path has a ``set_max_delay`` of 1.25 ns.
 
 Power and clock gating

@@ -44,7 +44,6 @@ module clu_candidate_lister
   localparam int KEPT_DEPTH = LIST_CENTER + SPAN;
   localparam int NUMBER_DEPTH = NUMBER_CENTER + SPAN;
 
-  // verilator lint_off UNUSEDSIGNAL
   function automatic int pair_offset(input int lane, input int offset);
     pair_offset = (lane + offset_column(offset) + 2) / 2 - 1;
   endfunction
@@ -56,7 +55,6 @@ module clu_candidate_lister
   function automatic int distance(input int lane, input int offset);
     distance = BEATS_PER_ROW * offset_row(offset) + pair_offset(lane, offset);
   endfunction
-  // verilator lint_on UNUSEDSIGNAL
 
   // saturating sum of two counts held as thermometer codes
   function automatic logic [CANDIDATES-1:0] count_add(input logic [CANDIDATES-1:0] left, input logic [CANDIDATES-1:0] right);
