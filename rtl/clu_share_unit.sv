@@ -270,12 +270,13 @@ module clu_share_unit
 
   // accumulate with the same-seed bypass
   logic [5:0]  tag;
+  logic [5:0]  next_tag;
   logic        younger_valid;
   logic [5:0]  younger_tag;
   logic [63:0] younger_sum;
-  logic        older_valid;
-  logic [5:0]  older_tag;
   logic [63:0] older_sum;
+  logic        younger_hit;
+  logic        older_hit;
   logic [63:0] base;
   logic [21:0] column_moment;
   logic [21:0] row_moment;
@@ -283,19 +284,28 @@ module clu_share_unit
   logic [63:0] write_data;
 
   assign tag = {parity, seed[LAST_STAGE]};
+  assign next_tag = {parity, seed[LAST_STAGE-1]};
 
-  // the two sums before this one are not yet readable from the bank, younger first
+  // the two sums before this one are not yet readable from the bank, so their tags are
+  // compared a cycle ahead with the sum being written and with the younger register
+  always_ff @(posedge clk) begin
+    if (valid[LAST_STAGE-1]) begin
+      younger_hit <= write_enable && tag == next_tag;
+      older_hit <= younger_valid && younger_tag == next_tag;
+    end
+  end
+
   always_comb begin
-    if (younger_valid && younger_tag == tag) begin
+    if (younger_hit) begin
       base = younger_sum;
-    end else if (older_valid && older_tag == tag) begin
+    end else if (older_hit) begin
       base = older_sum;
     end else begin
       base = bank_word;
     end
   end
 
-  // e x offset in ones' complement, the carry-in below completes a negation
+  // e x offset in ones' complement, completed by a carry into an extra low bit of the adder
   function automatic logic [21:0] moment(input logic [14:0] value, input logic [2:0] offset);
     case (offset)
       3'b001:  moment = {7'd0, value};
@@ -309,7 +319,6 @@ module clu_share_unit
   assign column_moment = moment(share, column_offset[LAST_STAGE]);
   assign row_moment = moment(share, row_offset[LAST_STAGE]);
 
-  // the extra low bit carries the negation into a single adder
   // verilator lint_off UNUSEDSIGNAL
   logic [MOMENT_BITS:0] column_total;
   logic [MOMENT_BITS:0] row_total;
@@ -326,10 +335,8 @@ module clu_share_unit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       younger_valid <= 1'b0;
-      older_valid <= 1'b0;
     end else begin
       younger_valid <= write_enable;
-      older_valid <= younger_valid;
     end
   end
 
@@ -339,7 +346,6 @@ module clu_share_unit
       younger_sum <= write_data;
     end
     if (younger_valid) begin
-      older_tag <= younger_tag;
       older_sum <= younger_sum;
     end
   end
