@@ -35,7 +35,7 @@ requirements after the first round. The column "covered by" names the bench run,
      - At quarter load a bypass register still holds a seed's sum of the previous pass, and the first access of the next pass adds onto it.
      - Each bypass register has a valid bit cleared at every pass start, and its tag holds the event parity.
      - ``test=workload``; ``test=quarter``
-     - valid bits never cleared: ``test=workload`` fails (a one-seed region with three times its energy); ``test=quarter`` passed on it, see the open items
+     - valid bits never cleared: ``test=workload`` and ``test=quarter`` fail (one-seed regions at three times their energy)
    * - R4
      - serious
      - Taking the first candidates by seed number drops a seed from its own tower's list on a dense lattice.
@@ -65,7 +65,7 @@ requirements after the first round. The column "covered by" names the bench run,
      - Toggle handshakes reset on one side only lose the configuration or send a false transfer.
      - Both ends of each crossing are reset by either reset. After release every register is sent once, and ``tower_ready`` waits for it.
      - ``test=reset_core``, ``test=reset_apb``, ``test=reset_min``
-     - core end reset by ``rst_n`` only: ``test=reset_min`` fails. The ``pclk`` end reset by ``presetn`` only passed every run, see the open items
+     - core end reset by ``rst_n`` only: ``test=reset_min`` fails. ``pclk`` end reset by ``presetn`` only: ``test=reset_core`` fails (two core resets one completed write apart, so that one meets the request toggle at 0, and the region after it hangs)
    * - R9
      - serious
      - An isolated seed's only candidate with a large ``SHARPNESS``: the weight underflows and the normalization divides zero by zero.
@@ -130,10 +130,5 @@ requirements after the first round. The column "covered by" names the bench run,
 The broken copies were made one fault at a time in copies of the repository and run through the bench alone. They are not
 committed.
 
-Open items
-==========
-
-* R8: with the ``pclk`` end of the configuration crossing reset by ``presetn`` alone, every run passes, because at each core reset
-  of ``test=reset_core`` the request toggle happens to stand at 1. A test with two core resets separated by exactly one completed
-  write would catch it.
-* R3: ``test=quarter`` alone does not catch bypass valid bits that are never cleared, although ``test=workload`` does.
+The first bench let two faults through: the ``pclk`` end of the configuration crossing reset by ``presetn`` alone, and, for
+``test=quarter`` alone, bypass valid bits never cleared. The runs named above were extended after that and now fail on both.

@@ -167,7 +167,7 @@ def idle(candidates):
 
 
 def quarter(candidates):
-    case = Case("quarter", "eight isolated seeds and a quarter of the towers over the threshold")
+    case = Case("quarter", "eight seeds and a quarter of the towers over the threshold, then three single seeds")
     rng = random.Random(1004)
     for _ in range(24):
         origin_row, origin_column = rng.randint(0, 1), rng.randint(0, 1)
@@ -178,6 +178,10 @@ def quarter(candidates):
         raw = paint(rng, seeds, low=2048, high=30000, lifted=lifted)
         assert sum(model.saturate(value) > THRESHOLD for value in raw) == model.TOWERS // 4
         case.add(raw)
+
+    # with one seed, each sharing unit's last update of a pass and its first of the next go to the same seed
+    for seed in ((5, 6), (0, 0), (11, 7)):
+        case.add(paint(rng, [seed], low=2048, high=30000, lifted=set(neighbours(seed))))
     return case
 
 
@@ -396,8 +400,9 @@ Cases
 
 Every region of ``workload_paced`` holds 32 seeds, placed to fill as many candidate slots as the region allows, with energies
 drawn at random. It is offered one region every 480 cycles, which gives the latency and the full-load power window, and
-``quarter`` is meant for the same pace. ``workload_b2b`` mixes seed counts from 0 to 33 and is offered back to back for the
-region interval. The first region of ``idle`` is offered before the idle window and the second after it.
+``quarter`` is meant for the same pace. The last three regions of ``quarter`` hold one seed each and lie outside its power
+window. ``workload_b2b`` mixes seed counts from 0 to 33 and is offered back to back for the region interval. The first region
+of ``idle`` is offered before the idle window and the second after it.
 
 {table}
 """
