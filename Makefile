@@ -1,0 +1,127 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+
+FLOW := build/flow
+ORFS_WORK := $(CURDIR)/build/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/clu/base
+
+# The platform overwrites DONT_USE_CELLS, so the full list goes on the command
+# line. DFFHQx4 has no scan twin and would otherwise take every flop.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+  NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
+
+.PHONY: all synth floorplan place cts_trial flow-ci early check-floorplan model bench ci clean FORCE
+all: place
+
+# content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# reruns on new content and never on a new date alone.
+define stamp
+@mkdir -p $(dir $@)
+@{ sha256sum $(filter-out FORCE,$^); echo '$(DONT_USE)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+# own stages, each from the database before it
+define stage
+rm -f $@
+$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)
+test -s $@
+endef
+
+STAGE_SCRIPTS := flow/load.tcl flow/config.mk constraints/clu_func.sdc
+
+# synthesis
+$(FLOW)/synth.hash: rtl/clu_pkg.sv $(filter-out rtl/clu_pkg.sv,$(wildcard rtl/*.sv)) \
+    flow/synth.tcl flow/config.mk constraints/clu_func.sdc FORCE
+	$(stamp)
+
+$(FLOW)/synth.odb: $(FLOW)/synth.hash
+	rm -f $@
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW)/synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+synth: $(FLOW)/synth.odb
+
+# floorplan, grid, taps and scan flops
+$(FLOW)/floorplan.hash: $(FLOW)/synth.odb flow/floorplan.tcl flow/pins.tcl $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+$(FLOW)/floorplan.odb: $(FLOW)/floorplan.hash
+	$(call stage,floorplan)
+
+$(FLOW)/grid.hash: $(FLOW)/floorplan.odb flow/grid.tcl $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+$(FLOW)/grid.odb: $(FLOW)/grid.hash
+	$(call stage,grid)
+
+$(FLOW)/taps.hash: $(FLOW)/grid.odb flow/taps.tcl $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+$(FLOW)/taps.odb: $(FLOW)/taps.hash
+	$(call stage,taps)
+
+$(FLOW)/scan.hash: $(FLOW)/taps.odb flow/scan.tcl $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+$(FLOW)/scan.odb: $(FLOW)/scan.hash
+	$(call stage,scan)
+
+floorplan: $(FLOW)/scan.odb
+
+# placement
+$(FLOW)/global_place.hash: $(FLOW)/scan.odb flow/global_place.tcl flow/pins.tcl $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+$(FLOW)/global_place.odb: $(FLOW)/global_place.hash
+	$(call stage,global_place)
+
+$(FLOW)/repair.hash: $(FLOW)/global_place.odb flow/repair.tcl $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+$(FLOW)/repair.odb: $(FLOW)/repair.hash
+	$(call stage,repair)
+
+$(FLOW)/detail_place.hash: $(FLOW)/repair.odb flow/detail_place.tcl $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+$(FLOW)/detail_place.odb: $(FLOW)/detail_place.hash
+	$(call stage,detail_place)
+
+place: $(FLOW)/detail_place.odb
+
+# trial clock tree
+$(FLOW)/cts_trial.hash: $(FLOW)/detail_place.odb flow/cts_trial.tcl $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+$(FLOW)/cts_trial.odb: $(FLOW)/cts_trial.hash
+	$(call stage,cts_trial)
+
+cts_trial: $(FLOW)/cts_trial.odb
+
+# continuous integration
+flow-ci: $(FLOW)/global_place.odb
+	rm -f $(FLOW)/ci_checks.pass
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
+	  CHECK_DB=$(CURDIR)/$(FLOW)/global_place.odb
+	test -s $(FLOW)/ci_checks.pass
+
+check-floorplan: $(FLOW)/global_place.odb
+	rm -f $(FLOW)/check_floorplan.pass
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  FLOORPLAN_DB=$(CURDIR)/$(FLOW)/floorplan.odb PLACED_DB=$(CURDIR)/$(FLOW)/global_place.odb
+	test -s $(FLOW)/check_floorplan.pass
+
+early: $(FLOW)/global_place.odb
+	signoff run signoff/clu.toml --early $(FLOW)/global_place.odb --out build/signoff-early
+
+bench:
+	signoff run signoff/clu.toml --only lock,design,bench,mutants --out build/signoff-bench -j 4
+
+model:
+	python3 model/gen_cases.py
+
+ci: bench flow-ci check-floorplan early
+
+clean:
+	rm -rf $(FLOW) $(ORFS_WORK)
+
+FORCE:

@@ -1,0 +1,76 @@
+export DESIGN_NAME = clu
+export PLATFORM = asap7
+export NUM_CORES ?= 8
+
+CLU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+# sources
+# The macros' behavioural models under rtl/models are left out, so that the
+# macros stay black boxes with their Liberty views.
+export VERILOG_FILES = $(CLU_ROOT)/rtl/clu_pkg.sv \
+  $(filter-out %/clu_pkg.sv,$(sort $(wildcard $(CLU_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(CLU_ROOT)/constraints/clu_func.sdc
+export SCAN_SDC_FILE = $(CLU_ROOT)/constraints/clu_scan.sdc
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+# Synthesis maps at the slow corner. Placement and repair see both corners,
+# each with the macros' single view.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# threshold voltages
+# LVT comes first, since the first flavour gives the flops, ties and clock
+# buffers. SLVT stays in reach of the mapper for the critical paths.
+export ASAP7_USE_VT = LVT RVT SLVT
+export SLVT_MAX_SHARE = 0.32
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(CLU_ROOT)/flow/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+export FLOP_LIB_FILE = $(firstword $(WC_NLDM_DFF_LIB_FILE))
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# floorplan
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN = 1.08
+export MACRO_HALO = 2.16
+export MACRO_CHANNEL = 10.8
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+export TAP_DISTANCE = 25
+
+# scan
+export SCAN_FLOP_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+
+# placement
+export PLACE_DENSITY = 0.62
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
+export CTS_CLOCK_LAYER = M5
+export CTS_LATENCY_LIMIT = 350
+export CTS_SKEW_LIMIT = 80
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
