@@ -19,3 +19,12 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 [power]
 from_ns = "full_load_start_ns"
 to_ns = "full_load_end_ns"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/clu_func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/clu_scan.sdc"]
