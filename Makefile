@@ -104,10 +104,10 @@ flow-ci: $(FLOW)/global_place.odb
 	  CHECK_DB=$(CURDIR)/$(FLOW)/global_place.odb
 	test -s $(FLOW)/ci_checks.pass
 
-check-floorplan: $(FLOW)/global_place.odb
+check-floorplan: $(FLOW)/detail_place.odb
 	rm -f $(FLOW)/check_floorplan.pass
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  FLOORPLAN_DB=$(CURDIR)/$(FLOW)/floorplan.odb PLACED_DB=$(CURDIR)/$(FLOW)/global_place.odb
+	  FLOORPLAN_DB=$(CURDIR)/$(FLOW)/floorplan.odb PLACED_DB=$(CURDIR)/$(FLOW)/detail_place.odb
 	test -s $(FLOW)/check_floorplan.pass
 
 early: $(FLOW)/global_place.odb

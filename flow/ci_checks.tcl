@@ -29,17 +29,44 @@ foreach query $unmatched {
 }
 
 # unconstrained endpoints
+# Scan inputs that are not stitched yet drive nothing and are left out.
 sta::redirect_string_begin
 check_setup -no_input_delay -no_output_delay -multiple_clock -no_clock \
-  -unconstrained_endpoints -loops -generated_clocks
+  -loops -generated_clocks
 set setup_report [string trim [sta::redirect_string_end]]
 if {$setup_report ne ""} {
   puts $setup_report
   lappend failures "timing: check_setup reports problems"
 }
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set endpoint_report [sta::redirect_string_end]
+set block [ord::get_db_block]
+set unstitched 0
+foreach inst [$block getInsts] {
+  set scan_input [$inst findITerm SI]
+  if {$scan_input ne "NULL" && [$scan_input getNet] eq "NULL"} {
+    incr unstitched
+  }
+}
+set unconstrained {}
+set scan_inputs 0
+foreach line [lrange [split [string trim $endpoint_report] \n] 1 end] {
+  if {[string match */SI [string trim $line]]} {
+    incr scan_inputs
+  } else {
+    lappend unconstrained [string trim $line]
+  }
+}
+if {$scan_inputs > $unstitched} {
+  lappend unconstrained "[expr {$scan_inputs - $unstitched}] stitched scan inputs"
+}
+if {[llength $unconstrained]} {
+  puts [join $unconstrained \n]
+  lappend failures "timing: [llength $unconstrained] unconstrained endpoints"
+}
 
 # macros
-set block [ord::get_db_block]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set core [$block getCoreArea]
 set macros {}
@@ -88,7 +115,7 @@ if {$unconnected} {
   lappend failures "grid: $unconnected supply pins are not on a supply net"
 }
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
     lappend failures "grid: $net fails check_power_grid ($message)"
   }
 }

@@ -102,8 +102,9 @@ foreach inst [macro_instances fakeregfile_64x64] {
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # channels
-# The channels between facing pin edges are kept half free for the macro
-# wrappers and the hold buffers that the macro inputs need.
+# The channels between facing pin edges are kept clear of the global
+# placement, so that the hold buffers that the macro inputs need find room.
+# The blockages are soft, since the legalizer treats a partial one as hard.
 foreach master {fakeram7_128x64 fakeregfile_64x64} {
   foreach inst [macro_instances $master] {
     if {[$inst getOrient] ni {MY R180}} continue
@@ -112,7 +113,7 @@ foreach master {fakeram7_128x64 fakeregfile_64x64} {
     set x2 [expr {[$box xMax] / double($dbu) + $channel - $halo}]
     set y1 [expr {[$box yMin] / double($dbu)}]
     set y2 [expr {[$box yMax] / double($dbu)}]
-    create_blockage -region [list $x1 $y1 $x2 $y2] -max_density 50
+    create_blockage -region [list $x1 $y1 $x2 $y2] -soft
   }
 }
 foreach inst [$block getInsts] {

@@ -6,7 +6,7 @@ load_stage build/flow/scan.odb
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source flow/pins.tcl
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -density $::env(PLACE_DENSITY)
 
 estimate_parasitics -placement
 report_stage

@@ -172,12 +172,12 @@ if {$intruders} {
 }
 set channels 0
 foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+  if {[$blockage isSoft]} {
     incr channels
   }
 }
 if {$channels == 0} {
-  fail "no channel between facing macros has a partial blockage"
+  fail "no channel between facing macros has a placement blockage"
 }
 
 # routing layers in the settings
