@@ -2,14 +2,15 @@
 Runs
 ====
 
-=========================  =========================  ========  ========  ========  ========  =========  ===========  ====================
-run                        stage reached              WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC count  area (um2)   record
-=========================  =========================  ========  ========  ========  ========  =========  ===========  ====================
-synthesis, CANDIDATES 4    synthesis                  not read  not read  not read  n/a       n/a        16,053       trial_synthesis.rst
-synthesis, CANDIDATES 3    synthesis                  not read  not read  not read  n/a       n/a        13,125       trial_synthesis.rst
-bench and mutants          RTL simulation             n/a       n/a       n/a       n/a       n/a        n/a          bench.rst
-placement, timing-driven   global placement           -240      not read  not read  n/a       n/a        not read     placement.rst
-placement                  detailed placement         +81.6     0         -11.2      n/a       n/a        14,321       placement.rst
-=========================  =========================  ========  ========  ========  ========  =========  ===========  ====================
+=========================  ==================  ========  ========  =========  ========  =========  ==========  ===================
+run                        stage reached       WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC count  area (um2)  record
+=========================  ==================  ========  ========  =========  ========  =========  ==========  ===================
+synthesis, CANDIDATES 4    synthesis           not read  not read  not read   n/a       n/a        16,053      trial_synthesis.rst
+synthesis, CANDIDATES 3    synthesis           not read  not read  not read   n/a       n/a        13,125      trial_synthesis.rst
+bench and mutants          RTL simulation      n/a       n/a       n/a        n/a       n/a        n/a         bench.rst
+placement, timing-driven   global placement    -240      not read  not read   n/a       n/a        not read    placement.rst
+placement                  global placement    -39.5     -115.7    -11.3      n/a       n/a        14,257      placement.rst
+placement                  detailed placement  +81.6     0         -11.2      n/a       n/a        14,321      placement.rst
+=========================  ==================  ========  ========  =========  ========  =========  ==========  ===================
 
-Areas include the macros.
+Areas include the macros. Slack is at the slow corner (setup) and the fast corner (hold) with ideal clocks.
