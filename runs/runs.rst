@@ -11,6 +11,7 @@ bench and mutants          RTL simulation      n/a       n/a       n/a        n/
 placement, timing-driven   global placement    -240      not read  not read   n/a       n/a        not read    placement.rst
 placement                  global placement    -39.5     -115.7    -11.3      n/a       n/a        14,257      placement.rst
 placement                  detailed placement  +81.6     0         -11.2      n/a       n/a        14,321      placement.rst
+trial clock tree           clock tree          +46.5     0         -517.0     n/a       n/a        14,994      cts_trial.rst
 =========================  ==================  ========  ========  =========  ========  =========  ==========  ===================
 
-Areas include the macros. Slack is at the slow corner (setup) and the fast corner (hold) with ideal clocks.
+Areas include the macros. Slack is at the slow corner (setup) and the fast corner (hold) with ideal clocks, except for the trial tree, which is propagated.

@@ -12,8 +12,8 @@ The specification is `doc/specification.rst`, the ports and registers are in `do
 
 ## Status
 
-The design is not signed off. The RTL is complete at full size and passes its testbench. The flow reaches detailed placement.
-Scan stitching, the clock tree beyond a trial, routing, GDS and the whole sign-off run are not done yet, so no check past
+The design is not signed off. The RTL is complete at full size and passes its testbench. The flow reaches detailed placement,
+with setup met at the slow corner, and one trial clock tree, which misses its insertion and skew limits. Scan stitching, the real clock tree, routing, GDS and the whole sign-off run are not done yet, so no check past
 placement has a figure.
 
 | target | limit | measured | run |
@@ -27,7 +27,7 @@ placement has a figure.
 | cells as placed (planned about 50,000) | | 79,020 | `runs/placement.rst` |
 | outline aspect | 2:1 | 1.998:1 | `runs/placement.rst` |
 | placed slow-corner worst slack (ideal clocks) | -62 ps | +81.6 ps, TNS 0 | `runs/placement.rst` |
-| insertion delay and skew at SS | 350 ps, 80 ps | not measured yet | |
+| insertion delay and skew at SS, trial tree | 350 ps, 80 ps | 979 ps, 708 ps (missed) | `runs/cts_trial.rst` |
 | idle and quarter-load power ratios | 15%, 45% | not measured yet | |
 | static IR drop | 2.4% | not measured yet | |
 | setup and hold, both modes, all corners | 0 ps | not measured yet | |
