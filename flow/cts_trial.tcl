@@ -21,8 +21,12 @@ foreach inst [$block getInsts] {
 # The platform's clock wire estimate is M1-like. The trunk and branches run
 # on M5 and above.
 set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
+
+# The tree builder takes the clock gates for macros and pads the register
+# branches with chains of delay buffers to match them (up to 1 ns of
+# insertion in the first trial), so that padding is left out.
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 
 foreach {iterm net} $macro_clocks {
   $iterm connect $net

@@ -23,6 +23,24 @@ hang behind the unit gate and the wrapper's own gate, came out late: the worst h
 bank's ``wclk`` at 603 ps of clock arrival, against 242 ps at the register that drives it, and misses hold by 329 ps. Setup at the
 slow corner stayed at +46.5 ps after the tree.
 
-The trial therefore shows that the clock structure is not settled. The gated branches need to be balanced explicitly (unit
-gates standing in the trunk, the wrapper gates of the macros driven from the same level as the register gates), and the macro
-clock pins need to be part of the balanced tree. That work belongs to the full pass, and the tree is not used further here.
+The tree builder treats the clock gates like macros and padded the register branches with chains of delay buffers to match
+them. A second trial with ``-no_insertion_delay`` (now in the script) left the padding out::
+
+   clock clk: insertion 153 to 465 ps (median 447 ps), skew 312 ps
+   clock pclk: insertion 51 to 126 ps
+
+It kept +56.9 ps of setup slack at SS, and hold at FF read -193 ps before any hold repair. Ungated registers arrive at about
+180 ps and gated ones at about 450 ps. The delay of a gated branch is 74 ps at the port, about 120 ps of trunk, the RVT unit gate
+and its subtree, an ``ICGx1`` register gate and a second subtree.
+
+==========  ====================  ===========  ==================
+trial       ``clk`` insertion     skew (ps)    result
+==========  ====================  ===========  ==================
+first       270 to 979 ps         708          missed
+second      153 to 465 ps         312          missed
+==========  ====================  ===========  ==================
+
+The trials therefore show that the clock structure is not settled. The next steps are a large LVT root buffer at the west edge, a
+trunk built on purpose with the unit gates standing in it, unit and leaf gates sized for their fanout (synthesis leaves them at x1),
+the macros' wrapper gates driven from the level of the register gates, and SLVT clock cells after the tree. That work belongs
+to the full pass, and the trial tree is not used further here.

@@ -12,6 +12,7 @@ placement, timing-driven   global placement    -240      not read  not read   n/
 placement                  global placement    -39.5     -115.7    -11.3      n/a       n/a        14,257      placement.rst
 placement                  detailed placement  +81.6     0         -11.2      n/a       n/a        14,321      placement.rst
 trial clock tree           clock tree          +46.5     0         -517.0     n/a       n/a        14,994      cts_trial.rst
+second trial clock tree    clock tree          +56.9     0         -193       n/a       n/a        not read    cts_trial.rst
 =========================  ==================  ========  ========  =========  ========  =========  ==========  ===================
 
 Areas include the macros. Slack is at the slow corner (setup) and the fast corner (hold) with ideal clocks, except for the trial tree, which is propagated.

@@ -27,7 +27,7 @@ placement has a figure.
 | cells as placed (planned about 50,000) | | 79,020 | `runs/placement.rst` |
 | outline aspect | 2:1 | 1.998:1 | `runs/placement.rst` |
 | placed slow-corner worst slack (ideal clocks) | -62 ps | +81.6 ps, TNS 0 | `runs/placement.rst` |
-| insertion delay and skew at SS, trial tree | 350 ps, 80 ps | 979 ps, 708 ps (missed) | `runs/cts_trial.rst` |
+| insertion delay and skew at SS, trial tree | 350 ps, 80 ps | 465 ps, 312 ps (missed) | `runs/cts_trial.rst` |
 | idle and quarter-load power ratios | 15%, 45% | not measured yet | |
 | static IR drop | 2.4% | not measured yet | |
 | setup and hold, both modes, all corners | 0 ps | not measured yet | |
@@ -39,7 +39,7 @@ Yosys with `read_slang`, OpenROAD, Verilator and Python 3. `make model` regenera
 
 ## Test command
 
-`bash .ci/run` runs `make ci`:
+`bash .ci/run` runs `make ci` (22 minutes 41 seconds on a clean checkout):
 
 1. `signoff run signoff/clu.toml --only lock,design,bench,mutants` (`make bench`),
 2. synthesis and the own stages through global placement, with `flow/ci_checks.tcl` failing on an unconstrained endpoint, an SDC
