@@ -13,8 +13,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
   NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
 
-.PHONY: all synth floorplan place cts_trial flow-ci early check-floorplan model bench ci clean FORCE
+.PHONY: all synth floorplan place cts route final signoff cts_trial flow-ci early check-floorplan model bench ci clean FORCE
 all: place
+
+# own checks beside sign-off
+include scripts/gate_checks.mk scripts/phys_checks.mk
 
 # content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
@@ -77,7 +80,12 @@ $(FLOW)/global_place.hash: $(FLOW)/scan.odb flow/global_place.tcl flow/pins.tcl 
 $(FLOW)/global_place.odb: $(FLOW)/global_place.hash
 	$(call stage,global_place)
 
-$(FLOW)/repair.hash: $(FLOW)/global_place.odb flow/repair.tcl $(STAGE_SCRIPTS) FORCE
+$(FLOW)/scan_stitch.hash: $(FLOW)/global_place.odb flow/scan_stitch.tcl $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+$(FLOW)/scan_stitch.odb: $(FLOW)/scan_stitch.hash
+	$(call stage,scan_stitch)
+
+$(FLOW)/repair.hash: $(FLOW)/scan_stitch.odb flow/repair.tcl $(STAGE_SCRIPTS) FORCE
 	$(stamp)
 $(FLOW)/repair.odb: $(FLOW)/repair.hash
 	$(call stage,repair)
@@ -97,6 +105,63 @@ $(FLOW)/cts_trial.odb: $(FLOW)/cts_trial.hash
 
 cts_trial: $(FLOW)/cts_trial.odb
 
+# clock tree and its repair
+$(FLOW)/cts.hash: $(FLOW)/detail_place.odb flow/cts.tcl $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+$(FLOW)/cts.odb: $(FLOW)/cts.hash
+	$(call stage,cts)
+
+$(FLOW)/cts_repair.hash: $(FLOW)/cts.odb flow/cts_repair.tcl $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+$(FLOW)/cts_repair.odb: $(FLOW)/cts_repair.hash
+	$(call stage,cts_repair)
+
+cts: $(FLOW)/cts_repair.odb
+
+# routing
+$(FLOW)/global_route.hash: $(FLOW)/cts_repair.odb flow/global_route.tcl $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+$(FLOW)/global_route.odb: $(FLOW)/global_route.hash
+	$(call stage,global_route)
+
+$(FLOW)/detail_route.hash: $(FLOW)/global_route.odb flow/detail_route.tcl $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+$(FLOW)/detail_route.odb: $(FLOW)/detail_route.hash
+	$(call stage,detail_route)
+
+# last repairs on the routed database
+$(FLOW)/eco.hash: $(FLOW)/detail_route.odb flow/eco.tcl $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+$(FLOW)/eco.odb: $(FLOW)/eco.hash
+	$(call stage,eco)
+
+route: $(FLOW)/eco.odb
+
+# final views and stream
+$(FLOW)/final.hash: $(FLOW)/eco.odb flow/final.tcl $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+$(FLOW)/final.odb: $(FLOW)/final.hash
+	rm -f $@ $(ORFS_RESULTS)/6_final.gds
+	mkdir -p $(ORFS_RESULTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=final FINAL_DEF=$(ORFS_RESULTS)/6_final.def
+	$(ORFS) do-gds
+	cp $(ORFS_RESULTS)/6_final.gds $(FLOW)/final.gds
+	test -s $@
+
+final: $(FLOW)/final.odb
+
+# whole sign-off and the own checks
+# Every check runs, and the target fails at the end if any of them failed.
+signoff: $(FLOW)/final.odb
+	@status=0; \
+	signoff run signoff/clu.toml --out build/signoff -j 4 || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW)/final.v || status=1; \
+	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLIST=$(FLOW)/final.v || status=1; \
+	$(MAKE) --no-print-directory clock-tree-check CTS_ODB=$(FLOW)/final.odb || status=1; \
+	$(MAKE) --no-print-directory slvt-share outline-check || status=1; \
+	$(MAKE) --no-print-directory power-ratio POWER_NETLIST=$(FLOW)/final.v || status=1; \
+	exit $$status
+
 # continuous integration
 flow-ci: $(FLOW)/global_place.odb
 	rm -f $(FLOW)/ci_checks.pass
@@ -114,7 +179,7 @@ early: $(FLOW)/global_place.odb
 	signoff run signoff/clu.toml --early $(FLOW)/global_place.odb --out build/signoff-early
 
 bench:
-	signoff run signoff/clu.toml --only lock,design,bench,mutants --out build/signoff-bench -j 4
+	signoff run signoff/clu.toml --only lock,design,bench,mutants,coverage --out build/signoff-bench -j 4
 
 model:
 	python3 model/gen_cases.py

@@ -47,3 +47,17 @@ proc report_stage {} {
   report_tns -digits 1
   report_design_area
 }
+
+proc remove_unloaded_ties {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        break
+      }
+    }
+  }
+}

@@ -1,5 +1,5 @@
 source flow/load.tcl
-load_stage build/flow/global_place.odb
+load_stage build/flow/scan_stitch.odb
 estimate_parasitics -placement
 
 repair_design

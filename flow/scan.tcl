@@ -51,18 +51,7 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates moved to scan_en: $gates"
 
-# ties left without a load
-foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      break
-    }
-  }
-}
+remove_unloaded_ties
 global_connect
 
 save_stage scan

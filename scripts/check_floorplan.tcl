@@ -53,40 +53,17 @@ if {abs($aspect * $::env(CORE_ASPECT_RATIO) - 1.0) > 0.01} {
 }
 
 # pin sides
-set sides {
-  west {clk rst_n tower_*}
-  east {cluster_*}
-  south {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr scan_*}
+source [file join [file dirname [info script]] pin_sides.tcl]
+foreach failure [pin_side_failures $block] {
+  fail $failure
 }
 set top_layer [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
-  set expected ""
-  dict for {side patterns} $sides {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set expected $side
-      }
-    }
-  }
-  set pins [$bterm getBPins]
-  if {![llength $pins]} {
-    fail "pin $name is not placed"
-    continue
-  }
-  foreach pin $pins {
+  foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
-      set on_side {}
-      if {[$box xMin] == [$die xMin]} { lappend on_side west }
-      if {[$box xMax] == [$die xMax]} { lappend on_side east }
-      if {[$box yMin] == [$die yMin]} { lappend on_side south }
-      if {[$box yMax] == [$die yMax]} { lappend on_side north }
-      if {$expected eq "" || $expected ni $on_side} {
-        fail "pin $name is on the [join $on_side /] edge, not the [expr {$expected eq "" ? "planned" : $expected}] one"
-      }
       if {[[$box getTechLayer] getRoutingLevel] > $top_layer} {
-        fail "pin $name is above $::env(MAX_ROUTING_LAYER)"
+        fail "pin [$bterm getName] is above $::env(MAX_ROUTING_LAYER)"
       }
     }
   }

@@ -1,0 +1,21 @@
+set ::clock_tree_built 1
+source flow/load.tcl
+load_stage build/flow/cts_repair.odb
+
+source $::env(FASTROUTE_TCL)
+pin_access
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file build/flow/global_route_congestion.rpt
+
+# repair on the routed estimate
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+detailed_placement
+global_route -end_incremental -congestion_report_file build/flow/global_route_repair_congestion.rpt
+
+estimate_parasitics -global_routing
+report_stage
+save_stage global_route

@@ -1,0 +1,57 @@
+==========
+Clock tree
+==========
+
+The clock structure of the full pass was settled in a series of tree builds on one detailed-placement database, each read at
+the slow corner (SS) with ``report_clock_latency`` and the slowest and fastest clock paths. The gating is two levels deep on
+most registers: a unit gate (lane, loader, reducer, output, each memory) below the port, and a register gate that synthesis
+inferred below that. The ``clk`` net feeds 15 unit gates, 6 register gates and 40 registers, each lane gate feeds 338
+registers, 94 register gates and 6 memory gates, and 329 register gates hold 10,703 registers in all.
+
+Builds
+======
+
+==============================================  ==============  ===========  ==========  ==========================================
+build                                           insertion (ps)  skew (ps)    setup (ps)  what it showed
+==============================================  ==============  ===========  ==========  ==========================================
+stock tree, gates padded by the tree builder    347 to 511      164          +48.0       root registers padded 45 ps past the lanes
+stock tree, ``-no_insertion_delay``             142 to 475      332          +50.0       ungated and once-gated registers early
+root buffer at the port, register gates direct  83 to 543       458          not read    the tree builder skips a net behind a buffer
+register gates direct, LVT clock cells          157 to 488      331          +59.9       deepest branch 505 ps through a lane
+register gates direct, SLVT clock cells         138 to 428      290          +67.5       SLVT cells save about 60 ps on the branch
+as above, balanced towards the moving latest    up to 464       not read     not read    the target crept up with each pass
+as above, balanced towards a fixed target       275 to 443      169          +6.3        2,438 delay buffers in ten passes
+==============================================  ==============  ===========  ==========  ==========================================
+
+The deepest branch runs from the port (60 ps into the port's wire), through three trunk buffers, the lane gate (76 ps as an
+RVT ``ICGx2``), three levels of the lane tree (150 ps), a register gate and two more buffer levels::
+
+      2   18.9   60.3   60.1   60.1 ^ clk (in)
+      4   30.3   47.5   41.5  172.5 ^ clkbuf_leaf_2_clk/Y (BUFx8_ASAP7_75t_L)
+      2    4.8   35.0   75.8  248.3 ^ g_lane_gate[1].u_gate/u_cell/GCLK (ICGx2_ASAP7_75t_L)
+      5   18.1   41.2   77.3  398.3 ^ clkbuf_leaf_24_lane_clk[1]/Y (BUFx8_ASAP7_75t_L)
+      1    2.4   33.7   37.7  436.0 ^ g_lane[1].u_lane/g_slot[0].u_share/_12801_/GCLK (ICGx1_ASAP7_75t_L)
+                 23.4    3.7  505.0 ^ g_lane[1].u_lane/g_slot[0].u_share/younger_sum[4]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+
+Fixes kept in ``flow/cts.tcl``
+==============================
+
+- Register gates with at most 48 registers drive them directly, sized ``ICGx2`` to ``ICGx5`` by load, so 268 of the 329 gates
+  lose the two buffer levels of a tree of their own. Their nets are left out of ``-clk_nets``.
+- The unit gates become ``ICGx4``, and the clock cells and gates are SLVT (``BUFx8`` to ``BUFx16f``, ``BUFx24`` at the root).
+- The tree builder's own padding is off (``-no_insertion_delay``). Instead, each clock net's early registers and memory clock
+  pins get a delay buffer sized to their number, pass by pass, until every sink is within 40 ps of the tree's latest arrival
+  as built. A target that moved with the latest arrival crept up by 30 ps over seven passes, so the target is fixed before the
+  first pass.
+- A root buffer placed at the port was tried and dropped: the tree builder skips a net that a buffer already drives (CTS-0105),
+  and the root net was then left unbuffered at 129 fF.
+
+Result and what is open
+=======================
+
+The best tree keeps the deepest branch at 433 ps before balancing and reaches 275 to 443 ps after it, a skew of 169 ps, against
+the specification's 350 ps and 80 ps. Neither target is met. Two gate levels and about eight buffer levels on the lane branches
+cost about 40 ps each at SS, so the lane branch alone needs a shallower lane tree (the lane gate feeds 438 sinks over half of the
+core) or a lane gate nearer its registers. Balancing by delay buffers costs 2,438 cells and, since the early registers are the
+ungated and once-gated ones, clock power in idle as well; it also took 60 ps of setup slack. The figures of the routed design are
+in the sign-off record.

@@ -1,0 +1,62 @@
+# physical checks beside sign-off
+# Each target runs its script in OpenROAD through the platform's run target,
+# with its own work folder and four threads.
+CHECKS := build/checks-phys
+
+CHECK_ODB ?= $(FLOW)/final.odb
+CTS_ODB ?= $(FLOW)/cts.odb
+CTS_SPEF ?=
+POWER_ODB ?= $(FLOW)/final.odb
+POWER_NETLIST ?=
+POWER_SPEF ?=
+POWER_ESTIMATE ?= 0
+BUMP_ODB ?= $(CHECK_ODB)
+BUMP_PITCH ?= 40
+
+IDLE_POWER_MAX_PCT := 15
+QUARTER_POWER_MAX_PCT := 45
+
+CHECK_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(CHECKS)/orfs NUM_CORES=4 run
+
+.PHONY: clock-tree-check slvt-share outline-check power-ratio bump-map
+
+# both corners run before the verdict
+clock-tree-check:
+	@status=0; \
+	for corner in slow fast; do \
+	  $(CHECK_RUN) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/scripts/clock_tree_check.tcl \
+	    RUN_LOG_NAME_STEM=clock_tree_$$corner CHECK_ODB=$(abspath $(CTS_ODB)) \
+	    CHECK_SPEF=$(if $(CTS_SPEF),$(abspath $(CTS_SPEF))) CHECK_DIR=$(abspath $(CHECKS)) || status=1; \
+	done; \
+	exit $$status
+
+slvt-share:
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/slvt_share.tcl RUN_LOG_NAME_STEM=slvt_share \
+	  CHECK_ODB=$(abspath $(CHECK_ODB))
+
+outline-check:
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/outline_check.tcl RUN_LOG_NAME_STEM=outline_check \
+	  CHECK_ODB=$(abspath $(CHECK_ODB))
+
+# power ratios
+# The netlist is written from the database unless one is named. Activity
+# comes from the gate-level bench, power at the typical corner.
+POWER_DIR := $(CHECKS)/power
+POWER_SETTINGS = CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+  RUN_SCRIPT=$(CURDIR)/scripts/power_ratio.tcl POWER_ODB=$(abspath $(POWER_ODB)) \
+  POWER_DIR=$(abspath $(POWER_DIR)) POWER_SPEF=$(if $(POWER_SPEF),$(abspath $(POWER_SPEF))) \
+  POWER_ESTIMATE=$(POWER_ESTIMATE) POWER_NETLIST=$(POWER_NETLIST) \
+  IDLE_POWER_MAX_PCT=$(IDLE_POWER_MAX_PCT) QUARTER_POWER_MAX_PCT=$(QUARTER_POWER_MAX_PCT)
+
+power-ratio:
+	mkdir -p $(POWER_DIR)
+	$(CHECK_RUN) $(POWER_SETTINGS) POWER_STEP=netlist RUN_LOG_NAME_STEM=power_netlist
+	$(if $(POWER_NETLIST),cp $(POWER_NETLIST) $(POWER_DIR)/clu.v.new)
+	FLOW_HOME=$(FLOW_HOME) scripts/power_ratio.sh $(POWER_DIR)
+	$(CHECK_RUN) $(POWER_SETTINGS) POWER_STEP=report RUN_LOG_NAME_STEM=power_ratio
+
+bump-map:
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/bump_map.tcl RUN_LOG_NAME_STEM=bump_map \
+	  BUMP_ODB=$(abspath $(BUMP_ODB)) BUMP_PITCH=$(BUMP_PITCH) \
+	  BUMP_CSV=$(CURDIR)/$(CHECKS)/clu_bumps.csv BUMP_TOML=$(CURDIR)/signoff/clu.bumps.toml
