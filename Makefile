@@ -1,5 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+SIGNOFF_CORES ?= 4
+SIGNOFF_ARGS ?=
 
 FLOW := build/flow
 ORFS_WORK := $(CURDIR)/build/orfs
@@ -154,7 +156,7 @@ final: $(FLOW)/final.odb
 # Every check runs, and the target fails at the end if any of them failed.
 signoff: $(FLOW)/final.odb
 	@status=0; \
-	signoff run signoff/clu.toml --out build/signoff -j 4 || status=1; \
+	signoff run signoff/clu.toml --out build/signoff -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW)/final.v || status=1; \
 	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLIST=$(FLOW)/final.v || status=1; \
 	$(MAKE) --no-print-directory clock-tree-check CTS_ODB=$(FLOW)/final.odb || status=1; \

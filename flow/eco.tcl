@@ -2,6 +2,8 @@ set ::clock_tree_built 1
 source flow/load.tcl
 load_stage build/flow/detail_route.odb
 
+set block [ord::get_db_block]
+
 proc extract_routed {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -10,20 +12,42 @@ extract_routed
 report_stage
 
 # repair round
-# Only when the extracted timing misses: new and resized cells are placed
-# among the locked rest, their nets lose their wires, and the router
-# connects them again.
+# Only when the extracted timing misses. The routed cells are locked, so that
+# only new and resized cells move, and every net whose pins changed loses its
+# wires for the router to connect again.
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+proc masters {block} {
+  set found {}
+  foreach inst [$block getInsts] {
+    dict set found [$inst getName] [[$inst getMaster] getName]
+  }
+  return $found
+}
+
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 puts [format "routed slack before repair: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 if {$setup_slack < 0 || $hold_slack < 0} {
-  set block [ord::get_db_block]
+  set pins_before [net_pins $block]
+  set masters_before [masters $block]
   remove_fillers
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
+
   global_route -start_incremental
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
@@ -33,6 +57,32 @@ if {$setup_slack < 0 || $hold_slack < 0} {
       $inst setPlacementStatus PLACED
     }
   }
+
+  set rerouted 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name]}]
+    if {!$changed} {
+      set names {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend names "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {![dict exists $masters_before [$inst getName]] ||
+            [dict get $masters_before [$inst getName]] ne [[$inst getMaster] getName]} {
+          set changed 1
+        }
+      }
+      if {[lsort $names] ne [dict get $pins_before $name]} {
+        set changed 1
+      }
+    }
+    if {$changed && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "nets to route again: $rerouted"
+
   filler_placement $::env(FILL_CELLS)
   global_route -end_incremental
   detailed_route -output_drc build/flow/eco_drc.rpt -droute_end_iter 64 -verbose 1

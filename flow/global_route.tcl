@@ -8,11 +8,12 @@ global_route -congestion_iterations 100 -verbose \
   -congestion_report_file build/flow/global_route_congestion.rpt
 
 # repair on the routed estimate
+# Hold repair is left to the routed database with extracted parasitics: here
+# it made no progress in twelve minutes, as each move reroutes its nets.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
 detailed_placement
 global_route -end_incremental -congestion_report_file build/flow/global_route_repair_congestion.rpt
 

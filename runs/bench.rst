@@ -29,9 +29,18 @@ simulation and about 50 s with the Verilator build.
    all pass 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
    control pass 95 % (at least 70), 19 of 20 caught (3 others proved equivalent)
 
-Two mutants survived. Number 31 inverts bit 0 of the low partial product of ``frac`` in a sharing unit, which changes a record only
-when the carry reaches bit 16, and number 108 holds a seed-position write enable of event record 0 high. Neither has a better test
-yet, and both stay listed here until one catches them.
+Two mutants survived, and the same two survive the run with coverage (``--only lock,design,bench,mutants,coverage``, lines
+99.36%, branches 99.03%). Both were worked through against the RTL, and neither can change an output, so no test was added.
+The tool's proof ran out of time on both, so they stay counted as survivors.
+
+- Number 31 inverts ``product_low[0]`` in a sharing unit. That bit only enters ``exponent = {4'b0000, product_low} +
+  {product_high, 4'b0000}``, whose second term is zero in bits 3 to 0, so nothing carries out of bit 3, and only bits 21 to 7 of
+  ``exponent`` are used. Every ``SHARPNESS`` value against every distance from 0 to 8192 leaves bits 21 to 7 unchanged.
+- Number 108 holds the write enable of event record 0, seed 27, high. The extra writes come either before the real write of
+  seed 27 in an event-0 load, which then overwrites them, or during an event-1 load, which can only start after event 0's
+  seeds have been copied into the centroid table, the record's only reader. A probe bench that kept the mutant's copy of the
+  entry saw 215 extra writes and 82 reads over the eleven runs with no difference, and saw 19 differences on a variant that
+  writes after seed 27 is found.
 
 Each serious finding of the review was also reintroduced in a broken copy of the RTL and run through the bench, as recorded in
 ``doc/design_review.rst``. The first bench let two of them through (R8 at the ``pclk`` end, and R3 for the quarter run). The

@@ -169,7 +169,7 @@ if {$::env(MAX_ROUTING_LAYER) ne "M7"} {
 
 # scan flops
 # Every flop is a scan flop with its scan enable on scan_en, and so is the
-# test enable of every clock gate. Chains are judged once they are stitched.
+# test enable of every clock gate.
 set scan_enable [$block findNet scan_en]
 set plain 0
 set loose 0
@@ -191,6 +191,77 @@ if {$loose} {
   fail "$loose scan flops or clock gates have their scan enable off scan_en"
 }
 
+# chains
+# Each chain is followed from its scan input port through buffers to scan
+# inputs and on from each flop's output, until it reaches its scan output
+# port. Every scan flop must lie on exactly one chain.
+proc next_on_chain {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[string match BUF* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+set on_chain 0
+set lengths {}
+for {set chain 0} {$chain < 9} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set length 0
+  set ended ""
+  while {$net ne "NULL"} {
+    set next [next_on_chain $net]
+    if {[llength $next] != 1} {
+      fail "chain $chain breaks or forks after $length flops"
+      break
+    }
+    lassign [lindex $next 0] kind target
+    if {$kind eq "port"} {
+      set ended $target
+      break
+    }
+    incr length
+    set visited([$target getName]) 1
+    set net [[$target findITerm QN] getNet]
+  }
+  if {$ended ne "" && $ended ne "scan_out\[$chain\]"} {
+    fail "chain $chain ends on $ended"
+  }
+  lappend lengths $length
+  incr on_chain $length
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+if {$on_chain != $scan_flops || [array size visited] != $scan_flops} {
+  fail "[array size visited] of $scan_flops scan flops lie on the chains"
+}
+set core_lengths [lrange $lengths 0 7]
+if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
+  fail "clk chains are not balanced: $core_lengths"
+}
+puts "chain lengths: $lengths"
+
 if {[llength $failures]} {
   foreach failure $failures {
     puts "FAIL $failure"
@@ -198,7 +269,7 @@ if {[llength $failures]} {
   exit 1
 }
 set report [open build/flow/check_floorplan.pass w]
-puts $report [format "utilization %.2f%%, aspect %.3f, %d macros, pins, keep-outs, layers and scan enables checked" \
-  $utilization $aspect [llength $macros]]
+puts $report [format "utilization %.2f%%, aspect %.3f, %d macros, pins, keep-outs, layers, scan enables and chains %s checked" \
+  $utilization $aspect [llength $macros] $lengths]
 close $report
 puts "floorplan and scan targets met"
