@@ -144,7 +144,7 @@ $(FLOW)/final.hash: $(FLOW)/eco.odb flow/final.tcl $(STAGE_SCRIPTS) FORCE
 	$(stamp)
 $(FLOW)/final.odb: $(FLOW)/final.hash
 	rm -f $@ $(ORFS_RESULTS)/6_final.gds
-	mkdir -p $(ORFS_RESULTS)
+	mkdir -p $(ORFS_RESULTS) $(ORFS_WORK)/logs/asap7/clu/base
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=final FINAL_DEF=$(ORFS_RESULTS)/6_final.def
 	$(ORFS) do-gds
 	cp $(ORFS_RESULTS)/6_final.gds $(FLOW)/final.gds

@@ -76,25 +76,25 @@ requirements after the first round. The column "covered by" names the bench run,
      - serious
      - 57,000 cells and 12% for scan on the first outline start at 62 to 67% utilization, not 54%.
      - The outline is set from trial synthesis with scan flops.
-     - floorplan stage and the floorplan check
+     - floorplan stage and the floorplan check; the routed design stands at 59.3% with a die aspect of 1.980 (``make outline-check``, ``runs/signoff.rst``)
      - not applicable
    * - R11
      - serious
      - The macros' Liberty clock energy comes on top of the stated macro power, so the drop budget rests on half the real current.
      - Macro clocks are gated by their access enables, straps are added on M7, and the M8 and M9 mesh is sized for the real current.
-     - whole sign-off run, ``ir`` check (not yet run)
+     - whole sign-off run, ``ir`` check: 2.67% on VDD and 2.43% on VSS against 2.4%, missed (``runs/signoff.rst``)
      - not applicable
    * - R12
      - serious
      - The insertion budget leaves out the trunk to sinks 200 um east and large leaf groups.
      - Unit gates stand in the trunk in place of buffers, leaf groups are kept small, clock cells are swapped to SLVT after the tree.
-     - trial clock tree
+     - trial clock trees and ``make clock-tree-check`` on the routed design: 615 ps and 316 ps at SS, missed (``runs/clock_tree.rst``, ``runs/signoff.rst``)
      - not applicable
    * - R13
      - minor
      - At quarter load most towers still have a candidate, and the front end runs every beat.
      - Per-tower lane registers load only for a tower with a candidate. The ratio is budgeted unit by unit.
-     - quarter-load power ratio script (not yet written)
+     - ``make power-ratio`` on the routed netlist with extracted parasitics: 45.9% against 45%, missed (``runs/signoff.rst``)
      - not applicable
    * - R14
      - minor

@@ -55,3 +55,12 @@ cost about 40 ps each at SS, so the lane branch alone needs a shallower lane tre
 core) or a lane gate nearer its registers. Balancing by delay buffers costs 2,438 cells and, since the early registers are the
 ungated and once-gated ones, clock power in idle as well; it also took 60 ps of setup slack. The figures of the routed design are
 in the sign-off record.
+
+Routed figures
+==============
+
+On the routed design the own check (``make clock-tree-check``, extracted parasitics, 5% late derate) read 298.7 to 615.2 ps at
+SS (skew 316.5 ps) and 177.2 to 431.4 ps at FF (skew 254.1 ps), and sign-off read a clock-pin slew of 191.6 ps at TT on 734 pins.
+The latest sinks are the centroid table's registers behind register gates that drive up to 48 registers without a tree: their
+edges are slow once routed, which the clock-tree stage's estimate on M5 did not show. Direct drive is therefore limited too
+loosely, and the limit of 48 is the first setting to revisit.

@@ -13,6 +13,13 @@ placement                  global placement    -39.5     -115.7    -11.3      n/
 placement                  detailed placement  +81.6     0         -11.2      n/a       n/a        14,321      placement.rst
 trial clock tree           clock tree          +46.5     0         -517.0     n/a       n/a        14,994      cts_trial.rst
 second trial clock tree    clock tree          +56.9     0         -193       n/a       n/a        not read    cts_trial.rst
+SLVT tree, balanced        clock tree          +6.3      0         -85.1      n/a       n/a        15,002      clock_tree.rst
+repair, location order     clock-tree repair   +21.2     0         -93.6      n/a       n/a        16,128      scan.rst
+repair, branch order       clock-tree repair   +20.8     0         -27.6      n/a       n/a        15,526      scan.rst
+global route               global route        +1.7      0         -71.1      0         n/a        15,537      routing.rst
+detailed route, extracted  sign-off            -32.3     -46.3     -69.4      0         0          15,537      signoff.rst
 =========================  ==================  ========  ========  =========  ========  =========  ==========  ===================
 
-Areas include the macros. Slack is at the slow corner (setup) and the fast corner (hold) with ideal clocks, except for the trial tree, which is propagated.
+Areas include the macros. Slack is at the slow corner (setup) and the fast corner (hold) with ideal clocks up to detailed placement,
+and with propagated clocks from the clock tree on. Up to global route the parasitics are estimates; the last row is the sign-off
+run's own extraction, where the DRC count is the router's.

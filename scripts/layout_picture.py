@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Draws a placed DEF as a PNG: cells coloured by unit, macros as outlined boxes."""
+"""Draws a placed or routed DEF as a PNG: cells coloured by unit, macros as outlined boxes."""
 import re
 import struct
 import sys

@@ -9,7 +9,7 @@ stage = "final"
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/$stage.odb"
-gds = "build/flow/final.gds"
+gds = "build/flow/$stage.gds"
 
 # scan chains are stitched after placement; functional mode holds scan_en low
 [[inserted]]
