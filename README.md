@@ -6,7 +6,7 @@ weights over two iterations and a final pass, and sends one 48-bit record per cl
 100 MHz clock. `CANDIDATES` is 3, so the block holds 10 SRAM macros (4 `fakeram7_128x64`, 6 `fakeregfile_64x64`).
 
 The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, and the review of the plan is
-`doc/design_review.rst`. The RTL is frozen (`runs/rtl_freeze.rst`).
+`doc/design_review.rst`. The RTL is frozen at 79,044 synthesized cells and 13,197 um2 with the macros (`runs/rtl_freeze.rst`).
 
 ![routed layout, cells coloured by unit](runs/routed.png)
 
@@ -55,7 +55,8 @@ The project needs the installed `signoff` command, which is its sign-off, OpenRO
 `make final` runs synthesis (`flow/synth.tcl`) and the own stages in order, each from the database of the one before:
 floorplan, grid, taps, scan flops, global placement, scan stitching, repair, detailed placement, clock tree, clock-tree repair,
 global route, detailed route, ECO and final, and streams the GDS with the platform's layer map. `make signoff` then runs the whole
-sign-off and the own checks below. Stages rerun when the content of their inputs changes, and `build/` may be a link to a cache
+sign-off and the own checks below. `make signoff` has not yet been run end to end from a clean checkout: the recorded run read
+the detailed-route database directly, as `runs/routing.rst` describes. Stages rerun when the content of their inputs changes, and `build/` may be a link to a cache
 folder.
 
 The own checks cover what `signoff` does not measure:
