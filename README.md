@@ -74,7 +74,7 @@ The own checks cover what `signoff` does not measure:
 
 ## Test command
 
-`bash .ci/run` runs `make ci` (about 20 minutes on a clean checkout):
+`bash .ci/run` runs `make ci` (13 minutes 11 seconds on a clean checkout, with other runs on the machine):
 
 1. `signoff run signoff/clu.toml --only lock,design,bench,mutants,coverage` (`make bench`),
 2. synthesis and the own stages through global placement, with `flow/ci_checks.tcl` failing on an unconstrained endpoint, an SDC
