@@ -422,25 +422,35 @@ module clu
 
   logic [SIDE-1:0] divide_in_side;
   logic [SIDE-1:0] divide_out_side;
+  logic [4:1]      divide_stage_valid;
   // verilator lint_off UNUSEDSIGNAL
-  logic            divide_y_valid;
   logic            divide_y_side;
   // verilator lint_on UNUSEDSIGNAL
 
   assign divide_in_side = {result_seed, result_sum, result_x, result_y, result_row, result_col, result_sum == 20'd0, result_last};
   assign {divide_seed, divide_sum, divide_x, divide_y, divide_row, divide_col, divide_zero, divide_last} = divide_out_side;
 
+  // stage valids of both dividers, which take the same inputs in the same cycle
+  always_ff @(posedge reduce_clk) begin
+    if (!core_rst_n) begin
+      divide_stage_valid <= 4'd0;
+    end else if (advance) begin
+      divide_stage_valid <= {divide_stage_valid[3:1], result_valid};
+    end
+  end
+
+  assign divide_valid = divide_stage_valid[4];
+
   clu_divider #(
     .SIDE (SIDE)
   ) u_divider_x (
     .clk         (reduce_clk),
-    .rst_n       (core_rst_n),
     .advance     (advance),
     .in_valid    (result_valid),
+    .stage_valid (divide_stage_valid[3:1]),
     .numerator   (result_mx),
     .denominator (result_sum),
     .in_side     (divide_in_side),
-    .out_valid   (divide_valid),
     .quotient    (quotient_x),
     .out_side    (divide_out_side)
   );
@@ -450,13 +460,12 @@ module clu
     .SIDE (1)
   ) u_divider_y (
     .clk         (reduce_clk),
-    .rst_n       (core_rst_n),
     .advance     (advance),
     .in_valid    (result_valid),
+    .stage_valid (divide_stage_valid[3:1]),
     .numerator   (result_my),
     .denominator (result_sum),
     .in_side     (1'b0),
-    .out_valid   (divide_y_valid),
     .quotient    (quotient_y),
     .out_side    (divide_y_side)
   );

@@ -2,19 +2,17 @@ module clu_divider #(
   parameter int SIDE = 1
 ) (
   input  logic                    clk,
-  input  logic                    rst_n,
   input  logic                    advance,
   input  logic                    in_valid,
+  input  logic [3:1]              stage_valid,
   input  logic signed [21:0]      numerator,
   input  logic [19:0]             denominator,
   input  logic [SIDE-1:0]         in_side,
-  output logic                    out_valid,
   output logic signed [6:0]       quotient,
   output logic [SIDE-1:0]         out_side
 );
 
   // quotient = sign x floor((32 |numerator| + denominator) / (2 denominator)), at most 32
-  logic [4:1]            valid;
   logic [3:1][SIDE-1:0]  side;
   logic [3:1]            negative;
   logic [3:1]            zero;
@@ -25,17 +23,9 @@ module clu_divider #(
   logic [3:0]            leading_digits;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid <= 4'd0;
-    end else if (advance) begin
-      valid <= {valid[3:1], in_valid};
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (advance) begin
       for (int stage = 2; stage <= 3; stage++) begin
-        if (valid[stage-1]) begin
+        if (stage_valid[stage-1]) begin
           side[stage] <= side[stage-1];
           negative[stage] <= negative[stage-1];
           zero[stage] <= zero[stage-1];
@@ -88,7 +78,7 @@ module clu_divider #(
 
     if (step < 3) begin : g_remainder
       always_ff @(posedge clk) begin
-        if (advance && valid[step]) begin
+        if (advance && stage_valid[step]) begin
           case (digit[step])
             2'd3:    remainder[step+1] <= 27'(minus_three);
             2'd2:    remainder[step+1] <= 27'(minus_two);
@@ -101,10 +91,10 @@ module clu_divider #(
   end
 
   always_ff @(posedge clk) begin
-    if (advance && valid[1]) begin
+    if (advance && stage_valid[1]) begin
       first_digit <= digit[1];
     end
-    if (advance && valid[2]) begin
+    if (advance && stage_valid[2]) begin
       leading_digits <= {first_digit, digit[2]};
     end
   end
@@ -121,7 +111,7 @@ module clu_divider #(
   end
 
   always_ff @(posedge clk) begin
-    if (advance && valid[3]) begin
+    if (advance && stage_valid[3]) begin
       out_side <= side[3];
       if (zero[3]) begin
         quotient <= 7'sd0;
@@ -132,7 +122,5 @@ module clu_divider #(
       end
     end
   end
-
-  assign out_valid = valid[4];
 
 endmodule
