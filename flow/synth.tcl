@@ -1,5 +1,11 @@
 source $::env(SCRIPTS_DIR)/synth_preamble.tcl
-read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+
+# sources
+# The sources are read again instead of the canonical checkpoint, because the
+# purge that writes it names a register after any wire that carries the same
+# bits (a lane remainder after the next digit's shifted copy), and the flops
+# would then take that name.
+read_design_sources
 hierarchy -check -top $::env(DESIGN_NAME)
 
 set synth_args [list {*}[env_var_or_empty SYNTH_ARGS] \
