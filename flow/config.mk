@@ -47,6 +47,7 @@ export CLOCK_GATE_MIN_FLOPS = 4
 
 # floorplan
 export CORE_UTILIZATION = 54
+export FROZEN_AREA = 14142
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN = 1.08
 export MACRO_HALO = 2.16
@@ -60,19 +61,32 @@ export SCAN_FLOP_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
 
 # placement
 export PLACE_DENSITY = 0.62
-export SETUP_SLACK_MARGIN = 0
+# The routed block read 34 ps less setup slack than at global route, so
+# placement, the tree and global route repair with 40 ps in hand. The ECO
+# stage works on extracted parasitics and keeps a little.
+export SETUP_SLACK_MARGIN = 40
+export ECO_SETUP_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 
 # clock tree
+# Register gates are cloned to small groups that each copy drives directly,
+# unit gates to groups that get a small tree each, and early branches get
+# one delay chain towards a high percentile of the arrivals.
 export CTS_FLAVOUR = SL
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_ROOT_BUF = BUFx24_ASAP7_75t_SL
 export CTS_CLOCK_LAYER = M5
 export CTS_LATENCY_LIMIT = 350
 export CTS_SKEW_LIMIT = 80
-export CTS_EXTRA_ARGS = -no_insertion_delay
-export CTS_DIRECT_SINKS = 48
-export CTS_BALANCE_WINDOW = 40
+export CTS_EXTRA_ARGS = -balance_levels
+export CTS_DIRECT_SINKS = 16
+export CTS_DIRECT_SPAN = 24
+export CTS_UNIT_SINKS = 24
+export CTS_UNIT_SPAN = 48
+export CTS_UNIT_TREE = 1
+export CTS_BALANCE_WINDOW = 60
+export CTS_BALANCE_PERCENTILE = 99
+export CTS_DELAY_STEP = 24
 
 # routing
 export MIN_ROUTING_LAYER = M2

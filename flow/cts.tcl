@@ -5,16 +5,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc clock_sinks {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      incr count
-    }
-  }
-  return $count
-}
-
 # unit gates
 # The gate wrapper names a small RVT cell. Each unit gate leads a large
 # branch, so it takes a stronger cell in the clock tree's flavour.
@@ -25,27 +15,134 @@ foreach inst [$block getInsts] {
   }
 }
 
+# clusters by location
+# A set of sinks is halved across its longer side until each part holds at
+# most the limit and spans at most the given width plus height, so each part
+# stays compact.
+proc split_by_location {items limit span} {
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 0]
+    lappend ys [lindex $item 1]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $items] <= 1 || ([llength $items] <= $limit && $width + $height <= $span)} {
+    return [list $items]
+  }
+  set index [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $index $items]
+  set parts [expr {max(2, int(ceil([llength $items] / double($limit))))}]
+  set cut [expr {int(ceil($parts / 2.0)) * [llength $items] / $parts}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
+    [split_by_location [lrange $sorted $cut end] $limit $span]]
+}
+
+proc sink_items {net} {
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    set box [$iterm getBBox]
+    lappend items [list [$box xCenter] [$box yCenter] $iterm]
+  }
+  return $items
+}
+
+# gate clones
+# A gate whose net has more sinks than the limit is cloned, one clone for each
+# compact group of its sinks, and every copy stands at the centre of its group.
+# Each clone takes the gate's clock, enable and test enable, so it gates
+# exactly as the original does.
+proc clone_gate {inst limit span master} {
+  set block [ord::get_db_block]
+  set output [[$inst findITerm GCLK] getNet]
+  set groups [split_by_location [sink_items $output] $limit [expr {round($span * [$block getDbUnitsPerMicron])}]]
+  set copies [list $inst]
+  set number 0
+  foreach group $groups {
+    if {$number == 0} {
+      set gate $inst
+      set net $output
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone$number"]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output getName]_clone$number"]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend copies $gate
+    }
+    set x 0
+    set y 0
+    foreach item $group {
+      set x [expr {$x + [lindex $item 0]}]
+      set y [expr {$y + [lindex $item 1]}]
+    }
+    set count [llength $group]
+    $gate swapMaster [[ord::get_db] findMaster [{*}$master $count]]
+    $gate setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $gate setPlacementStatus PLACED
+    incr number
+  }
+  return $copies
+}
+
 # register gates
-# A register gate with few registers drives them directly, sized to its load,
-# which saves the two buffer levels that a tree of its own would add.
+# Each register gate drives its registers directly, at most the limit below
+# to a copy within a small span, sized by load. The limits keep the routed
+# clock-pin slew under 60 ps at TT.
+proc register_gate_size {sinks} {
+  set flavour $::env(CTS_FLAVOUR)
+  if {$sinks > 12} {
+    return ICGx5_ASAP7_75t_$flavour
+  } elseif {$sinks > 6} {
+    return ICGx3_ASAP7_75t_$flavour
+  }
+  return ICGx2_ASAP7_75t_$flavour
+}
+
+proc unit_gate_size {sinks} {
+  return ICGx4_ASAP7_75t_$::env(CTS_FLAVOUR)
+}
+
 set direct_limit $::env(CTS_DIRECT_SINKS)
 set direct_nets {}
+set register_gates 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L"} continue
-  set net [[$inst findITerm GCLK] getNet]
-  set sinks [clock_sinks $net]
-  if {$sinks > $direct_limit} continue
-  if {$sinks > 32} {
-    set size ICGx5_ASAP7_75t_$flavour
-  } elseif {$sinks > 16} {
-    set size ICGx3_ASAP7_75t_$flavour
-  } else {
-    set size ICGx2_ASAP7_75t_$flavour
+  foreach gate [clone_gate $inst $direct_limit $::env(CTS_DIRECT_SPAN) {register_gate_size}] {
+    lappend direct_nets [[[$gate findITerm GCLK] getNet] getName]
+    incr register_gates
   }
-  $inst swapMaster [$db findMaster $size]
-  lappend direct_nets [$net getName]
 }
-puts "register gates without a tree: [llength $direct_nets]"
+puts "register gates after cloning: $register_gates"
+
+# unit gates
+# A unit gate with many sinks is cloned in the same way. A copy drives its
+# sinks directly unless the unit tree is asked for.
+set unit_limit $::env(CTS_UNIT_SINKS)
+set unit_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx4_ASAP7_75t_$flavour"} continue
+  if {[string match *_clone* [$inst getName]]} continue
+  foreach gate [clone_gate $inst $unit_limit $::env(CTS_UNIT_SPAN) {unit_gate_size}] {
+    lappend unit_nets [[[$gate findITerm GCLK] getNet] getName]
+  }
+}
+puts "unit gates after cloning: [llength $unit_nets]"
+if {!$::env(CTS_UNIT_TREE)} {
+  lappend direct_nets {*}$unit_nets
+}
+detailed_placement
 
 # tree nets
 # Every clock net gets a tree, except the nets of the register gates above.
@@ -65,6 +162,16 @@ set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
   -clk_nets [join $tree_nets " "] -sink_clustering_enable -repair_clock_nets \
   {*}$::env(CTS_EXTRA_ARGS)
+
+# port buffer
+# The tree's root stands among the sinks, far from the west edge, and the
+# port's own driver is weak. A strong buffer at the pin drives that wire.
+set port [$block findBTerm clk]
+set port_box [$port getBBox]
+set port_loads [get_pins -of_objects [get_nets clk] -filter "direction==input"]
+insert_buffer -net [get_nets clk] -load_pins $port_loads -buffer_cell $::env(CTS_ROOT_BUF) \
+  -location [list [expr {[$port_box xCenter] / double($dbu)}] [expr {[$port_box yCenter] / double($dbu)}]] \
+  -buffer_name clock_port -net_name clock_port_net
 detailed_placement
 
 set ::clock_tree_built 1
@@ -72,16 +179,18 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # branch balancing
-# A tree built net by net leaves the branches with fewer gates early. The
-# early registers and macros of each clock net get a delay buffer of their
-# own, sized to their number, and the pass repeats until every sink is within
-# the window below the latest arrival of the built tree, all at SS.
+# Branches with fewer levels than the rest arrive early. The tree is walked
+# from the port, and a delay chain goes in front of the highest cell whose
+# whole subtree is early, or in front of a net's early registers where their
+# siblings are not. The target is a high percentile of every sink's arrival
+# at SS rather than the single latest, and each chain lifts its subtree's
+# latest arrival to just under that target.
 proc rise_arrival {pin} {
   set latest ""
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {[regexp {\mslow\M.* clk \^ \(clock prop} [$path tag]]} {
+    if {[regexp {\mslow\M.* (clk|pclk) \^ \(clock prop} [$path tag]]} {
       set arrival [expr {[$path arrival] * 1e12}]
       if {$latest eq "" || $arrival > $latest} {
         set latest $arrival
@@ -92,11 +201,37 @@ proc rise_arrival {pin} {
   return $latest
 }
 
-proc clock_sinks_by_net {} {
-  set block [ord::get_db_block]
-  set groups {}
+proc driver_cell {net} {
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    return ""
+  }
+  return [get_cells -of_objects $driver]
+}
+
+proc clock_input {cell} {
+  foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+    if {[regexp {/(CLK|A)$} [get_full_name $pin]]} {
+      return $pin
+    }
+  }
+  error "no clock input on [get_full_name $cell]"
+}
+
+proc clock_output {cell} {
+  return [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+}
+
+proc is_leaf {pin} {
+  expr {![regexp {^(ICG|BUF|INV)} [get_property [get_cells -of_objects $pin] ref_name]]}
+}
+
+# latest arrival under every cell of the clock network
+proc subtree_latest {} {
+  set leaves {}
+  set latest {}
   set pins [all_registers -clock_pins]
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
       if {[string match *clk [[$iterm getMTerm] getName]]} {
@@ -105,50 +240,86 @@ proc clock_sinks_by_net {} {
     }
   }
   foreach pin $pins {
-    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {[regexp {^ICG} [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set arrival [rise_arrival $pin]
     if {$arrival eq ""} continue
-    set net [get_full_name [get_nets -of_objects $pin]]
-    dict lappend groups $net [list $pin $arrival]
+    dict set leaves [get_full_name $pin] $arrival
+    set net [get_nets -of_objects $pin]
+    while {[set cell [driver_cell $net]] ne ""} {
+      set key [get_full_name $cell]
+      if {![dict exists $latest $key] || [dict get $latest $key] < $arrival} {
+        dict set latest $key $arrival
+      }
+      set net [get_nets -of_objects [clock_input $cell]]
+    }
   }
-  return $groups
+  return [list $leaves $latest]
+}
+
+proc delay_chain {net pins stages} {
+  if {[llength $pins] <= 4} {
+    set last_cell BUFx2_ASAP7_75t_L
+  } elseif {[llength $pins] <= 12} {
+    set last_cell BUFx4_ASAP7_75t_L
+  } else {
+    set last_cell BUFx8_ASAP7_75t_L
+  }
+  insert_buffer -net [get_nets $net] -load_pins $pins -buffer_cell $last_cell \
+    -buffer_name clock_delay -net_name clock_delay_net
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction==output"]
+    set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+    insert_buffer -net [get_nets -of_objects $input] -load_pins $input -buffer_cell BUFx2_ASAP7_75t_L \
+      -buffer_name clock_delay -net_name clock_delay_net
+  }
 }
 
 set window $::env(CTS_BALANCE_WINDOW)
+set step $::env(CTS_DELAY_STEP)
 set inserted 0
-sta::worst_slack_cmd max
-set latest 0
-dict for {net sinks} [clock_sinks_by_net] {
-  foreach sink $sinks {
-    set latest [expr {max($latest, [lindex $sink 1])}]
-  }
-}
-for {set pass 1} {$window > 0 && $pass <= 10} {incr pass} {
+if {$window > 0} {
   sta::worst_slack_cmd max
-  set groups [clock_sinks_by_net]
-  set moved 0
-  dict for {net sinks} $groups {
+  lassign [subtree_latest] leaves latest
+  set arrivals [lsort -real [dict values $leaves]]
+  set target [lindex $arrivals [expr {int([llength $arrivals] * $::env(CTS_BALANCE_PERCENTILE) / 100.0)}]]
+  puts [format "balance target %.1f ps, window %d ps" $target $window]
+
+  # chains are planned on the whole walk, then inserted
+  set plans {}
+  set queue [list [get_nets clk]]
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
     set early {}
-    foreach sink $sinks {
-      if {[lindex $sink 1] < $latest - $window} {
-        lappend early [lindex $sink 0]
+    set early_latest 0
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      set name [get_full_name $pin]
+      if {[is_leaf $pin]} {
+        if {[dict exists $leaves $name] && [dict get $leaves $name] < $target - $window} {
+          lappend early $pin
+          set early_latest [expr {max($early_latest, [dict get $leaves $name])}]
+        }
+        continue
+      }
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {![dict exists $latest $cell]} continue
+      set deficit [expr {$target - [dict get $latest $cell]}]
+      if {$deficit > $window} {
+        lappend plans [list [get_full_name $net] [list $pin] [expr {int($deficit / $step)}]]
+      } else {
+        lappend queue [clock_output [get_cells -of_objects $pin]]
       }
     }
-    if {![llength $early]} continue
-    if {[llength $early] <= 4} {
-      set delay_buffer BUFx2_ASAP7_75t_L
-    } elseif {[llength $early] <= 12} {
-      set delay_buffer BUFx4_ASAP7_75t_L
-    } else {
-      set delay_buffer BUFx8_ASAP7_75t_L
+    if {[llength $early]} {
+      lappend plans [list [get_full_name $net] $early [expr {int(($target - $early_latest) / $step)}]]
     }
-    insert_buffer -net [get_nets $net] -load_pins $early -buffer_cell $delay_buffer \
-      -buffer_name clock_delay -net_name clock_delay
-    incr moved
   }
-  puts [format "balance pass %d: %d nets delayed towards %.1f ps" $pass $moved $latest]
-  if {!$moved} break
-  incr inserted $moved
+  foreach plan $plans {
+    lassign $plan net pins stages
+    if {$stages < 1} continue
+    delay_chain $net $pins $stages
+    incr inserted $stages
+  }
   estimate_parasitics -placement
 }
 puts "clock delay buffers: $inserted"

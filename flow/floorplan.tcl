@@ -28,15 +28,21 @@ foreach inst [$block getInsts] {
 }
 
 # outline
+# The outline stays at the RTL freeze's area, so a later change of the
+# netlist fills the same core.
 set row_height 0.27
 set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+set sized_area [expr {$cell_area + $macro_area}]
+if {$::env(FROZEN_AREA) ne ""} {
+  set sized_area $::env(FROZEN_AREA)
+}
+set core_area [expr {$sized_area / ($::env(CORE_UTILIZATION) / 100.0)}]
 set rows [expr {round(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
 set margin $::env(CORE_MARGIN)
-puts [format "cells %.0f um2 with scan flops, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "cells %.0f um2 with scan flops, macros %.0f um2, sized on %.0f um2, core %.2f x %.2f um" \
+  $cell_area $macro_area $sized_area $core_width $core_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \

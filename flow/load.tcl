@@ -8,8 +8,13 @@ proc read_libraries {} {
   }
 }
 
+# A trial reads and writes its own folder, named by STAGE_INPUT and
+# STAGE_SAVE_DIR, and leaves the flow's databases alone.
 proc load_stage {database} {
   read_libraries
+  if {[info exists ::env(STAGE_INPUT)] && $::env(STAGE_INPUT) ne ""} {
+    set database $::env(STAGE_INPUT)
+  }
   read_db $database
   read_sdc $::env(SDC_FILE)
   source $::env(SET_RC_TCL)
@@ -22,7 +27,22 @@ proc load_stage {database} {
 }
 
 proc save_stage {stage} {
-  write_db build/flow/$stage.odb
+  set folder build/flow
+  if {[info exists ::env(STAGE_SAVE_DIR)] && $::env(STAGE_SAVE_DIR) ne ""} {
+    set folder $::env(STAGE_SAVE_DIR)
+    file mkdir $folder
+  }
+  write_db $folder/$stage.odb
+}
+
+# hold buffers
+# The platform's don't-use list bars every xp67 cell, its hold buffers among
+# them. Hold repair may take those.
+proc repair_hold {margin} {
+  set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin -allow_setup_violations
+  set_dont_use $delay_cells
 }
 
 proc macro_instances {master} {

@@ -87,20 +87,123 @@ proc branch_order {instances band} {
   return [concat {*}[serpentine $centres [expr {4 * $band}]]]
 }
 
-# Each chain ends on a flop with a synchronous reset, so that the scan
-# output is known after reset in functional mode, and never on a
-# synchronizer's first stage, which the crossings check fails. The flop that
-# qualifies nearest the tail moves to the end.
-proc end_on_reset_flop {chain} {
-  for {set position [expr {[llength $chain] - 1}]} {$position >= 0} {incr position -1} {
-    set name [[lindex $chain $position] getName]
-    if {[string match *_SDFF* $name] && ![string match *first_stage* $name]} break
+# chain tails
+# Each chain ends on a flop that its clock's reset clears, so that the scan
+# output is known after reset in functional mode. Such a flop runs on the
+# ungated clock, and its D input is the reset itself or a gate in which the
+# reset is a single AND term. The search follows the reset's net through
+# buffers. A chain without such a flop of its own takes the nearest unused one
+# of another chain. A synchronizer's first stage never ends a chain, since the
+# crossings check fails it.
+proc reset_nets {name} {
+  set root [[ord::get_db_block] findNet $name]
+  if {$root eq "NULL"} {
+    error "no reset net $name"
   }
-  if {$position < 0} {
-    error "chain has no flop with a reset to end on"
+  set found [dict create [$root getName] 1]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ![dict exists $found [$output getName]]} {
+        dict set found [$output getName] 1
+        lappend queue $output
+      }
+    }
   }
-  set tail [lindex $chain $position]
-  return [concat [lreplace $chain $position $position] [list $tail]]
+  return $found
+}
+
+proc cleared_by_reset {inst clock resets} {
+  if {[[[$inst findITerm CLK] getNet] getName] ne $clock} {
+    return 0
+  }
+  if {[string match *first_stage* [$inst getName]]} {
+    return 0
+  }
+  set data [[$inst findITerm D] getNet]
+  if {[dict exists $resets [$data getName]]} {
+    return 1
+  }
+  set driver ""
+  foreach iterm [$data getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^(AND|OA)} [[$driver getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {![dict exists $resets [[$iterm getNet] getName]]} continue
+    set group [string index [[$iterm getMTerm] getName] 0]
+    set members 0
+    foreach other [$driver getITerms] {
+      if {[$other isInputSignal] && [string index [[$other getMTerm] getName] 0] eq $group} {
+        incr members
+      }
+    }
+    if {$members == 1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+# chains as {index clock members ...}, each given a tail
+proc end_on_reset_flops {chains resets} {
+  set taken {}
+  set tails {}
+  foreach {chain clock members} $chains {
+    foreach inst [lreverse $members] {
+      if {[cleared_by_reset $inst $clock [dict get $resets $clock]]} {
+        lappend taken $inst
+        dict set tails $chain $inst
+        break
+      }
+    }
+  }
+  foreach {chain clock members} $chains {
+    if {[dict exists $tails $chain]} continue
+    set nearest ""
+    foreach {other other_clock other_members} $chains {
+      if {$other_clock ne $clock} continue
+      foreach inst $other_members {
+        if {$inst in $taken || ![cleared_by_reset $inst $clock [dict get $resets $clock]]} continue
+        if {$nearest eq "" || [distance $inst [lindex $members end]] < [distance $nearest [lindex $members end]]} {
+          set nearest $inst
+        }
+      }
+    }
+    if {$nearest eq ""} {
+      error "chain $chain has no flop cleared by the reset to end on"
+    }
+    lappend taken $nearest
+    dict set tails $chain $nearest
+  }
+  set ended {}
+  foreach {chain clock members} $chains {
+    set kept {}
+    foreach inst $members {
+      if {$inst ni $taken} {
+        lappend kept $inst
+      }
+    }
+    lappend ended $chain $clock [concat $kept [list [dict get $tails $chain]]]
+    puts "chain $chain ends on [[dict get $tails $chain] getName]"
+  }
+  return $ended
 }
 
 set chains {}
@@ -109,9 +212,10 @@ set count [llength $core_flops]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $count / $core_chains}]
   set last [expr {($chain + 1) * $count / $core_chains - 1}]
-  lappend chains $chain clk [end_on_reset_flop [lrange $core_flops $first $last]]
+  lappend chains $chain clk [lrange $core_flops $first $last]
 }
-lappend chains $core_chains pclk [end_on_reset_flop [branch_order [dict get $flops pclk] $band]]
+lappend chains $core_chains pclk [branch_order [dict get $flops pclk] $band]
+set chains [end_on_reset_flops $chains [dict create clk [reset_nets core_rst_n] pclk [reset_nets presetn]]]
 
 # links
 # Each scan input takes the previous flop's output, so the chain inverts at
