@@ -20,6 +20,7 @@ all: place
 
 # own checks beside sign-off
 include scripts/gate_checks.mk scripts/phys_checks.mk
+include scripts/views.mk
 
 # content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
