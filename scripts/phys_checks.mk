@@ -12,6 +12,8 @@ POWER_SPEF ?=
 POWER_ESTIMATE ?= 0
 BUMP_ODB ?= $(CHECK_ODB)
 BUMP_PITCH ?= 40
+BUMP_PAD ?= 16
+BUMP_PHASE ?=
 
 IDLE_POWER_MAX_PCT := 15
 QUARTER_POWER_MAX_PCT := 45
@@ -58,5 +60,5 @@ power-ratio:
 
 bump-map:
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/bump_map.tcl RUN_LOG_NAME_STEM=bump_map \
-	  BUMP_ODB=$(abspath $(BUMP_ODB)) BUMP_PITCH=$(BUMP_PITCH) \
+	  BUMP_ODB=$(abspath $(BUMP_ODB)) BUMP_PITCH=$(BUMP_PITCH) BUMP_PAD=$(BUMP_PAD) BUMP_PHASE="$(BUMP_PHASE)" \
 	  BUMP_CSV=$(CURDIR)/$(CHECKS)/clu_bumps.csv BUMP_TOML=$(CURDIR)/signoff/clu.bumps.toml
