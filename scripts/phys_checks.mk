@@ -10,6 +10,7 @@ POWER_ODB ?= $(FLOW)/final.odb
 POWER_NETLIST ?=
 POWER_SPEF ?=
 POWER_ESTIMATE ?= 0
+POWER_UNITS ?= 0
 BUMP_ODB ?= $(CHECK_ODB)
 BUMP_PITCH ?= 40
 
@@ -42,11 +43,12 @@ outline-check:
 # power ratios
 # The netlist is written from the database unless one is named. Activity
 # comes from the gate-level bench, power at the typical corner.
+# POWER_UNITS=1 adds a table of power by unit and clock branch (units.txt).
 POWER_DIR := $(CHECKS)/power
 POWER_SETTINGS = CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
   RUN_SCRIPT=$(CURDIR)/scripts/power_ratio.tcl POWER_ODB=$(abspath $(POWER_ODB)) \
   POWER_DIR=$(abspath $(POWER_DIR)) POWER_SPEF=$(if $(POWER_SPEF),$(abspath $(POWER_SPEF))) \
-  POWER_ESTIMATE=$(POWER_ESTIMATE) POWER_NETLIST=$(POWER_NETLIST) \
+  POWER_ESTIMATE=$(POWER_ESTIMATE) POWER_NETLIST=$(POWER_NETLIST) POWER_UNITS=$(POWER_UNITS) \
   IDLE_POWER_MAX_PCT=$(IDLE_POWER_MAX_PCT) QUARTER_POWER_MAX_PCT=$(QUARTER_POWER_MAX_PCT)
 
 power-ratio:

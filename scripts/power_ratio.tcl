@@ -78,6 +78,66 @@ foreach inst [$block getInsts] {
   }
 }
 
+# units for the optional table
+# Cells are grouped by the first two levels of their hierarchical names.
+# Clock buffers are grouped by the nearest clock gate above them, since that
+# gate decides whether their power follows the load.
+proc clock_branch {inst} {
+  while 1 {
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        break
+      }
+    }
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      return "clk"
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return "clk"
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [file dirname [string map {\\ ""} [$driver getName]]]
+    }
+    set inst $driver
+  }
+}
+
+set units {}
+set unit_power {}
+if {[info exists ::env(POWER_UNITS)] && $::env(POWER_UNITS)} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set sta_inst [sta::find_instance $name]
+    if {[[$inst getMaster] isBlock] || [$sta_inst liberty_cell] eq "NULL"} {
+      continue
+    }
+    set plain [string map {\\ ""} $name]
+    set master [[$inst getMaster] getName]
+    if {[string match clock_delay* $name]} {
+      set unit "clock delay buffers behind [clock_branch $inst]"
+    } elseif {[regexp {^(clkbuf|clkload)} $name]} {
+      set unit "clock tree buffers behind [clock_branch $inst]"
+    } elseif {[string match ICG* $master]} {
+      set unit "clock gates"
+    } elseif {[string match hold* $name]} {
+      set unit "hold buffers"
+    } else {
+      set levels [lrange [split $plain /] 0 end-1]
+      set unit [expr {[llength $levels] ? [join [lrange $levels 0 1] /] : "top level"}]
+    }
+    lappend units $sta_inst $unit
+    dict incr unit_cells $unit
+  }
+}
+
 # activity and power of each run
 # Every dump holds the same pins, so each read replaces all of the last
 # one's activities. Macro power is taken off the total.
@@ -112,9 +172,56 @@ foreach test {workload idle quarter} {
     set macro [expr {$macro + [lindex [sta::instance_power $inst $scene] 3]}]
   }
   set cells($test) [expr {$total - $macro}]
+  foreach {inst unit} $units {
+    set power [lindex [sta::instance_power $inst $scene] 3]
+    if {[dict exists $unit_power $unit $test]} {
+      set power [expr {$power + [dict get $unit_power $unit $test]}]
+    }
+    dict set unit_power $unit $test $power
+  }
   puts [format "%s: %.3f mW in all, %.3f mW in %d macros, %.3f mW in standard cells, %d of %d pins annotated (%.1f%%)" \
     $test [expr {$total * 1e3}] [expr {$macro * 1e3}] [llength $macros] [expr {$cells($test) * 1e3}] \
     $annotated($test) $pins $share($test)]
+}
+
+if {[llength $units]} {
+  set table $folder/units.txt
+  set file [open $table w]
+  set layout "%-64s %6s %8s %8s %8s %9s %7s"
+  puts $file [format $layout unit cells full_mW quarter_mW idle_mW quarter_% idle_%]
+  set layout "%-64s %6d %8.3f %8.3f %8.3f %9.1f %7.1f"
+
+  # clock buffers are also summed over every branch
+  set totals {}
+  dict for {unit power} $unit_power {
+    if {![regexp {^(clock \S+ buffers) behind } $unit -> kind]} {
+      continue
+    }
+    set label "$kind, every branch"
+    if {![dict exists $totals $label]} {
+      dict set totals $label {workload 0.0 quarter 0.0 idle 0.0}
+    }
+    dict for {test value} $power {
+      dict set totals $label $test [expr {[dict get $totals $label $test] + $value}]
+    }
+    dict incr unit_cells $label [dict get $unit_cells $unit]
+  }
+
+  foreach group [list $unit_power $totals] {
+    set rows [lsort -real -decreasing -stride 2 -index 1 [concat {*}[lmap unit [dict keys $group] {
+      list $unit [dict get $group $unit workload]
+    }]]]
+    foreach {unit full} $rows {
+      set quarter_unit [dict get $group $unit quarter]
+      set idle_unit [dict get $group $unit idle]
+      puts $file [format $layout $unit [dict get $unit_cells $unit] [expr {$full * 1e3}] \
+        [expr {$quarter_unit * 1e3}] [expr {$idle_unit * 1e3}] \
+        [expr {$full > 0 ? 100.0 * $quarter_unit / $full : 0.0}] [expr {$full > 0 ? 100.0 * $idle_unit / $full : 0.0}]]
+    }
+    puts $file ""
+  }
+  close $file
+  puts "standard-cell power by unit in $table"
 }
 
 set failures {}
