@@ -213,11 +213,17 @@ module clu_share_unit
     end
   end
 
+  // The lane's energy moves on for every tower with a candidate, so it is held
+  // at zero while this slot is empty to keep the multiplier still.
+  logic [14:0] slot_energy;
+
+  assign slot_energy = valid[READ_STAGE] ? energy : 15'd0;
+
   // shared energy, split by energy bits
   always_ff @(posedge clk) begin
     if (valid[READ_STAGE]) begin
-      share_low <= fraction * energy[7:0];
-      share_high <= fraction * energy[14:8];
+      share_low <= fraction * slot_energy[7:0];
+      share_high <= fraction * slot_energy[14:8];
     end
   end
 
