@@ -157,12 +157,14 @@ final: $(FLOW)/final.odb
 # Every check runs, and the target fails at the end if any of them failed.
 signoff: $(FLOW)/final.odb
 	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/clu.toml --out build/signoff -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW)/final.v || status=1; \
 	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLIST=$(FLOW)/final.v || status=1; \
 	$(MAKE) --no-print-directory clock-tree-check CTS_ODB=$(FLOW)/final.odb || status=1; \
 	$(MAKE) --no-print-directory slvt-share outline-check || status=1; \
-	$(MAKE) --no-print-directory power-ratio POWER_NETLIST=$(FLOW)/final.v || status=1; \
+	$(MAKE) --no-print-directory power-ratio POWER_NETLIST=$(FLOW)/final.v POWER_UNITS=1 || status=1; \
+	$(MAKE) --no-print-directory view-check || status=1; \
 	exit $$status
 
 # continuous integration

@@ -18,6 +18,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout, and the RTL ties the scan outputs low"
 
+# hand-off views, built by make views
+[[rebuilt]]
+committed = "views/clu.lef"
+built = "build/views/clu.lef"
+
+[[rebuilt]]
+committed = "views/clu_*.lib"
+built = "build/views/clu_*.lib"
+
+[[rebuilt]]
+committed = "views/clu.bumps.toml"
+built = "build/views/clu.bumps.toml"
+
 # tower memories, two lanes by two events
 [[macro]]
 name = "fakeram7_128x64"
