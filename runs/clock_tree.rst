@@ -64,3 +64,55 @@ SS (skew 316.5 ps) and 177.2 to 431.4 ps at FF (skew 254.1 ps), and sign-off rea
 The latest sinks are the centroid table's registers behind register gates that drive up to 48 registers without a tree: their
 edges are slow once routed, which the clock-tree stage's estimate on M5 did not show. Direct drive is therefore limited too
 loosely, and the limit of 48 is the first setting to revisit.
+
+Tree by structure
+=================
+
+The first pass's tree was read again on its routed database with the extracted parasitics of the own check. Its deepest path ran
+through ten delay buffers in a row: each balancing pass had put a new buffer in front of the last one, so the early branches
+were padded by chains of ``BUFx8`` cells, and the last of them, a ``BUFx2`` sized for four registers, drove 28 fF of wire at
+184 ps of slew::
+
+     1    1.0   10.8   28.8  114.5 ^ clock_delay1063/Y (BUFx8_ASAP7_75t_L)
+     1    0.9   10.6   24.0  138.5 ^ clock_delay1836/Y (BUFx8_ASAP7_75t_L)
+     ...
+     3   27.9  183.7   88.6 1765.1 ^ clock_delay3046/Y (BUFx2_ASAP7_75t_L)
+               194.3   22.5 1787.6 ^ u_centroid_table/centroid_x[103]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+
+The tree was rebuilt in ``flow/cts.tcl`` so that every branch has the same levels:
+
+- Each register gate is cloned until a copy drives at most 16 registers within 24 um (width plus height), and every copy stands at
+  the centre of its registers and drives them without buffers. Each copy takes the original's clock, enable and test enable.
+  329 gates became about 1,400.
+- Each unit gate is cloned the same way to at most 24 sinks within 48 um, and each copy gets a small tree of its own, so a lane's
+  438 sinks no longer hang on one gate near the root.
+- A ``BUFx24`` at the ``clk`` pin drives the wire to the tree's root, which stands among the sinks.
+- The walk for balancing goes down from the port. A chain of ``BUFx2`` delay cells goes in front of the highest cell whose whole
+  subtree arrives early, or in front of a net's early registers where their siblings are not early. One chain is planned per early
+  group, as long as its deficit against the 99th percentile of all arrivals, and no chain is stacked on another.
+
+Each build below ran on the same detailed placement, except the last two rows, which ran on the placement of the closing netlist.
+Arrivals are the latest rising arrival of ``clk`` at each register and macro clock pin at SS, read by the same method as
+``make clock-tree-check``, from placement estimates with the clock wire on M5 unless a row says otherwise. The two rows of leaf
+balancing were read with ``report_clock_latency`` only, whose lower figure is the early (derated) arrival.
+
+==========================================================  =================  ============  =========================================
+build                                                       arrivals (ps)      delay cells   what it showed
+==========================================================  =================  ============  =========================================
+clones (16 and 48), tree builder's padding, no own pass     212 to 427         0             gates next to the root and one spread
+                                                                                             register gate (37 fF, 166 ps slew) apart
+clones with span limits, unit copies direct (24)            231 to 366         0             direct unit copies save a level but leave
+                                                                                             their own registers early
+clones with span limits, unit copies with a tree (48)       240 to 368         0             same spread, one level deeper
+per-net leaf balancing to the 90th percentile               256 to 381         1,739         most nets had some early registers
+as above, unit copies with a tree                           272 to 394         2,330         the leaf pass cannot stay small
+walk from the port, unit copies direct (24), window 60      267 to 374         571           direct copies still short of the rest
+walk from the port, unit copies with a tree (48)            298 to 364         354
+walk from the port, unit copies with a tree (24)            293 to 361         157           kept
+kept structure on the closing placement                     290 to 360         175
+same, global-route parasitics                               308 to 391         175           83 ps spread with the 60 ps window
+==========================================================  =================  ============  =========================================
+
+The window was then narrowed to 45 ps for the closing run. The latest arrivals are now spread over the lanes, the dividers and
+the reducer, about 30 ps above the median, and the port, the trunk and the unit copies' trees take about 200 ps of the 390. No
+build reached 350 ps at global route. The routed figures of the closing run are given below once it has run.

@@ -33,3 +33,28 @@ named here as its reason.
   ``POWER_ESTIMATE=1``). The routed figure is in the sign-off record.
 - Register names: synthesis names the divider's remainder registers after the wire ``shifted`` of the next digit, so the
   register-by-register comparison with the RTL leaves 681 registers unmatched. This is a synthesis script matter, not an RTL one.
+
+Changes after freeze
+====================
+
+=============================================  ==========================================================================
+change                                         reason
+=============================================  ==========================================================================
+one stage-valid pipeline for both dividers     The register comparison of the first whole sign-off run reported
+(``rtl/clu.sv``, ``rtl/clu_divider.sv``)       ``differs registers u_divider_y.valid``. Both dividers take the same clock,
+                                               reset, advance and input valid, so the y divider's valid pipeline always
+                                               equals the x divider's, and synthesis had merged it. One pipeline now
+                                               serves both. The bench passed 15 of 15 with latency 434 cycles and region
+                                               interval 407 cycles, as before.
+energy operand held at zero while a slot is    ``make power-ratio POWER_UNITS=1`` on the routed netlist of the first pass
+empty (``rtl/clu_share_unit.sv``)              gave each empty sharing unit in slots 1 and 2 about 0.27 mW at quarter load
+                                               (19% of its full-load power), 0.18 mW of it in the fraction-by-energy
+                                               multiplier, whose energy input moves on with the lane's pipeline for every
+                                               tower while the slot's fraction holds an old value. The bench and the
+                                               mutants passed again.
+=============================================  ==========================================================================
+
+Synthesis now reads the sources itself rather than the flow's canonical checkpoint (``flow/synth.tcl``), since the checkpoint is
+written after a purge that names the divider's remainder registers after the next digit's wire ``shifted``. On the synthesized
+netlist, ``signoff run --only rtl -D stage=synth`` then proved 11,766 of 11,768 registers, and the last two passed 64 random runs
+of 20,000 cycles.
