@@ -14,7 +14,7 @@ run                     result  checks
 ``test=border``         pass    border, plateau, saturation, overflow, no-seed and crowded cases, 294 regions
 ``test=stalls`` (2)     pass    gaps on the tower stream, random back-pressure, stalls of 500 and 700 cycles, framing
 ``test=apb``            pass    every register, unmapped addresses, writes in mid-region
-``test=reset_core``     pass    ``rst_n`` alone after odd and even write counts, access right after
+``test=reset_core``     pass    ``rst_n`` alone after odd and even write counts, access right after, each cycle of the loader tail
 ``test=reset_apb``      pass    ``presetn`` alone after odd and even write counts, access right after
 ``test=reset_min``      pass    both resets at their minimum length, random start, each cycle of a transfer
 ``test=sharpness``      pass    ``SHARPNESS`` 0, 1, 254 and 255, and the zero-sum region
@@ -45,3 +45,46 @@ The tool's proof ran out of time on both, so they stay counted as survivors.
 Each serious finding of the review was also reintroduced in a broken copy of the RTL and run through the bench, as recorded in
 ``doc/design_review.rst``. The first bench let two of them through (R8 at the ``pclk`` end, and R3 for the quarter run). The
 reset and quarter runs were extended, and both faults now fail.
+
+Survivor 112
+============
+
+A later run, ``signoff run signoff/clu.toml --only lock,design,bench,mutants,coverage -j 4``, drew a new control mutant
+that survived beside number 108::
+
+   survivor 112 (control): rtl/clu_candidate_lister.sv:213: u_loader.u_lister.chosen_valid stuck at 1
+
+``chosen_valid`` only gates ``word_write``, so the mutant writes a tower word at every loader step. In normal traffic the
+extra writes fall in the first 25 steps of a region, at address 72 (unused) and then address 0, and the region's own words
+overwrite them before the lanes read the pair. The address pipeline of the lister (``center_address``, ``present_address``,
+``chosen_address``) has no reset on its last two stages, however. A core reset that lands on the loader's last flush steps
+leaves 71 in ``present_address`` or ``chosen_address``, and the mutant writes that address at the first or second step of
+the next region. That raises ``loaded`` about 95 cycles early, and the control unit processes the region on what the tower
+memories and the event record still hold from the region before. The mutant can therefore change the cluster records.
+
+No run reset the core in the loader tail. ``test=reset_core`` now ends with a sweep: for each delay from 0 to 31 cycles
+after a region's last beat, ``rst_n`` is asserted for its minimum length and a whole region follows. Two regions of the
+``config`` case with the same configuration (0 and 10) take turns, because a repeated region would find its own data left
+in the memories and hide the fault. No case file or ``design.json`` entry changed.
+
+The mutant was applied to a copy of the repository (``word_write <= step && 1'b1``) and run with
+``signoff run signoff/clu.toml --only bench``::
+
+   FAIL  bench        14 of 15 items passed, 20 s
+           fail run/test=reset_core,seed=7: BENCH FAIL, after: ERROR 22271.975 ns cycle 17818: region 55 (case region 0)
+           record 0: expected {energy 22208 x 171 y 2 ...}, got {energy 15655 x 48 y 17 ...}
+
+A probe in that copy showed the early ``loaded`` after the resets that left 70 and 71, and 71 and 72, in
+``chosen_address`` and ``present_address``. The first form of the sweep repeated one region and passed on the mutant, which
+is why the regions alternate. On the real RTL, ``signoff run signoff/clu.toml --only lock,design,bench,mutants,coverage
+--out build/so-bench -j 4`` gave::
+
+   PASS  bench        15 of 15 items passed, 36 s
+   PASS  coverage     3 of 3 items passed, 39 s
+   PASS  mutants      2 of 2 items passed, 238 s
+   all pass 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+   control pass 95 % (at least 70), 19 of 20 caught (3 others proved equivalent)
+
+Mutant 112 is caught by ``test=reset_core,seed=7``. Number 108 still survives, as explained above. The longer
+``test=reset_core`` ends at 32 us of simulated time (9 us before), and the eleven runs took 2.1 s of wall time together.
+Coverage is unchanged at 99.36% of lines and 99.03% of branches.
