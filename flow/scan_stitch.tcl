@@ -161,61 +161,65 @@ proc distance {a b} {
   expr {abs($ax - $bx) + abs($ay - $by)}
 }
 
-# chains as {index clock members ...}, each given a tail
-proc end_on_reset_flops {chains resets} {
-  set taken {}
+# chains of one clock, each ending on a flop that the reset clears
+# The qualifying flops are taken out first, the rest is cut into equal
+# chains, and each chain takes the nearest qualifying flop as its tail. Any
+# left over join the shortest chains just ahead of their tails.
+proc build_chains {ordered count clock resets} {
   set tails {}
-  foreach {chain clock members} $chains {
-    foreach inst [lreverse $members] {
-      if {[cleared_by_reset $inst $clock [dict get $resets $clock]]} {
-        lappend taken $inst
-        dict set tails $chain $inst
-        break
-      }
+  set rest {}
+  foreach inst $ordered {
+    if {[cleared_by_reset $inst $clock $resets]} {
+      lappend tails $inst
+    } else {
+      lappend rest $inst
     }
   }
-  foreach {chain clock members} $chains {
-    if {[dict exists $tails $chain]} continue
+  if {[llength $tails] < $count} {
+    error "$clock has [llength $tails] flops cleared by its reset for $count chains"
+  }
+  set chains {}
+  set total [llength $rest]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set first [expr {$chain * $total / $count}]
+    set last [expr {($chain + 1) * $total / $count - 1}]
+    set members [lrange $rest $first $last]
     set nearest ""
-    foreach {other other_clock other_members} $chains {
-      if {$other_clock ne $clock} continue
-      foreach inst $other_members {
-        if {$inst in $taken || ![cleared_by_reset $inst $clock [dict get $resets $clock]]} continue
-        if {$nearest eq "" || [distance $inst [lindex $members end]] < [distance $nearest [lindex $members end]]} {
-          set nearest $inst
-        }
+    foreach inst $tails {
+      if {$nearest eq "" || [distance $inst [lindex $members end]] < [distance $nearest [lindex $members end]]} {
+        set nearest $inst
       }
     }
-    if {$nearest eq ""} {
-      error "chain $chain has no flop cleared by the reset to end on"
-    }
-    lappend taken $nearest
-    dict set tails $chain $nearest
+    set tails [lsearch -all -inline -not -exact $tails $nearest]
+    lappend chains [concat $members [list $nearest]]
   }
-  set ended {}
-  foreach {chain clock members} $chains {
-    set kept {}
-    foreach inst $members {
-      if {$inst ni $taken} {
-        lappend kept $inst
+  foreach inst $tails {
+    set shortest [lindex [lsort -integer [lmap chain $chains {llength $chain}]] 0]
+    set best ""
+    for {set chain 0} {$chain < $count} {incr chain} {
+      set members [lindex $chains $chain]
+      if {[llength $members] != $shortest} continue
+      if {$best eq "" || [distance $inst [lindex $members end-1]] < [distance $inst [lindex [lindex $chains $best] end-1]]} {
+        set best $chain
       }
     }
-    lappend ended $chain $clock [concat $kept [list [dict get $tails $chain]]]
-    puts "chain $chain ends on [[dict get $tails $chain] getName]"
+    set members [lindex $chains $best]
+    lset chains $best [linsert $members end-1 $inst]
   }
-  return $ended
+  return $chains
 }
 
 set chains {}
 set core_flops [branch_order [dict get $flops clk] $band]
-set count [llength $core_flops]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set first [expr {$chain * $count / $core_chains}]
-  set last [expr {($chain + 1) * $count / $core_chains - 1}]
-  lappend chains $chain clk [lrange $core_flops $first $last]
+set chain 0
+foreach members [build_chains $core_flops $core_chains clk [reset_nets core_rst_n]] {
+  lappend chains $chain clk $members
+  puts "chain $chain ends on [[lindex $members end] getName]"
+  incr chain
 }
-lappend chains $core_chains pclk [branch_order [dict get $flops pclk] $band]
-set chains [end_on_reset_flops $chains [dict create clk [reset_nets core_rst_n] pclk [reset_nets presetn]]]
+set members [lindex [build_chains [branch_order [dict get $flops pclk] $band] 1 pclk [reset_nets presetn]] 0]
+lappend chains $core_chains pclk $members
+puts "chain $core_chains ends on [[lindex $members end] getName]"
 
 # links
 # Each scan input takes the previous flop's output, so the chain inverts at

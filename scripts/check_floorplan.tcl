@@ -168,9 +168,23 @@ if {$::env(MAX_ROUTING_LAYER) ne "M7"} {
 }
 
 # scan flops
-# Every flop is a scan flop with its scan enable on scan_en, and so is the
-# test enable of every clock gate.
-set scan_enable [$block findNet scan_en]
+# Every flop is a scan flop with its scan enable on scan_en or its buffer
+# tree, and so is the test enable of every clock gate.
+set scan_enable_nets([[$block findNet scan_en] getName]) 1
+set queue [list [$block findNet scan_en]]
+while {[llength $queue]} {
+  set net [lindex $queue end]
+  set queue [lrange $queue 0 end-1]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && ![info exists scan_enable_nets([$output getName])]} {
+      set scan_enable_nets([$output getName]) 1
+      lappend queue $output
+    }
+  }
+}
 set plain 0
 set loose 0
 foreach inst [$block getInsts] {
@@ -179,7 +193,8 @@ foreach inst [$block getInsts] {
     incr plain
   }
   if {[string match SDF* $master] || [string match ICG* $master]} {
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+    set enable [[$inst findITerm SE] getNet]
+    if {$enable eq "NULL" || ![info exists scan_enable_nets([$enable getName])]} {
       incr loose
     }
   }
