@@ -4,17 +4,17 @@ load_stage build/flow/detail_route.odb
 
 set block [ord::get_db_block]
 
+define_process_corner -ext_model_index 0 X
 proc extract_routed {} {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 }
 extract_routed
 report_stage
 
 # repair round
-# Only when the extracted timing misses. The routed cells are locked, so that
-# only new and resized cells move, and every net whose pins changed loses its
-# wires for the router to connect again.
+# Only when the extracted timing misses. Cells that kept their master are
+# locked while the new and resized ones are legalized, and every net whose
+# pins changed loses its wires for the router to connect again.
 proc net_pins {block} {
   set pins {}
   foreach net [$block getNets] {
@@ -42,15 +42,17 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   set pins_before [net_pins $block]
   set masters_before [masters $block]
   remove_fillers
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-
   global_route -start_incremental
   repair_hold $::env(HOLD_SLACK_MARGIN)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name] &&
+        [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
