@@ -52,11 +52,11 @@ replace "$models/cells.v"
 
 # The clock gates' state tables are beyond read_liberty, so each gets a latch
 # by hand. Cells without Liberty (taps, fill, decap) must have no connection
-# and get an empty module.
-awk '/^ [A-Za-z_][A-Za-z0-9_]* [^ ]/ && $1 !~ /^(input|output|inout|wire|assign)$/ {
+# and get an empty module. Modules of a hierarchical netlist model themselves.
+awk '/^ +[A-Za-z_][A-Za-z0-9_]* [^ ]/ && $1 !~ /^(input|output|inout|wire|reg|assign)$/ {
   print $1, ($0 ~ /\(\);$/ ? "open" : "connected")
 }' "$netlist" | sort -u > "$models/masters.txt"
-grep -o '^module [A-Za-z0-9_]*' "$models/cells.v" rtl/models/*.sv | awk '{print $2}' | sort -u > "$models/modeled.txt"
+grep -ho '^module [A-Za-z0-9_]*' "$models/cells.v" rtl/models/*.sv "$netlist" | awk '{print $2}' | sort -u > "$models/modeled.txt"
 while read -r master use; do
   if grep -qx "$master" "$models/modeled.txt"; then
     continue
@@ -102,11 +102,16 @@ perl -e '
 replace "$folder/clu_sim.v"
 
 # gate-level bench
-# The bench and the dump wrapper are not traced. Signals and instances that
-# start with an underscore are, since yosys names its cells that way.
+# Only the netlist is traced, by scope, since tracing_off on the bench file
+# would also drop every instance below it. The bench's real variables must
+# stay out of the dump because read_vcd has no case for a real value change.
+# It takes the identifier after the value for a new token, so an identifier
+# starting with # stops the read (stoll) and one starting with 0, 1 or b can
+# silently alter another signal's activity. Signals and instances that start
+# with an underscore are traced, since yosys names its cells that way.
 bench=$folder/bench
 sim=$bench/sim
-printf '`verilator_config\ntracing_off -file "*/tb/clu_tb.sv"\ntracing_off -file "*/scripts/power_ratio.sv"\n' > "$folder/trace.vlt.new"
+printf '`verilator_config\ntracing_off -scope "*"\ntracing_on -scope "power_ratio.bench.dut*"\n' > "$folder/trace.vlt.new"
 replace "$folder/trace.vlt"
 sources=("$folder/trace.vlt" "$models/cells.v" "$models/extra.v" rtl/models/*.sv rtl/clu_pkg.sv "$folder/clu_sim.v" tb/clu_tb.sv scripts/power_ratio.sv)
 rebuild=0
@@ -158,6 +163,8 @@ for test in workload idle quarter; do
   [ "$(grep -E '^FIGURE \S+_(start|end)_ns ' "$folder/$test.dump.log")" = "$window" ] \
     || fail "$test run with the dump moved its window"
   grep -qx '$timescale 1ps $end' "$dump" || fail "$dump is not in ps"
+  real=$(sed '/^\$enddefinitions/q' "$dump" | grep -m 1 '^ *\$var real ' || true)
+  [ -z "$real" ] || fail "$dump holds a real variable, which read_vcd cannot parse: $real"
   [ "$(tail -n 1 "$dump")" = "#$cut" ] || fail "$dump ends before $to ns"
   echo "$test: window $from to $to ns, $(du -m "$dump" | cut -f1) MB dumped in $((SECONDS - start)) s"
 done

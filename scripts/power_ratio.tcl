@@ -144,8 +144,25 @@ if {[info exists ::env(POWER_UNITS)] && $::env(POWER_UNITS)} {
 set scene [sta::cmd_scene]
 foreach test {workload idle quarter} {
   set dump $folder/$test.vcd
-  if {![file exists $dump]} {
-    stop "no activity file $dump"
+  set log $folder/$test.dump.log
+  if {![file exists $dump] || ![file exists $log]} {
+    stop "no activity file $dump or no run log $log"
+  }
+
+  # read_vcd takes a dump cut short without complaint, so each dump must end
+  # exactly at the end of its window
+  set window_end ""
+  set file [open $log]
+  foreach line [split [read $file] \n] {
+    regexp {^FIGURE \S+_end_ns (\S+)$} $line -> window_end
+  }
+  close $file
+  set file [open $dump]
+  seek $file [expr {max(0, [file size $dump] - 64)}]
+  set last [lindex [split [string trim [read $file]] \n] end]
+  close $file
+  if {$window_end eq "" || $last ne "#[expr {round($window_end * 1000)}]"} {
+    stop "$dump does not end at the end of its window ($window_end ns), its last line is $last"
   }
   read_vcd -scope power_ratio/bench/dut $dump
 
