@@ -129,72 +129,79 @@ clocked. A register sits behind at most two gates, a unit gate and a register ga
 ====================  ==========================================================  ===============================
 level                 cells                                                       drives
 ====================  ==========================================================  ===============================
-root and trunk        ``BUFx24_ASAP7_75t_SL`` root buffer, SLVT trunk buffers     unit gates, tower-memory gates,
-                                                                                  6 register gates, 40 registers
-unit gates (5)        loader, lane 0, lane 1, reduce, output, ``ICGx4`` SLVT      register gates, bank gates,
-                                                                                  registers of the unit
-memory gates (16)     one per tower memory on the trunk, a read and a write gate  one macro clock pin each
-                      per bank below its lane gate, ``ICGx4`` SLVT
-register gates (329)  inferred by synthesis from the RTL's enables                up to 48 registers directly,
-                                                                                  more through a subtree
-registers             11,626 scan flops, 11,536 on ``clk`` and 90 on ``pclk``
+port buffer           ``BUFx24_ASAP7_75t_SL`` at the ``clk`` pin                  the wire to the tree's root
+root and trunk        ``BUFx24`` root, ``BUFx8`` to ``BUFx16f`` trunk, SLVT       unit-gate copies, tower-memory
+                                                                                  gates, root register gates,
+                                                                                  40 registers
+unit gates            loader, lane 0, lane 1, reduce, output, ``ICGx4`` SLVT,     a small tree to register gates,
+                      cloned to at most 24 sinks within 48 um each                bank gates and registers
+memory gates (16)     one per tower memory, a read and a write gate per bank,     one macro clock pin each
+                      ``ICGx4`` SLVT
+register gates        inferred by synthesis from the RTL's enables, cloned to     their registers directly
+                      at most 16 registers within 24 um, ``ICGx2`` to ``ICGx5``
+delay chains          ``BUFx2`` chains, LVT, one in front of each early branch    the early branch
+registers             11,622 scan flops, 11,532 on ``clk`` and 90 on ``pclk``
 ====================  ==========================================================  ===============================
 
 The unit gates and memory gates are written in the RTL as ``clu_clock_gate`` (an RVT ``ICGx2``), and ``flow/cts.tcl`` swaps them
-to ``ICGx4`` in the tree's SLVT flavour because each drives a large branch. A register gate that drives at most 48 registers is
-sized to its load (``ICGx2`` up to 16 registers, ``ICGx3`` up to 32, ``ICGx5`` above) and drives them without a tree, which saves
-the two buffer levels of a subtree. The other register gates keep their ``ICGx1`` and get a subtree. ``scan_en`` drives the test
-enable of every gate, so all gates are open during shift. ``pclk`` enters on the south edge (x = 53.196, M5) and drives 10
-registers and 4 register gates.
+to ``ICGx4`` in the tree's SLVT flavour. Every gate is then cloned: the sinks of its output are halved across their longer side
+until each part is small enough, and each part gets a copy of the gate at its centre, with the same clock, enable and test
+enable, so all copies gate exactly as the original. A register-gate copy drives its registers without buffers, which keeps the
+clock-pin slew low, and a unit-gate copy gets a small tree from the tree builder. ``scan_en`` drives the test enable of every
+gate, so all gates are open during shift. ``pclk`` enters on the south edge (x = 53.196, M5).
 
-The tree builder runs without its own insertion-delay padding. Instead, ``flow/cts.tcl`` balances the branches after the build.
-The early registers and macro clock pins of each clock net get one delay buffer, sized to their number, pass by pass, until every
-sink arrives within 40 ps of the latest arrival of the built tree at SS. The target is fixed before the first pass, because a
-target that followed the latest arrival crept up with each pass. In the routed database of the whole sign-off run the tree holds
-745 clock buffers (320 ``BUFx24`` and 425 ``BUFx16f``, SLVT) and 2,609 delay buffers (LVT ``BUFx2`` to ``BUFx8``). The
-tower-memory gates hang on the trunk, so each tower memory's clock pin, which would otherwise arrive first, sits behind eight to
-ten ``BUFx2`` delay buffers.
+The tree builder runs with its insertion-delay model and ``-balance_levels``. After the build, ``flow/cts.tcl`` walks the tree
+from the port and puts one chain of ``BUFx2`` delay cells in front of the highest cell whose whole subtree arrives more than the
+balancing window below the target, or in front of a net's early registers where their siblings are not early. The target is the
+99th percentile of all clock-pin arrivals at SS, so that a single late register does not set it. Each chain is as long as the
+deficit divided by the delay of one cell, and no chain is stacked on another. The memories' clock pins are balanced in the same
+walk, through their gates.
 
 Tree settings
 -------------
 
-==============================  =========================================  ======================
-setting                         value                                      ``flow/config.mk``
-==============================  =========================================  ======================
-clock buffers                   ``BUFx8``, ``BUFx12f``, ``BUFx16f``, SLVT  ``CTS_BUF_LIST``
-root buffer                     ``BUFx24``, SLVT                           ``CTS_ROOT_BUF``
-wire estimate during the build  M5                                         ``CTS_CLOCK_LAYER``
-builder's own padding           off (``-no_insertion_delay``)              ``CTS_EXTRA_ARGS``
-register gates without a tree   at most 48 registers                       ``CTS_DIRECT_SINKS``
-balancing window                40 ps below the latest arrival at SS       ``CTS_BALANCE_WINDOW``
-insertion and skew limits       350 ps and 80 ps                           ``CTS_LATENCY_LIMIT``,
-                                                                           ``CTS_SKEW_LIMIT``
-==============================  =========================================  ======================
+==============================  ===============================================  ==========================
+setting                         value                                            ``flow/config.mk``
+==============================  ===============================================  ==========================
+clock buffers                   ``BUFx8``, ``BUFx12f``, ``BUFx16f``, SLVT        ``CTS_BUF_LIST``
+root buffer                     ``BUFx24``, SLVT                                 ``CTS_ROOT_BUF``
+wire estimate during the build  M5                                               ``CTS_CLOCK_LAYER``
+builder options                 ``-balance_levels``                              ``CTS_EXTRA_ARGS``
+register-gate copies            at most 16 registers within 24 um                ``CTS_DIRECT_SINKS``,
+                                                                                 ``CTS_DIRECT_SPAN``
+unit-gate copies                at most 24 sinks within 48 um, with a tree       ``CTS_UNIT_SINKS``,
+                                                                                 ``CTS_UNIT_SPAN``,
+                                                                                 ``CTS_UNIT_TREE``
+balancing                       window 45 ps below the 99th percentile at SS,    ``CTS_BALANCE_WINDOW``,
+                                24 ps a delay cell                               ``CTS_BALANCE_PERCENTILE``,
+                                                                                 ``CTS_DELAY_STEP``
+insertion and skew limits       350 ps and 80 ps                                 ``CTS_LATENCY_LIMIT``,
+                                                                                 ``CTS_SKEW_LIMIT``
+==============================  ===============================================  ==========================
 
 Insertion budget
 ----------------
 
 The limits are an insertion delay of at most 350 ps and a skew of at most 80 ps over every register and macro clock pin, at SS and
 FF with the late derate, so that the top level can balance 24 copies without padding. The clock-pin slew must stay within 60 ps at
-TT. The plan budgets the deepest branch (port, trunk, unit gate, the unit's tree, a register gate, the flop) as below. The column
-"reached" is the deepest branch of the LVT clock-cell build of ``runs/clock_tree.rst`` (estimated parasitics at SS), where the
-lane branch ran through three levels of lane tree before its register gate.
+TT. The deepest branch runs from the port through the port buffer, the wire to the tree's root, the trunk, a unit-gate copy and
+its small tree, and a register-gate copy to the flop. The column "reached" reads the latest path of the closing placement's tree
+at SS with placement estimates (``runs/clock_tree.rst``).
 
 =========================================  ===========  ===========
 stage                                      plan (ps)    reached (ps)
 =========================================  ===========  ===========
-port and its wire                          30           60.1
-trunk on M5 and above                      100          112.4
-unit gate                                  35           75.8
-unit tree to the register gate             60           150.0
-register gate                              55           37.7
-register gate to the flop                  30           69.0
-total                                      310          505.0
+port, port buffer and the wire to the root 30           86
+trunk on M5 and above                      100          55
+unit gate                                  35           26
+unit tree to the register gate             60           65
+register gate to the flop                  85           28
+total                                      310          260 to 360
 with the 5% late derate                    325
 =========================================  ===========  ===========
 
-The lane gate feeds 338 registers, 94 register gates and 6 bank gates over half of the core, so its tree is about three levels
-deep on its own. That branch, not the trunk, decides the insertion delay.
+The wire from the west pin to the root among the sinks is the largest single item. The register-gate copies cost less than the
+plan, and the unit-gate copies' trees about as much, so the deepest branch stands about 35 ps above the plan's 325 ps.
 
 Figures
 -------

@@ -4,9 +4,14 @@ load_stage build/flow/detail_route.odb
 
 set block [ord::get_db_block]
 
+# Extraction annotates one corner, so its SPEF is read back into each.
 define_process_corner -ext_model_index 0 X
 proc extract_routed {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef build/flow/eco.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner build/flow/eco.spef
+  }
 }
 extract_routed
 report_stage
@@ -37,7 +42,7 @@ proc masters {block} {
 
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-puts [format "routed slack before repair: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+puts [format "routed slack before repair: setup %.1f ps, hold %.1f ps" [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
 if {$setup_slack < 0 || $hold_slack < 0} {
   set pins_before [net_pins $block]
   set masters_before [masters $block]
