@@ -7,56 +7,135 @@ hard block of 230.904 x 116.640 um with ten memory macros, its own ``clk``, ``pc
 own bumps on a 40 um pitch. The sizes, budgets and margins quoted here are derived in :doc:`physical_plan`.
 
 The block is not signed off. Figures marked "whole sign-off run" come from ``signoff run signoff/clu.toml -D stage=prelim
---record`` on the detailed-route database, recorded in ``runs/signoff.rst``. Pin and bump positions were read from the same
-database. Coordinates are in um from the lower left corner of a copy in R0.
+--record`` on the first pass's detailed-route database, recorded in ``runs/signoff.rst``. Figures marked "first pass" come from
+other checks on that database, and the closing run's figures will replace both. Coordinates are in um from the lower left corner
+of a copy in R0.
 
 Views
 =====
 
-``make views`` builds every hand-off view into ``build/views`` from the final stage's database.
+``make views`` (``scripts/views.mk``) builds the hand-off views into ``build/views`` from the final stage's database
+(``VIEWS_ODB``, ``build/flow/final.odb`` unless named), and ``make signoff`` builds them before the sign-off runs.
 
-==============================  ===========================================================================================
-view                            content
-==============================  ===========================================================================================
-LEF abstract                    outline, signal pins on M4 and M5, supply pins on M9
-Liberty, SS, TT and FF          timing model of the block at one corner each, written in a timing session that holds that
-                                corner alone, from an SDC without ``set_driving_cell``
-SPEF, SS, TT and FF             extracted parasitics of the routed block at each corner
-netlist for timing              final netlist without the physical-only cells
-netlist for LVS                 final netlist with the physical-only cells that the layout holds
-GDS                             the block streamed with the platform's layer map
-SDC, ``func`` and ``scan``      constraints of each mode
-bump map                        name, net and position of every bump, as ``make bump-map`` writes it
-==============================  ===========================================================================================
+==================================  ==============================  ==============================================================
+file                                written by                      content
+==================================  ==============================  ==============================================================
+``clu.lef``                         ``scripts/views_abstract.tcl``  outline, signal pins on M4 and M5, supply pins on M9, M1 to M8
+                                                                    obstructed over the whole outline
+``clu_lvs.v``                       ``scripts/views_abstract.tcl``  netlist with supply pins and the physical-only cells, for LVS
+                                                                    at the top
+``clu_ss.lib``, ``_tt``, ``_ff``    ``scripts/views_timing.tcl``    timing model at one corner, on extracted parasitics
+``clu_ss.spef``, ``_tt``, ``_ff``   ``scripts/views_timing.tcl``    extracted parasitics of the routed block
+``clu_func_ss.sdc`` to              ``scripts/views_timing.tcl``    the block's port constraints of each mode and corner, referred
+``clu_scan_ff.sdc``                                                 to its clock ports
+``clu.v``                           copy of ``build/flow/final.v``  netlist without taps, fillers and decaps
+``clu.gds``                         copy of the final GDS           the block streamed with the platform's layer map
+``clu.bumps.toml``                  copy of                         feed points of every bump pad, with the array's pitch, pad and
+                                    ``signoff/clu.bumps.toml``      phase in its header
+==================================  ==============================  ==============================================================
 
-The timing models are written without a driving cell, so that their input arcs start at the pin and the top level times its own
-driver and wire into the pin once. The kit has no layout for ``fakeram7_128x64`` and ``fakeregfile_64x64``, so the GDS holds them
-as empty cells and LVS treats them as black boxes. Copies of the LEF, Liberty, SDC and bump map are committed under ``views/``.
-GDS, netlists and SPEF are handed over from ``build/views`` and are never committed.
+The LEF, the three Liberty files and the bump map are committed under ``views/``, and the sign-off compares each with the copy in
+``build/views``. SDC, SPEF, netlists and GDS are handed over from ``build/views`` and are never committed. The committed copies
+were built from the first pass's routed database, so the LEF still holds that database's M9 straps (1.6 um on an 8 um pitch) and
+the bump map is the first one-point-a-bump map. The closing run's ``make views`` replaces them. The kit has no layout for
+``fakeram7_128x64`` and ``fakeregfile_64x64``, so the GDS holds them as empty cells and LVS treats them as black boxes.
+
+Timing models
+-------------
+
+Each corner is written in a session that loads that corner alone. With the slow and fast corners both loaded, the fast model's
+``cluster_valid`` clock-to-output came out 824 ps, against 468 ps with the fast corner alone (views built on the first pass's
+routed database). The session reads the functional SDC without ``set_driving_cell``, since ``write_timing_model`` would count the
+clock port's driver into every arc, propagates the clocks and extracts the parasitics of its corner. Input arcs therefore start at
+the pin, and the top level times its own driver and wire into the pin once.
+
+The models need the following care at the top level (views built on the first pass's routed database):
+
+- ``write_timing_model`` keeps one clock-to-output arc per transition, the late one. A hold check at the top through an output
+  is therefore optimistic by the difference between the block's late and early paths to that port, given below. The top level
+  must time hold at those ports from the block's flat netlist and SPEF, or add that much margin.
+- The models carry no OCV derate and no clock uncertainty. The top level adds its own.
+- Each output pin carries the capacitance of its internal net (30.25 fF on ``cluster_data[45]`` at SS), which the top level
+  sees as load in addition to its own wire.
+
+=================  ==========================================
+output             hold optimism through the model
+=================  ==========================================
+``cluster_valid``  up to 299 ps at SS, 125 ps at FF
+``cluster_data``   14 to 20 ps
+=================  ==========================================
+
+The late path to ``cluster_valid`` starts at ``u_control/reset_port`` and passes an OR3, and the early path starts at
+``u_output/head_valid``.
+
+Port constraints
+----------------
+
+``clu_func_<corner>.sdc`` and ``clu_scan_<corner>.sdc`` restate the block's port delays against its clock ports. Each input delay
+is increased and each output delay reduced by the block's mean clock insertion at that corner, which is the mean over the
+register clock pins midway between early and late arrival. The insertion is taken with ``scan_en`` low in both modes, since
+OpenSTA passes no clock through a clock gate whose test enable is held at 1, and the tree is the same in shift. Clocks, clock
+uncertainty, case analysis and the port delays are kept. Internal exceptions, derates, drivers and loads stay with the block.
+
+=======  ==================  ===================
+corner   ``clk`` (ps)        ``pclk`` (ps)
+=======  ==================  ===================
+SS       396.5               75.8
+TT       324.0               58.4
+FF       286.8               49.6
+=======  ==================  ===================
+
+These insertions were measured on the first pass's routed database, and the closing run's port SDCs will carry their own.
+
+View check
+----------
+
+``make view-check`` (``scripts/view_check.tcl``) reads the committed LEF and Liberty files back against the flat block at SS, TT
+and FF, each corner in its own session, and fails if any corner fails. ``make signoff`` runs it after the sign-off. The LEF must
+be a BLOCK of the die's size with every port of the block at the same layer and shapes, supply pins on M9 alone, M1 to M8
+obstructed over the whole outline and no obstruction on M9. The model must have one pin per port. On the tower and cluster stream
+ports, the setup and hold times of the inputs and the late clock-to-output delays are timed on the model and on the flat block
+with this build's SPEF, with the clock at its port, zero port delays, no uncertainty or derate and 10 fF on every output. Each
+must agree within 5 ps or 3%, whichever is larger. The flat block's early clock-to-output delays are reported beside the model's
+late ones and not judged, since the model has no early arc.
 
 Placing copies
 ==============
 
 A copy can stand in R0 or MX. R0 is the designed orientation, with the tower stream and ``clk`` on the west edge, the cluster
-stream on the east edge and the APB and scan ports on the south edge. MX moves the APB and scan ports to the north edge and keeps
-the bump map unchanged, because the bump rows and the checkerboard are symmetric about the block's horizontal centre line. MY and
-R180 swap the west and east edges and move every bump to a bump of the other net, so they are not used.
+stream on the east edge and the APB and scan ports on the south edge. MX moves the APB and scan ports to the north edge. MY and
+R180 swap the west and east edges, so they are not used.
 
 The block's signals use M1 to M7 and its power mesh uses M8 and M9, so no top-level wire crosses a copy. Top-level signals run in
 the channels between copies.
 
-On a chip bump array of 40 um in the same checkerboard, each copy must stand so that its bump A1, at (15.452, 18.320) in R0, lands
-on a chip VDD bump. Two copies then both keep the checkerboard when their origins differ by whole bump pitches, and the number of
-pitches along x plus the number along y is even. Copies cannot abut, since the die is 5.77 pitches wide and 2.92 pitches high.
-Copies 240 um apart along x (six pitches) leave 9.096 um between dies. Rows 160 um apart (four pitches) leave 43.36 um, and rows
-120 um apart (three pitches) leave 3.36 um but must also be offset by 40 um along x.
+On a chip bump array of 40 um in the same checkerboard, each copy must stand so that its bump A1, at (8, 14) in the block's own
+frame, lands on a chip VDD bump. The map is a checkerboard on the chip's pitch, so every other bump then lands on a bump of its
+own net in any orientation. This was checked by placing the 18 bumps of the map in R0, MX, MY and R180. In MX, bump A1 stands at
+(8, 102.64) from the copy's lower left corner and the bump rows at y = 22.64, 62.64 and 102.64, so an MX copy's origin stands 8.64
+um lower against the chip's bump rows than an R0 copy's. Copies cannot abut, since the die is 5.77 pitches wide and 2.92 pitches
+high. The closest placements that keep every bump on its net are:
+
+=====================  ==========================  =============
+copies                 step between origins (um)   gap (um)
+=====================  ==========================  =============
+R0 beside R0           240 along x                 9.096
+R0 above R0            160 along y                 43.36
+R0 above R0            120 along y, 40 along x     3.36
+MX above R0            151.36 along y              34.72
+R0 above MX            128.64 along y, 40 along x  12.00
+=====================  ==========================  =============
+
+Two MX copies follow the same steps as two R0 copies. In the last row the two copies' APB and scan edges face each other across
+the gap.
 
 Pins
 ====
 
 Signal pins are 0.084 um deep and 0.024 um wide, on M4 on the west and east edges and on M5 on the south edge. The positions below
-are the centres of the pins along their edge. The pins of a bus are not in bit order, since each pin stands next to its logic, and
-the LEF gives the position of every pin. A rebuild can move a pin within its edge's stretch (:doc:`physical_plan`, Pins).
+are the centres of the pins along their edge, read from the first pass's routed database. The pins of a bus are not in bit order,
+since each pin stands next to its logic, and the LEF gives the position of every pin. A rebuild can move a pin within its edge's
+stretch (:doc:`physical_plan`, Pins).
 
 =====  ====================  =====  =====  =====================
 edge   port                  pins   layer  position
@@ -86,8 +165,9 @@ south  ``scan_in``           9      M5     x = 49.164 to 49.932
 south  ``scan_out``          9      M5     x = 70.284 to 71.052
 =====  ====================  =====  =====  =====================
 
-The north edge has no signal pin. The supply pins are the M9 straps, 1.6 um wide and running from y = 1.071 to 115.880, 28 for VDD
-centred at x = 5.88 + 8k and 29 for VSS centred at x = 3.08 + 8k.
+The north edge has no signal pin. The supply pins are the M9 straps, 2 um wide on a 6.08 um pitch and running the height of the
+core, 37 for VDD centred at x = 6.12 + 6.08k and 38 for VSS centred at x = 3.08 + 6.08k. These were read from the grid that
+``runs/ir.rst`` rebuilt on the first pass's routed database, and follow from the core outline alone.
 
 Clock
 =====
@@ -96,22 +176,24 @@ Clock
 The top level balances 24 copies by bringing ``clk`` to each copy's pin at the same time, since every copy carries the same tree.
 Against the top level's other sinks, a copy's registers see the edge one insertion delay after its pin.
 
-=======  ========================  ==========  ===========  ========================  ===========
-corner   ``clk`` arrival           ``clk``     ``clk``      ``pclk`` arrival          ``pclk``
-         (ps)                      skew (ps)   mean (ps)    (ps)                      mean (ps)
-=======  ========================  ==========  ===========  ========================  ===========
-SS       298.7 to 615.2            316.5       417          54.2 to 107.0             84
-TT       not measured in the       not         336          not measured in the       64
-         whole sign-off run        measured                 whole sign-off run
-FF       177.2 to 431.4            254.1       295          35.8 to 68.9              54
-=======  ========================  ==========  ===========  ========================  ===========
+The tree has been rebuilt since the first pass (:doc:`physical_plan`, Clock structure). The routed figures below are the first
+pass's, from ``make clock-tree-check`` on its routed database, over every register and macro clock pin with extracted parasitics
+and the 5% late derate.
 
-Arrivals and skew come from ``make clock-tree-check`` on the routed database of the whole sign-off run, over every register and
-macro clock pin with extracted parasitics and the 5% late derate. The mean arrivals over the registers come from the whole
-sign-off run (``clocks``). The specification holds the ``clk`` insertion delay to 350 ps and its skew to 80 ps at SS and FF, so
-that the top level can balance the copies against its own sinks without padding. The routed tree misses both. Until it meets them,
-the top level must delay its own sinks on paths to and from the block, or carry the difference in its timing, by up to 265 ps at
-SS against the latest sink.
+=======  ========================  ==========  ========================
+corner   ``clk`` arrival (ps)      ``clk``     ``pclk`` arrival (ps)
+                                   skew (ps)
+=======  ========================  ==========  ========================
+SS       298.7 to 615.2            316.5       54.2 to 107.0
+FF       177.2 to 431.4            254.1       35.8 to 68.9
+=======  ========================  ==========  ========================
+
+The specification holds the ``clk`` insertion delay to 350 ps and its skew to 80 ps at SS and FF, so that the top level can
+balance the copies against its own sinks without padding. The first pass's tree missed both, and with it the top level would have
+to delay its own sinks on paths to and from the block, or carry the difference in its timing, by up to 265 ps at SS against the
+latest sink. The rebuilt tree read 290 to 360 ps at SS at the clock-tree stage of the closing placement, and 308 to 391 ps with
+global-route parasitics (``runs/clock_tree.rst``). Its routed figures are not yet measured. The mean insertion from which the port
+budgets count is given under Views (Port constraints).
 
 Resets
 ======
@@ -135,7 +217,7 @@ budget below, so a reset that several copies take from one source is timed to ev
 Port budgets
 ============
 
-Every budget counts from the block's mean register clock arrival at each corner (the mean columns above), not from its clock pin.
+Every budget counts from the block's mean register clock arrival at each corner (Views, Port constraints), not from its clock pin.
 An input may arrive up to its budget after that reference edge, and the logic outside may take up to its budget from an output to
 the next edge. Minimum delays are 0, so an input may change no earlier than the reference edge, and an output may change as soon
 as it. The block's constraints assume a ``BUFx4_ASAP7_75t_L`` driving each input and 10 fF on each output.
@@ -154,9 +236,11 @@ every port                                        scan  own    2 ns (20% of the 
 ``clk`` and ``pclk`` are asynchronous inside the block, and every crossing between them is internal. No port is timed against the
 other clock.
 
-Fifty-one ports meet logic without a buffer (whole sign-off run, ``electrical``), among them ``cluster_ready`` and ``paddr``, and
-``scan_en`` reaches 11,977 scan-enable pins directly. Their input capacitance in the model is that of the logic behind them, and
-``scan_en`` presents the load of all its pins until the block buffers it. Both items are open in ``signoff/pending``.
+Every port that switches meets a buffer at its pin, placed by the repair stage, and ``scan_en`` drives a buffer tree that the same
+stage builds. In the first pass 51 ports met logic without a buffer and ``scan_en`` reached 11,977 scan-enable pins directly
+(whole sign-off run, ``electrical``). The committed models were built from that database, so they give ``scan_en`` an input
+capacitance of 14.07 pF at SS and the other unbuffered inputs that of the logic behind them, until the closing run's views replace
+them.
 
 Power and bumps
 ===============
@@ -165,33 +249,52 @@ A copy draws 63.49 mW at full load at TT, 42.15 mW of it in the memories (whole 
 0.70 V. The 24 copies draw 1.52 W at full load. The memories' share rests on their typical-only views and on the stated 3 mW and 2
 mW per macro, so the figures are estimates.
 
-==========  ==========  ==========  ==========  ===========  ===========  ===========
-row (y)     1 (15.452)  2 (55.452)  3 (95.452)  4 (135.452)  5 (175.452)  6 (215.452)
-==========  ==========  ==========  ==========  ===========  ===========  ===========
-C (98.320)  VDD         VSS         VDD         VSS          VDD          VSS
-B (58.320)  VSS         VDD         VSS         VDD          VSS          VDD
-A (18.320)  VDD         VSS         VDD         VSS          VDD          VSS
-==========  ==========  ==========  ==========  ===========  ===========  ===========
+Each copy has 18 bumps of the chip's 40 um array, each a round pad 16 um across, with VDD and VSS in a checkerboard.
 
-The columns are headed by their x coordinate. Bump A1 sets the phase of the map, VDD at an even sum of row and column indices. The
-sign-off feeds each bump as one point of 1.6 x 1.6 um on the M9 strap of its net nearest to the bump.
+=========  =======  ========  ========  =========  =========  =========
+row (y)    1 (8)    2 (48)    3 (88)    4 (128)    5 (168)    6 (208)
+=========  =======  ========  ========  =========  =========  =========
+C (94)     VDD      VSS       VDD       VSS        VDD        VSS
+B (54)     VSS      VDD       VSS       VDD        VSS        VDD
+A (14)     VDD      VSS       VDD       VSS        VDD        VSS
+=========  =======  ========  ========  =========  =========  =========
 
-The block's drop limit covers the drop from its bumps to its cells: 2.4% on each rail at full-load power, which is the
-specification's 3% at 1.25 times full load. The whole sign-off run read 2.67% on VDD and 2.43% on VSS, both missed, and both
-estimates for the reason above. Any drop in front of the bumps, in the package and the bumps themselves, adds to the block's and
-falls to the chip's own budget.
+The columns are headed by their x coordinate. VDD takes the bumps whose row and column indices add up to an even number, and a
+bump belongs to the block when its centre lies on the die. ``make bump-map`` chose the array's phase from the memory positions,
+which puts the rows over the south and north memory rows (:doc:`physical_plan`, Bump map). The sign-off feeds each pad through
+every M9 strap of its net under it, one point a micron along the strap, 293 points on VDD and 300 on VSS. If the chip's array
+falls on a copy at another phase, ``make bump-map BUMP_PHASE="x y"`` writes the map for that phase, and the static drop must be
+checked again with it.
+
+The block's drop limit covers the drop from its bumps to its cells, 2.4% on each rail at full-load power (:doc:`physical_plan`,
+Static drop). The trials of ``runs/ir.rst`` rebuilt the grid on the first pass's routed database:
+
+=============================================  ======  ======  ================================================
+bump map and M8 and M9 straps                  VDD %   VSS %   run
+=============================================  ======  ======  ================================================
+one point a bump, 1.6 um on an 8 um pitch      2.67    2.43    whole sign-off run (``ir``)
+pads at (8, 14), 2 um on a 6.08 um pitch       0.93    1.25    ``runs/ir.rst``, ``so-ir-after``
+pads at (79, 39.5), same grid                  1.98    1.98    ``runs/ir.rst``, ``so-ir-g1p79395``
+=============================================  ======  ======  ================================================
+
+The second row is the map in ``signoff/clu.bumps.toml``, and the third the worst of the phases tried. Any drop in front of the
+bumps, in the package and the bumps themselves, adds to the block's and falls to the chip's own budget. At the worst phase found
+0.42% of the 2.4% is left for it, and at the committed phase 1.47% on VDD and 1.15% on VSS. Phases between those tried were not
+run, and the figures are estimates for the reason above.
 
 Scan
 ====
 
-Each copy has nine chains, each from ``scan_in[N]`` to ``scan_out[N]``. Chains 0 to 7 run on ``clk`` with 1,442 flops each, and
-chain 8 runs on ``pclk`` with 90 flops. Shift runs at up to 100 MHz on both clocks with ``scan_en`` high, which also opens every
-clock gate, and ``scan_en`` must be low in functional mode. Every chain has an even length, so ``scan_out[N]`` repeats
-``scan_in[N]`` with the same polarity after exactly the chain's length. The order of each chain is written by the scan stitch
-stage to ``build/flow/scan_chains.tsv``.
+Each copy has nine chains, each from ``scan_in[N]`` to ``scan_out[N]``. Chains 0 to 7 run on ``clk`` and share its 11,532 flops,
+1,441 or 1,442 a chain, and chain 8 runs on ``pclk`` with 90 flops. Shift runs at up to 100 MHz on both clocks with ``scan_en``
+high, which also opens every clock gate, and ``scan_en`` must be low in functional mode. A chain of even length returns
+``scan_in[N]`` at ``scan_out[N]`` after exactly the chain's length, and a chain of odd length returns its complement, since the
+kit's scan flop has only an inverting output. The order and length of each chain are written by the scan stitch stage to
+``build/flow/scan_chains.tsv``.
 
-Six chains end on a flop whose synchronous clear is not the core reset, so their ``scan_out`` is unknown after a functional reset
-until a shift has run (``make four-state``, whole sign-off run). This item is open in ``signoff/pending``.
+Each chain ends on a flop that its clock's reset clears, the core reset on ``clk`` and ``presetn`` on ``pclk``, so every
+``scan_out`` is known after a functional reset. In the first pass six chains ended on a flop without such a clear, and their
+``scan_out`` stayed unknown after reset (``make four-state``, whole sign-off run).
 
 Memories with typical-only timing
 =================================

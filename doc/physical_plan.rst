@@ -8,9 +8,10 @@ Lane 0 and its macros take the north half of the core and lane 1 the south half.
 power mesh that is fed from bumps on a 40 um pitch over the block. The implementation uses ``CANDIDATES`` = 3, so the block holds
 ten macros: four ``fakeram7_128x64`` tower memories and six ``fakeregfile_64x64`` partial-sum banks.
 
-Figures marked "whole sign-off run" come from ``signoff run signoff/clu.toml -D stage=prelim --record`` on the detailed-route
-database, recorded in ``runs/signoff.rst``. Layout coordinates were read from the same database. Coordinates are in um from the
-die's lower left corner.
+Figures marked "whole sign-off run" come from ``signoff run signoff/clu.toml -D stage=prelim --record`` on the first pass's
+detailed-route database, recorded in ``runs/signoff.rst``, and figures marked "first pass" from other checks on that database.
+Layout coordinates were read from the same database unless a section names another. Coordinates are in um from the die's lower
+left corner.
 
 Outline
 =======
@@ -33,8 +34,11 @@ core                                                         26,186.6 um2, 54.00
 die, with a margin of 1.08 um (four rows) on each side       230.904 x 116.640 um, 26,932.6 um2, aspect 1.980
 ===========================================================  =========================================
 
-The sign-off holds the die to at most 27,200 um2, about 1% above this outline. After placement, repair, the clock tree and routing
-the block holds 90,531 cells at 59.3% of the core (whole sign-off run).
+The figures above are those of the netlist at RTL freeze (``runs/rtl_freeze.rst``). ``FROZEN_AREA`` in ``flow/config.mk`` holds
+their sum, 14,142 um2, and the floorplan stage sizes the core on it in place of the netlist it reads, which gives the same rows
+and sites. The outline therefore stays the same whatever the later RTL changes add or remove. The sign-off holds the die to at
+most 27,200 um2, about 1% above this outline. After placement, repair, the clock tree and routing the block holds 90,531 cells at
+59.3% of the core (whole sign-off run).
 
 Floorplan
 =========
@@ -188,17 +192,17 @@ TT. The deepest branch runs from the port through the port buffer, the wire to t
 its small tree, and a register-gate copy to the flop. The column "reached" reads the latest path of the closing placement's tree
 at SS with placement estimates (``runs/clock_tree.rst``).
 
-=========================================  ===========  ===========
-stage                                      plan (ps)    reached (ps)
-=========================================  ===========  ===========
-port, port buffer and the wire to the root 30           86
-trunk on M5 and above                      100          55
-unit gate                                  35           26
-unit tree to the register gate             60           65
-register gate to the flop                  85           28
-total                                      310          260 to 360
-with the 5% late derate                    325
-=========================================  ===========  ===========
+==========================================  ===========  ============
+stage                                       plan (ps)    reached (ps)
+==========================================  ===========  ============
+port, port buffer and the wire to the root  30           86
+trunk on M5 and above                       100          55
+unit gate                                   35           26
+unit tree to the register gate              60           65
+register gate to the flop                   85           28
+total                                       310          260 to 360
+with the 5% late derate                     325
+==========================================  ===========  ============
 
 The wire from the west pin to the root among the sinks is the largest single item. The register-gate copies cost less than the
 plan, and the unit-gate copies' trees about as much, so the deepest branch stands about 35 ps above the plan's 325 ps.
@@ -209,8 +213,8 @@ Figures
 =====================================  ==========  ===========================  ==========================================
 figure                                 limit       value                        run
 =====================================  ==========  ===========================  ==========================================
-``clk`` arrival at SS, built tree      350 ps      275 to 443 ps, skew 169 ps   clock-tree stage, placement estimate
-                                                                                (``runs/clock_tree.rst``)
+``clk`` arrival at SS, built tree      350 ps      275 to 443 ps, skew 169 ps   first pass, clock-tree stage, placement
+                                                                                estimate (``runs/clock_tree.rst``)
 ``clk`` arrival at SS, routed          350 ps      298.7 to 615.2 ps            ``make clock-tree-check``, routed database
                                                                                 of the whole sign-off run
 ``clk`` skew at SS, routed             80 ps       316.5 ps                     same
@@ -223,9 +227,9 @@ clock-pin slew at TT                   60 ps       191.6 ps on 734 of 11,626    
                                                    pins
 =====================================  ==========  ===========================  ==========================================
 
-None of the ``clk`` limits is met. The latest sinks of the routed tree are the centroid table's registers behind register gates
-that drive up to 48 registers without a tree. Their edges are slow once routed, which the build's estimate on M5 did not show, and
-the same pins carry the slew failures.
+None of the ``clk`` limits is met. The latest sinks of the first pass's routed tree were the centroid table's registers behind
+register gates that drove up to 48 registers without a tree. Their edges were slow once routed, which the build's estimate on M5
+did not show, and the same pins carried the slew failures.
 
 Power grid and bumps
 ====================
@@ -245,24 +249,51 @@ M2     horizontal  0.018                     0.54        followpins             
 M5     vertical    0.120       0.072         5.4         99, with the macro grid  4.4%
 M6     horizontal  0.288       0.096         5.4         22                       10.7%
 M7     vertical    0.544       0.288         10.8        21                       10.1%
-M8     horizontal  1.600       1.200         8.0         14 VDD, 15 VSS           40%
-M9     vertical    1.600       1.200         8.0         28 VDD, 29 VSS           40%
+M8     horizontal  2.000       1.040         6.08        19 VDD, 19 VSS           66%
+M9     vertical    2.000       1.040         6.08        37 VDD, 38 VSS           66%
 =====  ==========  ==========  ============  ==========  =======================  ===========================
 
-Vias join M1 to M2, M2 to M5, and each layer to the next from M5 up. The via arrays from M6 upwards use cut pitches of 0.078 um
-(M6 to M7, M7 to M8) and 0.114 um (M8 to M9), since the default arrays break the cut spacing rules. The macros' supply pins are
-stripes on M4. Over each macro the macro grid adds M5 straps at a pitch of 2.16 um (0.12 um wide), which the core grid's M6 straps
-pick up. The M9 straps run the full height of the die, VDD centred at x = 5.88 + 8k and VSS at x = 3.08 + 8k.
+M9 has a sheet resistance of 0.4 ohm a square, so its straps under the bumps set the drop at the memories. M8 and M9 therefore
+take the deck's widest metal, 2 um, at a little over its 1 um spacing. The first pass had 1.6 um straps on an 8 um pitch (40% of
+the layer). Vias join M1 to M2, M2 to M5, and each layer to the next from M5 up. The via arrays from M6 upwards use cut pitches of
+0.078 um (M6 to M7, M7 to M8) and 0.114 um (M8 to M9), since the default arrays break the cut spacing rules. The macros' supply
+pins are stripes on M4. Over each macro the macro grid adds M5 straps at a pitch of 2.16 um (0.12 um wide), which the core grid's
+M6 straps pick up.
+
+The M9 straps run the height of the core, VDD centred at x = 6.12 + 6.08k and VSS at x = 3.08 + 6.08k, and the M8 straps the
+width of the core, VSS centred at y = 3.08 + 6.08k and VDD at y = 6.12 + 6.08k. The positions and the strap counts were read from
+the grid that ``runs/ir.rst`` rebuilt on the first pass's routed database. They follow from the core outline alone.
 
 Bump map
 --------
 
-``scripts/bump_map.tcl`` (``make bump-map``) lays a 40 um bump grid over the die and writes the map and the sign-off's feed points
-(``signoff/clu.bumps.toml``). The grid has as many columns and rows as keep every bump centre a quarter pitch inside the die, and
-it is centred on the die. That gives six columns by three rows, spanning 200 x 80 um, with bump A1 at (15.452, 18.320). Rows are A
-to C from south to north and columns 1 to 6 from west to east. VDD takes the bumps whose row and column indices add up to an even
-number, so the rails alternate in a checkerboard and each has nine bumps. Each bump is modelled as one feed point of 1.6 x 1.6 um
-on the M9 strap of its net nearest to the bump centre, at most 3.63 um from it.
+``scripts/bump_map.tcl`` (``make bump-map``) places the chip's 40 um bump array over the die and writes the sign-off's feed points
+to ``signoff/clu.bumps.toml`` and the name, net, position and pad of every bump to ``build/checks-phys/clu_bumps.csv``. A bump
+belongs to the block when its centre lies on the die. VDD takes the bumps whose row and column indices add up to an even number,
+so the rails alternate in a checkerboard. Rows are lettered from south to north and columns numbered from west to east.
+
+Each bump is a round pad 16 um across (``BUMP_PAD``). It feeds every M9 strap of its net that crosses the pad, one point a micron
+along the strap's centre line inside the pad outline. A single point a bump would leave the thin M9 to spread each bump's current
+along one strap.
+
+The array's phase over the die is the top level's. Unless ``BUMP_PHASE`` gives it, the script searches one period of the VDD
+lattice (80 um across, 40 um up) in steps of 0.5 um for the phase with the smallest distance from any memory outline to a pad of
+either rail, counting only pads that lie wholly on the die. The memories draw the densest current, and those on the south and
+north edges lie furthest from a bump row when the rows are centred on the die.
+
+================================  ===========================================================================
+quantity                          value
+================================  ===========================================================================
+pitch, pad                        40 um, 16 um across
+phase                             a VDD bump at (8, 14), chosen for a memory reach of 22.2 um
+rows                              A, B, C at y = 14, 54 and 94, over the south and north memory rows
+columns                           1 to 6 at x = 8, 48, 88, 128, 168 and 208
+bumps                             9 VDD and 9 VSS, A1 on VDD
+feed points                       293 on VDD, 300 on VSS
+================================  ===========================================================================
+
+When the top level gives another phase, ``make bump-map BUMP_PHASE="x y"`` writes the map at that phase, and the static drop is
+checked again on it.
 
 Static drop
 -----------
@@ -281,14 +312,29 @@ power at full load                                 63.49 mW, 42.15 mW of it macr
 current per rail                                   90.7 mA, 10.1 mA a bump on        63.49 mW / 0.70 V over nine bumps
                                                    average
 effective resistance allowed, bumps to worst cell  0.185 ohm                         16.8 mV / 90.7 mA
-VDD drop                                           18.7 mV, 2.67%                    whole sign-off run (``ir``)
-VSS drop                                           17.0 mV, 2.43%                    whole sign-off run (``ir``)
 =================================================  ================================  =========================================
 
-Both rails miss the limit. The worst VDD point lies at lane 1's slot 0 bank (77.3, 15.2), 18.4 um from the nearest VDD bump (A3).
-The worst VSS point lies at lane 1's parity 0 tower memory in the south-west corner (9.4, 12.3), 46.4 um from the nearest VSS
-bumps (A2 and B1), since the checkerboard gives that corner a VDD bump. By the same proportion, 1.25 times full load gives 3.34%
-on VDD against 3%. The figures are estimates, since the macros' power rests on their typical-only views and the stated figures.
+The grid and the map were settled in the trials of ``runs/ir.rst``, which rebuilt the grid on the first pass's routed database.
+Each ran ``signoff run ... --only ir`` with its own ``--out``.
+
+========================================  =============  ======  ======  =================================  ====================
+bump map                                  M8 and M9      VDD %   VSS %   worst place                        run
+========================================  =============  ======  ======  =================================  ====================
+one point a bump, centred 6 x 3 array     1.6 um, 8 um   2.67    2.43    VDD lane 1 slot 0 bank, VSS        whole sign-off run
+                                                                         south-west tower memory            (``ir``)
+pads, phase (8, 14)                       1.6 um, 8 um   1.25    1.52    VDD north tower memory, VSS        ``so-ir-b16``
+                                                                         lane 1 slot 1 bank
+pads, phase (39, 39.5)                    1.6 um, 8 um   3.23    2.93    west tower memories                ``so-ir-w16``
+pads, phase (8, 14)                       2 um, 6.08 um  0.93    1.25    lane 0 slot 1 bank                 ``so-ir-after``
+pads, phase (79, 39.5)                    2 um, 6.08 um  1.98    1.98    west tower memories                ``so-ir-g1p79395``
+========================================  =============  ======  ======  =================================  ====================
+
+The fourth row is the committed grid and map. Its worst point on both rails lies at lane 0's slot 1 bank (96.5, 101.5), 6.5 mV on
+VDD and 8.75 mV on VSS. The phase (79, 39.5) um was the worst of the phases tried, which were chosen as the furthest from the
+memories by the search's own measure. With a phase above 36.6 um only two bump rows fall on the die, and the 1.6 um straps then
+missed the limit. This set the wider straps. At the worst phase found, 0.42% of the 2.4% is left for the drop that the top level
+adds in front of the bumps, and at the committed phase 1.47% on VDD and 1.15% on VSS. Phases between those tried were not run. The
+figures are estimates, since the macros' power rests on their typical-only views and the stated figures.
 
 Timing budgets
 ==============
@@ -353,6 +399,26 @@ Crossings
 bounded by ``set_max_delay 1250 -ignore_clock_latency`` in each direction, and their hold checks against the other clock are
 removed. This holds in both modes. The whole sign-off run found 62 crossings, every one listed.
 
+Repair margins
+--------------
+
+Each repair works to a margin above zero slack.
+
+=====  ======================================  =========  ==========================  ==================================
+check  stages                                  margin     ``flow/config.mk``          parasitics
+=====  ======================================  =========  ==========================  ==================================
+setup  repair after placement, clock-tree      40 ps      ``SETUP_SLACK_MARGIN``      placement, then global-route
+       repair, global route                                                           estimates
+setup  ECO                                     5 ps       ``ECO_SETUP_MARGIN``        extracted
+hold   clock-tree repair, ECO                  10 ps      ``HOLD_SLACK_MARGIN``       placement estimates, extracted
+=====  ======================================  =========  ==========================  ==================================
+
+The first pass repaired setup to zero margin, and its routed block read 34 ps less setup slack than at global route. The 40 ps
+covers that loss. The ECO stage extracts the routed block, reads the parasitics into both corners and repairs only if either check
+misses. It needs only a small margin, since it works on extracted parasitics. Hold repair may use the platform's delay cells
+``HB1xp67`` to ``HB4xp67``, which its don't-use list otherwise bars. They are freed for each hold repair and barred again after
+it.
+
 Margins reached
 ---------------
 
@@ -375,31 +441,42 @@ worst setup paths at SS passes through a macro, and every path that does is an e
 Scan
 ====
 
-Every flop is a scan flop (``SDFHx1`` to ``SDFHx3``), with its scan enable on ``scan_en``. ``flow/scan.tcl`` swaps the flops after
-the grid and taps, and ``flow/scan_stitch.tcl`` stitches the chains after global placement. Chains do not cross a clock.
+Every flop is a scan flop (``SDFHx1`` to ``SDFHx3``), with its scan enable on ``scan_en`` or its buffer tree. ``flow/scan.tcl``
+swaps the flops after the grid and taps, and ``flow/scan_stitch.tcl`` stitches the chains after global placement. Chains do not
+cross a clock.
 
-=======  ========  ======  ===============  ================
-chain    clock     flops   input            output
-=======  ========  ======  ===============  ================
-0 to 7   ``clk``   1,442   ``scan_in[N]``   ``scan_out[N]``
-8        ``pclk``  90      ``scan_in[8]``   ``scan_out[8]``
-=======  ========  ======  ===============  ================
+=======  ========  =====================  ===============  ================
+chain    clock     flops                  input            output
+=======  ========  =====================  ===============  ================
+0 to 7   ``clk``   1,441 or 1,442 each    ``scan_in[N]``   ``scan_out[N]``
+8        ``pclk``  90                     ``scan_in[8]``   ``scan_out[8]``
+=======  ========  =====================  ===============  ================
 
 Each scan flop is traced through the clock gates to its clock port. The flops of each clock are grouped by the clock net that
 drives them before the tree, since the flops of one branch arrive together and the shift paths between them need no hold buffers.
 The groups are ordered by their centres in bands 21.6 um high, and the flops of each group in bands 5.4 um high, running west to
-east and back. The ordered list is cut into eight equal chains. Each chain ends on a flop with a synchronous reset, so that its
-``scan_out`` is known after reset, and never on a synchronizer's first stage, which the crossings check would fail. The order is
-written to ``build/flow/scan_chains.tsv``. The ``scan_out`` ports take the chains' last flops through the buffers that synthesis
-left on them.
+east and back.
 
-The kit's scan flop has only ``QN``, so every link inverts. Every chain has an even length, so ``scan_out[N]`` repeats
-``scan_in[N]`` with the same polarity after exactly the chain's length. Shift runs at 10 ns on both clocks with ``scan_en`` high,
-which also opens every clock gate. ``make scan-shift`` shifted a pattern through all nine chains of the routed netlist
-(``FIGURE scan_chains_passed 9 of 9``, whole sign-off run).
+Each chain ends on a flop that its clock's reset clears, so that its ``scan_out`` is known after reset in functional mode. Such a
+flop is clocked straight from the clock port, and its D input is the reset itself (the core reset for ``clk``, ``presetn`` for
+``pclk``) or a gate in which the reset is a single AND term. A synchronizer's first stage never ends a chain, since the crossings
+check would fail it. These flops are taken out of the ordered list first, and the rest is cut into chains of equal length. Each
+chain then ends on the cleared flop nearest its last flop, and the cleared flops left over join the shortest chains just ahead of
+their tails. The chains of one clock therefore differ in length by at most one. The order is written to
+``build/flow/scan_chains.tsv``.
 
-The grouping by clock branch halved the hold repair after the clock tree (``runs/scan.rst``, ``flow/cts_repair.tcl`` at FF with
-placement parasitics):
+The ``scan_out`` ports take the chains' last flops through the buffers that synthesis left on them. The repair stage then puts a
+buffer at the pin of every port that switches (``buffer_ports``). ``scan_en`` is held by case analysis in both modes, so repair
+lifts it while it builds the port buffer and the buffer tree to the scan enables by slew, capacitance and fanout, and sets it
+again afterwards.
+
+The kit's scan flop has only ``QN``, so every link inverts. A chain of even length returns ``scan_in[N]`` at ``scan_out[N]`` after
+exactly the chain's length, and a chain of odd length returns its complement. ``make scan-shift`` takes the polarity of each chain
+from its length in ``build/flow/scan_chains.tsv``. Shift runs at 10 ns on both clocks with ``scan_en`` high, which also opens
+every clock gate.
+
+The grouping by clock branch halved the hold repair after the clock tree in the first pass (``runs/scan.rst``,
+``flow/cts_repair.tcl`` at FF with placement parasitics):
 
 =================================  ====================  ====================  ====================
 scan order                         hold endpoints        hold buffers          hold left (ps)
@@ -408,6 +485,8 @@ location only                      9,197                 15,439                -
 clock branch, then location        4,259                 6,872                 -27.6
 =================================  ====================  ====================  ====================
 
-Two items stay open in ``signoff/pending``. ``scan_en`` reaches 11,977 scan-enable pins without a buffer tree (578 ns of slew at
-SS), and six chains end on a flop whose synchronous clear is not the core reset, so their ``scan_out`` is unknown after reset in
-functional mode (``make four-state``).
+In the first pass ``make scan-shift`` shifted a pattern through all nine chains of the routed netlist
+(``FIGURE scan_chains_passed 9 of 9``, whole sign-off run). That pass had no buffer on ``scan_en``, which reached 11,977
+scan-enable pins with 578 ns of slew at SS, and six of its chains ended on a flop whose synchronous clear is not the core reset,
+so their ``scan_out`` stayed unknown after reset (``make four-state``). The stitch and the repair above answer both, and neither
+has been checked on the closing run yet.
