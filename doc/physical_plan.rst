@@ -189,23 +189,24 @@ Insertion budget
 The limits are an insertion delay of at most 350 ps and a skew of at most 80 ps over every register and macro clock pin, at SS and
 FF with the late derate, so that the top level can balance 24 copies without padding. The clock-pin slew must stay within 60 ps at
 TT. The deepest branch runs from the port through the port buffer, the wire to the tree's root, the trunk, a unit-gate copy and
-its small tree, and a register-gate copy to the flop. The column "reached" reads the latest path of the closing placement's tree
-at SS with placement estimates (``runs/clock_tree.rst``).
+its small tree, and a register-gate copy to the flop. The column "reached" reads a late path of the closing run's tree at SS
+with placement estimates and the 5% late derate, to ``g_lane[1].u_lane/remainder[57]``, one of the latest registers
+(``runs/clock_tree.rst``).
 
-==========================================  ===========  ============
+==========================================  ===========  ===========
 stage                                       plan (ps)    reached (ps)
-==========================================  ===========  ============
-port, port buffer and the wire to the root  30           86
-trunk on M5 and above                       100          55
-unit gate                                   35           26
-unit tree to the register gate              60           65
-register gate to the flop                   85           28
-total                                       310          260 to 360
-with the 5% late derate                     325
-==========================================  ===========  ============
+==========================================  ===========  ===========
+port, port buffer and the wire to the root  30           98.8
+trunk on M5 and above                       100          115.7
+unit gate                                   35           26.3
+unit tree to the register gate              60           54.4
+register gate to the flop                   85           36.7
+total                                       310          331.9
+with the 5% late derate                     325          included
+==========================================  ===========  ===========
 
-The wire from the west pin to the root among the sinks is the largest single item. The register-gate copies cost less than the
-plan, and the unit-gate copies' trees about as much, so the deepest branch stands about 35 ps above the plan's 325 ps.
+The wire from the west pin to the root among the sinks, 68 ps behind a ``BUFx24``, is the largest single item, and with the trunk
+it takes 215 ps of the 332. The gate copies cost less than the plan. The latest clock pin of the same tree arrives at 355.2 ps.
 
 Figures
 -------

@@ -18,6 +18,10 @@ repair, location order     clock-tree repair   +21.2     0         -93.6      n/
 repair, branch order       clock-tree repair   +20.8     0         -27.6      n/a       n/a        15,526      scan.rst
 global route               global route        +1.7      0         -71.1      0         n/a        15,537      routing.rst
 detailed route, extracted  sign-off            -32.3     -46.3     -69.4      0         0          15,537      signoff.rst
+tree by structure, trial   clock-tree repair   +46.1     0         -5.4       n/a       n/a        15,313      clock_tree.rst
+tree by structure, trial   global route        +41.6     0         -20.7      0         n/a        15,329      clock_tree.rst
+closing run, first start   clock tree          -624.0    not read  -45.5      n/a       n/a        not read    closing.rst
+closing run                clock-tree repair   +35.3     0         -3.3       n/a       n/a        15,473      closing.rst
 =========================  ==================  ========  ========  =========  ========  =========  ==========  ===================
 
 Areas include the macros. Slack is at the slow corner (setup) and the fast corner (hold) with ideal clocks up to detailed placement,
