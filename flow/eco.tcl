@@ -47,9 +47,22 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   set pins_before [net_pins $block]
   set masters_before [masters $block]
   remove_fillers
+  source $::env(FASTROUTE_TCL)
   global_route -start_incremental
-  repair_hold $::env(HOLD_SLACK_MARGIN)
+
+  # A changed net keeps its old wires until the router runs, and the
+  # resizer stops on a wire that misses the net's new pins (RSZ-0074). The
+  # nets it changes are therefore estimated from placement, while the rest
+  # keep their extracted parasitics.
+  # With no setup repair after it, hold repair must not cost setup slack.
+  est::set_parasitics_src placement
+  set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  set_dont_use $delay_cells
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
 
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -88,10 +101,17 @@ if {$setup_slack < 0 || $hold_slack < 0} {
       incr rerouted
     }
   }
-  puts "nets to route again: $rerouted"
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" && ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  puts "nets whose wires were destroyed: $rerouted, nets without wires: $unrouted"
 
   filler_placement $::env(FILL_CELLS)
-  global_route -end_incremental
+  # Congestion left around the new cells is for the router to clear.
+  global_route -end_incremental -allow_congestion
   detailed_route -output_drc build/flow/eco_drc.rpt -droute_end_iter 64 -verbose 1
   extract_routed
   report_stage
