@@ -71,7 +71,8 @@ The check now fails only on the ``clu:ir`` row of ``signoff/pending``, which mus
 The worst phase found, (79, 39.5) um, reads 1.98% on both rails, which leaves 0.42% of the 2.4% for the drop that the top
 level adds above the bumps. ``runs/ir.png`` shows the drop of each pin on one scale from 0 (dark blue) to 18.7 mV (red), VDD
 above VSS: the first sign-off map, the committed map and grid, and the phase (79, 39.5) um on the committed grid. White boxes
-are the memories and black marks are the feed points.
+are the memories and black marks are the feed points. It is drawn by ``scripts/drop_map.py`` from the three runs' ``ir`` output
+folders and their bump maps.
 
 Not checked
 ===========
