@@ -17,104 +17,148 @@ extract_routed
 report_stage
 
 # repair round
-# Only when the extracted timing misses. Cells that kept their master are
-# locked while the new and resized ones are legalized, and every net whose
-# pins changed loses its wires for the router to connect again.
-proc net_pins {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set pins [$net getName] [lsort $names]
+# Only when the extracted timing misses. The repair keeps every wire: a
+# detailed route after new cells rerouted the whole block and met two million
+# violations. Cells on the worst hold paths at FF are swapped to a slower
+# threshold flavour of the same footprint (SL to L, L to R) while the setup
+# slack at their outputs stays above a guard, and setup, if it misses, is
+# repaired by sizing within footprints only. Only the launching flop and the
+# cells after it are swapped, since a slower clock cell moves the capture
+# clock of its whole branch, and a flop only where its own inputs keep 5 ps of
+# hold slack.
+proc slower_flavour {master} {
+  if {[regsub {_SL$} $master {_L} slower]} {
+    return $slower
   }
-  return $pins
+  if {[regsub {_L$} $master {_R} slower]} {
+    return $slower
+  }
+  return ""
 }
 
-proc masters {block} {
+# cells of the clock network, from the clock ports down to the registers
+proc clock_cells {} {
   set found {}
-  foreach inst [$block getInsts] {
-    dict set found [$inst getName] [[$inst getMaster] getName]
+  set queue {}
+  foreach port {clk pclk} {
+    lappend queue [[[ord::get_db_block] findBTerm $port] getNet]
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[dict exists $found [$inst getName]]} continue
+      if {![regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]]} continue
+      if {[regexp {^ICG} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] ne "CLK"} continue
+      dict set found [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
   }
   return $found
 }
 
+# a slower flop asks more hold of its own data inputs
+proc inputs_hold_clear {instance margin} {
+  foreach pin [get_pins -of_objects $instance -filter "direction==input"] {
+    if {![regexp {/(D|SI)$} [get_full_name $pin]]} continue
+    set hold [get_property $pin slack_min]
+    if {$hold ne "INF" && $hold < $margin} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc swap_for_hold {guard target passes} {
+  set db [ord::get_db]
+  set clock_network [clock_cells]
+  set swapped 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set ends [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $target]
+    if {![llength $ends]} {
+      break
+    }
+    # Paths go stale once timing is queried or a cell changes, so their
+    # output pins are listed first. Each path then takes the output with the
+    # most setup slack, if above the guard.
+    set path_outputs {}
+    foreach end $ends {
+      set outputs {}
+      set data 0
+      foreach pin [[$end path] pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL"} {
+          set data [expr {[get_full_name $pin] ni {clk pclk}}]
+          continue
+        }
+        if {[get_property $pin direction] ne "output"} continue
+        set master [[$inst getMaster] getName]
+        if {[regexp {^ICG} $master] || [dict exists $clock_network [$inst getName]]} continue
+        if {[regexp {^(S?DFF|SDF|DHL|DLL)} $master]} {
+          set data 1
+        }
+        if {$data} {
+          lappend outputs $pin
+        }
+      }
+      lappend path_outputs $outputs
+    }
+    set chosen {}
+    foreach outputs $path_outputs {
+      set best ""
+      set best_slack $guard
+      foreach pin $outputs {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[slower_flavour [[$inst getMaster] getName]] eq ""} continue
+        set setup [get_property $pin slack_max]
+        if {$setup eq "INF" || $setup < $best_slack} continue
+        if {[regexp {^(S?DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]] && ![inputs_hold_clear [$pin instance] 5]} continue
+        set best $inst
+        set best_slack $setup
+      }
+      if {$best ne ""} {
+        dict set chosen [$best getName] $best
+      }
+    }
+    if {![dict size $chosen]} {
+      break
+    }
+    dict for {name inst} $chosen {
+      set master [$db findMaster [slower_flavour [[$inst getMaster] getName]]]
+      if {$master ne "NULL"} {
+        $inst swapMaster $master
+        incr swapped
+      }
+    }
+    puts [format "hold pass %d: %d endpoints under %.0f ps, %d cells swapped in all, worst hold %.1f ps, worst setup %.1f ps" \
+      $pass [llength $ends] $target $swapped [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  }
+  return $swapped
+}
+
+# Hold is taken to 20 ps in this stage's extraction, since the first pass's
+# sign-off read hold 17 ps worse than it, and no swap leaves less than 25 ps
+# of setup slack.
+set hold_target 20
+set setup_guard 25
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 puts [format "routed slack before repair: setup %.1f ps, hold %.1f ps" [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
-if {$setup_slack < 0 || $hold_slack < 0} {
-  set pins_before [net_pins $block]
-  set masters_before [masters $block]
-  remove_fillers
-  source $::env(FASTROUTE_TCL)
-  global_route -start_incremental
-
-  # A changed net keeps its old wires until the router runs, and the
-  # resizer stops on a wire that misses the net's new pins (RSZ-0074). The
-  # nets it changes are therefore estimated from placement, while the rest
-  # keep their extracted parasitics.
-  # With no setup repair after it, hold repair must not cost setup slack.
-  est::set_parasitics_src placement
-  set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-  unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-  set_dont_use $delay_cells
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name] &&
-        [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-
-  set rerouted 0
-  foreach net [$block getNets] {
-    set name [$net getName]
-    set changed [expr {![dict exists $pins_before $name]}]
-    if {!$changed} {
-      set names {}
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend names "[$inst getName]/[[$iterm getMTerm] getName]"
-        if {![dict exists $masters_before [$inst getName]] ||
-            [dict get $masters_before [$inst getName]] ne [[$inst getMaster] getName]} {
-          set changed 1
-        }
-      }
-      if {[lsort $names] ne [dict get $pins_before $name]} {
-        set changed 1
-      }
-    }
-    if {$changed && [$net getWire] ne "NULL" && ![$net isSpecial]} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net getWire] eq "NULL" && ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr unrouted
-    }
-  }
-  puts "nets whose wires were destroyed: $rerouted, nets without wires: $unrouted"
-
-  filler_placement $::env(FILL_CELLS)
-  # Congestion left around the new cells is for the router to clear.
-  global_route -end_incremental -allow_congestion
-  detailed_route -output_drc build/flow/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  extract_routed
-  report_stage
+if {$hold_slack < $hold_target * 1e-12} {
+  swap_for_hold $setup_guard $hold_target 12
 }
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -match_cell_footprint -skip_buffering \
+    -skip_gate_cloning -skip_pin_swap -repair_tns 100
+}
+report_checks -path_delay min -scenes fast -digits 1 -format full_clock_expanded
+report_stage
 
 save_stage eco
