@@ -132,3 +132,82 @@ committed.
 
 The first bench let two faults through: the ``pclk`` end of the configuration crossing reset by ``presetn`` alone, and, for
 ``test=quarter`` alone, bypass valid bits never cleared. The runs named above were extended after that and now fail on both.
+
+Closure findings
+================
+
+The first whole sign-off run and the own checks left the misses below. Each row gives the case that showed it, the fix made in
+the flow or the RTL, and the run that covers it. "Closing run" is the clean build recorded in ``runs/closing.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 34 30
+
+   * - finding
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - 2,438 delay buffers balanced the first tree, stacked up to ten deep by the repeated passes, and the routed skew was still 317 ps at SS.
+     - Gate clones give every branch the same levels. One delay chain per early branch, planned on a walk from the port towards the 99th percentile of the arrivals, and never stacked.
+     - closing run, 609 delay cells, clk 240.2 to 371.3 ps at SS and 165.5 to 260.1 ps at FF (``make clock-tree-check``), missed
+   * - C2
+     - Register gates drove up to 48 registers directly, away from their registers, and 734 clock pins had 191.6 ps of slew at TT.
+     - Register gates are cloned to at most 16 registers within 24 um, each copy at the centre of its registers.
+     - closing run, clock-pin slew within 60 ps at TT (``clocks``), met
+   * - C3
+     - Each lane gate fed 438 sinks over half of the core, three tree levels below a gate near the root.
+     - Unit gates are cloned in the flow to at most 24 sinks within 48 um, each copy among its sinks with a small tree. The RTL's gating is unchanged.
+     - closing run, the deepest branch holds one unit-gate copy and two tree levels below it (``runs/clock_tree.rst``)
+   * - C4
+     - The trunk crosses 229 um from the west pin, and the tree stage's estimate read 443 ps where the routed block read 615 ps.
+     - A ``BUFx24`` at the pin drives the wire to the root. The estimate was compared with global-route parasitics (about 30 ps apart). A non-default rule on the trunk was not tried.
+     - tree trials at global route (``runs/clock_tree.rst``), closing run, insertion 371.3 ps at SS, missed
+   * - C5
+     - The tower memories' clock pins hung on the trunk behind eight to ten delay buffers.
+     - The memory gates take part in the same walk as every other branch and get one chain where early. The pins were not moved onto the register tree after the build.
+     - closing run, tower memories at 319 to 337 ps at the tree stage, inside the register spread
+   * - T1
+     - Placement and tree repair ran with no setup margin, and routing took 34 ps.
+     - 40 ps of setup margin through placement, the tree and global route, 5 ps in the ECO stage (``flow/config.mk``).
+     - closing run, setup met at every corner and mode (``slack``)
+   * - T2
+     - Hold missed by 69.4 ps at FF on 464 endpoints, worst into the centroid table, which arrived last.
+     - Skew reduced first. Hold repaired at both corners after the tree, with the platform's hold buffers freed, and on the extracted database in the ECO stage.
+     - closing run, hold -16.3 ps at FF on one port path, missed
+   * - T3
+     - The ECO stage had never run, and on the first pass's database it stopped in setup repair (RSZ-0074 on wires that missed their nets' new pins).
+     - The ECO stage estimates the nets it changes from placement, repairs hold without setup cost and then setup, and leaves the incremental route's congestion to the router.
+     - ECO trial on the first pass's database (hold -52.6 to +10.0 ps, setup -66.5 to +10.6 ps), closing run, threshold swaps without new wires took hold from -12.8 to -7.2 ps by the stage's extraction (``runs/closing.rst``)
+   * - T4
+     - Scan-mode hold at FF on the shift paths after a new tree.
+     - Shift paths are repaired with the functional ones, and chains are cut by clock branch.
+     - closing run, ``slack`` in mode ``scan``, scan-mode hold shows only the ``rst_n`` port path
+   * - E1
+     - ``scan_en`` reached 11,977 pins without a buffer (578 ns of slew at SS).
+     - Repair lifts the enable's case analysis while it builds the enable's buffer tree.
+     - closing run, ``electrical``, the enable tree passes, but the gate copies' test enables reach 1.11 ns of slew, missed
+   * - E2
+     - 51 ports met logic without a buffer.
+     - ``buffer_ports`` for inputs and outputs in the repair stage, and a ``BUFx24`` at the ``clk`` pin.
+     - closing run, ``electrical``, port buffers pass
+   * - P1
+     - 2.67% of drop on VDD and 2.43% on VSS, at the south-edge memories 16 um from a bump row with one feed point a bump.
+     - Bump array phase chosen from the memory positions, 16 um pads fed through every M9 strap under them, M8 and M9 straps of 2 um on a 6.08 um pitch.
+     - ``runs/ir.rst`` (0.93% and 1.25%, worst phase tried 1.98%), closing run, ``ir``, passed
+   * - Q1
+     - ``u_divider_y.valid`` was reported as differing from the RTL.
+     - It was a merged duplicate of ``u_divider_x.valid``. One stage-valid pipeline now serves both dividers (``runs/rtl_freeze.rst``).
+     - closing run, ``rtl``, passed
+   * - Q2
+     - 682 registers unmatched: synthesis named the divider's remainder registers after the next digit's wire.
+     - Synthesis reads the sources itself, ahead of the purge that renamed them.
+     - ``signoff run --only rtl -D stage=synth`` (11,766 of 11,768 proved), closing run, ``rtl`` passed, 6 of 36,531 compare points on random cycles
+   * - S1
+     - ``scan_out`` was unknown after reset on six chains, whose last flops had a clear other than the core reset.
+     - Each chain ends on a flop that its clock's reset clears, found by the reset net, and chains are cut to equal length around those tails.
+     - closing run, ``make four-state`` and ``make scan-shift``, no output unknown after reset, 9 of 9 chains shifted
+   * - W1
+     - Quarter-load power was 45.9% of full load. The clock tree's delay buffers and the empty slots' fraction-by-energy multipliers did not fall with load.
+     - Delay buffers cut from 2,438 to 609. The energy operand is held at zero while a slot is empty (``runs/rtl_freeze.rst``).
+     - closing run, ``make power-ratio``, 54.4% of full load, missed: the unit-gate copies' trees behind the lane gates do not fall with load

@@ -116,3 +116,14 @@ same, global-route parasitics                               308 to 391         1
 The window was then narrowed to 45 ps for the closing run. The latest arrivals are now spread over the lanes, the dividers and
 the reducer, about 30 ps above the median, and the port, the trunk and the unit copies' trees take about 200 ps of the 390. No
 build reached 350 ps at global route. The routed figures of the closing run are given below once it has run.
+
+Routed figures of the closing run
+=================================
+
+``make clock-tree-check`` on the closing run's final database (extracted parasitics, 5% late derate) read 240.2 to 371.3 ps at SS
+(skew 131.1 ps) and 165.5 to 260.1 ps at FF (skew 94.7 ps), against 298.7 to 615.2 ps and 177.2 to 431.4 ps on the first pass.
+The sign-off's ``clocks`` check passed the clock-pin slew at TT, where the first pass had 734 pins over 60 ps, and found the
+port-register skew within 62.5 ps at TT and FF but 73.6 ps at SS. The early end of the spread is a root-level register gate of
+the loader (``u_loader/beat_energy`` at 222 ps against a mean of 296 ps at SS), which the walk left without a chain because the
+planned chain went in front of the leaf buffer that also feeds later sinks. Insertion misses 350 ps at SS by 21 ps and skew
+misses 80 ps at both corners. Neither a non-default rule on the trunk nor a dedicated root-gate delay was tried.

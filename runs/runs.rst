@@ -22,8 +22,14 @@ tree by structure, trial   clock-tree repair   +46.1     0         -5.4       n/
 tree by structure, trial   global route        +41.6     0         -20.7      0         n/a        15,329      clock_tree.rst
 closing run, first start   clock tree          -624.0    not read  -45.5      n/a       n/a        not read    closing.rst
 closing run                clock-tree repair   +35.3     0         -3.3       n/a       n/a        15,473      closing.rst
+closing run                global route        +41.7     0         -10.2      0         n/a        15,484      closing.rst
+closing run                detailed route      +45.6     not read  -12.8      0         0          15,484      closing.rst
+closing run, hold buffers  ECO, stopped        +45.6     not read  +10.0      n/a       2,194,159  not read    closing.rst
+closing run                ECO, threshold      +43.3     not read  -7.2       n/a       n/a        15,484      closing.rst
+closing run, extracted     sign-off            +43.3     0         -16.3      0         not read   15,484      closing.rst
 =========================  ==================  ========  ========  =========  ========  =========  ==========  ===================
 
 Areas include the macros. Slack is at the slow corner (setup) and the fast corner (hold) with ideal clocks up to detailed placement,
-and with propagated clocks from the clock tree on. Up to global route the parasitics are estimates; the last row is the sign-off
-run's own extraction, where the DRC count is the router's.
+and with propagated clocks from the clock tree on. Up to global route the parasitics are estimates. The detailed-route and ECO
+rows of the closing run use the ECO stage's own extraction, and the sign-off rows the sign-off's. The DRC count is the router's;
+the stopped ECO row gives the router's count after its first pass.
