@@ -5,59 +5,68 @@
 weights over two iterations and a final pass, and sends one 48-bit record per cluster. It is configured over APB on its own
 100 MHz clock. `CANDIDATES` is 3, so the block holds 10 SRAM macros (4 `fakeram7_128x64`, 6 `fakeregfile_64x64`).
 
-The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, and the review of the plan is
-`doc/design_review.rst`. The RTL is frozen at 79,044 synthesized cells and 13,197 um2 with the macros (`runs/rtl_freeze.rst`).
+The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, the physical plan is
+`doc/physical_plan.rst`, the notes for the chip's top level are `doc/integration.rst`, and the review of the plan and the closure
+findings are in `doc/design_review.rst`.
 
-![routed layout, cells coloured by unit](runs/routed.png)
+![routed layout of the closing run, cells coloured by unit](runs/routed.png)
 
 ## Status
 
-The design is not signed off. The RTL is frozen, and the block has been taken through scan stitching, a gated clock tree, routing and
-GDS, and one whole sign-off run in both modes (`runs/signoff.rst`). That run read the detailed-route database before the ECO stage,
-which has not run yet. Setup and hold, clock slew and port skew, the `scan_en` and port buffers, the IR drop and the comparison
-with the RTL are open in `signoff/pending`, as are the clock tree's insertion and skew, the quarter-load power ratio and the
-four-state simulation of the scan outputs. The hand-off views (abstract LEF, timing model, SPEF) are not built yet.
+Release 1.0 is not signed off. The closing run is one `make signoff` from a clean clone with an empty `build/`
+(`runs/closing.rst`), built from commit `ab3d00e` (the run started at `58fa312`, and took the ECO stage of `bb669cc` and then
+`ab3d00e` before that stage ran; no earlier stage's input differs). Its `signoff run` ended `SIGNOFF FAIL`. The release run is
+recorded in `runs/release.rst`.
 
-"Whole sign-off run" below is `signoff run signoff/clu.toml -D stage=prelim --record` of `runs/signoff.rst`, on the
-detailed-route database; the own checks ran on the same database. Paths through the memories, and the power and IR figures,
-are estimates, since the memories have a typical view only.
+Closed in the closing run: setup in both modes at every corner, clock-pin slew, the `scan_en` buffer tree and the port buffers,
+the static drop, the register comparison with the RTL, known scan outputs after reset, and the die area goal. Open, each in
+`signoff/pending` with its figure and cause: hold on one port path (-16.3 ps), port-register skew at SS (73.6 ps), slew on the
+test enables of the clock-gate copies, corner-spacing markers in routing and DRC and 21 wires missing from the GDS (cause not
+found), clock insertion and skew, and quarter-load power. Paths through the memories, and the power and IR figures, are
+estimates, since the memories have a typical view only.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| region interval, back to back | 480 cycles | 407 cycles | whole sign-off run, bench `test=workload` |
-| latency, last beat to last record | 560 cycles | 434 cycles | whole sign-off run |
-| line and branch coverage | 90% | 99.36%, 99.03% | whole sign-off run |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 19 | whole sign-off run, `runs/bench.rst` |
-| cells, synthesized | 150,000 | 79,034 | whole sign-off run (`size`) |
-| cells as placed (planned about 50,000) | 100,000 | 90,531 | whole sign-off run (`placement`) |
-| SLVT share of cells | 32% | 23.9% | `make slvt-share`, routed |
-| outline aspect, utilization | 2:1 at 54% starting | die 1.980, core 1.998; 54.0% at floorplan, 59.3% routed | `make outline-check`, `runs/placement.rst` |
-| setup slack, SS | 0 ps | -32.3 ps func, +715 ps scan (missed) | whole sign-off run (`slack`) |
-| hold slack, all corners | 0 ps | -69.4 ps at FF (missed) | whole sign-off run (`slack`) |
-| clock insertion and skew, SS | 350 ps, 80 ps | 615 ps, 317 ps (missed) | `make clock-tree-check`, routed |
-| clock insertion and skew, FF | 350 ps, 80 ps | 431 ps, 254 ps (missed) | `make clock-tree-check`, routed |
-| clock-pin slew at TT | 60 ps | 191.6 ps (missed) | whole sign-off run (`clocks`) |
-| idle power, share of full load | 15% | 3.6% | `make power-ratio`, routed with extracted parasitics |
-| quarter-load power, share of full load | 45% | 45.9% (missed) | `make power-ratio`, routed with extracted parasitics |
-| static IR drop at full-load power | 2.4% | 2.67% VDD, 2.43% VSS (missed) | whole sign-off run (`ir`) |
-| DRC, LVS, routing, antenna | no marker | all pass | whole sign-off run |
-| scan chains shifted | 9 of 9 | 9 of 9 | `make scan-shift`, routed netlist |
-| control outputs known after reset | all | functional outputs known, `scan_out` unknown on 6 chains (missed) | `make four-state`, routed netlist |
+| region interval, back to back | 480 cycles | 407 cycles | closing run, bench `test=workload` |
+| latency, last beat to last record | 560 cycles | 434 cycles | closing run |
+| line and branch coverage | 90% | 99.36%, 99.03% | closing run |
+| mutants caught, all / control | 85% / 70% | 100% / 95% | closing run |
+| cells, synthesized (planned about 50,000, corrected at trial synthesis) | 150,000 | 79,496 | closing run (`size`) |
+| cells as placed | 100,000 | 86,130 | closing run (`placement`) |
+| die area | 27,200 um2 | 26,932.6 um2 | closing run (`goals`) |
+| SLVT share of cells | 32% | 26.4% | `make slvt-share`, closing run |
+| outline aspect, utilization | 2:1 at 54% starting | die 1.980, core 1.998; 54.0% at floorplan, 59.1% routed | `make outline-check`, closing run |
+| setup slack, SS | 0 ps | +43.3 ps func, +798.9 ps scan | closing run (`slack`) |
+| hold slack, all corners | 0 ps | -16.3 ps at FF, one port path (missed) | closing run (`slack`) |
+| clock insertion and skew, SS | 350 ps, 80 ps | 371.3 ps, 131.1 ps (missed) | `make clock-tree-check`, closing run |
+| clock insertion and skew, FF | 350 ps, 80 ps | 260.1 ps, 94.7 ps (skew missed) | `make clock-tree-check`, closing run |
+| clock-pin slew at TT | 60 ps | met | closing run (`clocks`) |
+| port-register skew | 62.5 ps | 73.6 ps at SS (missed), TT and FF met | closing run (`clocks`) |
+| slew, capacitance, port buffers | Liberty, SDC | test enables of gate copies up to 1.11 ns (missed) | closing run (`electrical`) |
+| idle power, share of full load | 15% | 7.2% | `make power-ratio`, closing run |
+| quarter-load power, share of full load | 45% | 54.4% (missed) | `make power-ratio`, closing run |
+| static IR drop at full-load power | 2.4% | 1.26% | closing run (`ir`) |
+| DRC, LVS, routing | no marker | corner-spacing and enclosure markers, 21 wires missing from GDS (missed) | closing run |
+| scan chains shifted | 9 of 9 | 9 of 9 | `make scan-shift`, closing run |
+| control outputs known after reset | all | all | `make four-state`, closing run |
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, OpenROAD-flow-scripts with its ASAP7 platform at
-`$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, KLayout, Verilator, Icarus Verilog and Python 3. `make model` regenerates
-`tests/cases/` from the reference model.
+`$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, KLayout, Verilator, Icarus Verilog and Python 3 with NumPy. `make model`
+regenerates `tests/cases/` from the reference model.
 
 ## Flow
 
 `make final` runs synthesis (`flow/synth.tcl`) and the own stages in order, each from the database of the one before:
 floorplan, grid, taps, scan flops, global placement, scan stitching, repair, detailed placement, clock tree, clock-tree repair,
-global route, detailed route, ECO and final, and streams the GDS with the platform's layer map. `make signoff` then runs the whole
-sign-off and the own checks below. `make signoff` has not yet been run end to end from a clean checkout: the recorded run read
-the detailed-route database directly, as `runs/routing.rst` describes. Stages rerun when the content of their inputs changes, and `build/` may be a link to a cache
-folder.
+global route, detailed route, ECO and final, and streams the GDS with the platform's layer map. Settings are in
+`flow/config.mk`, by stage. A stage reruns when the content of its inputs changes, not their dates, and `build/` may be a link to
+a cache folder.
+
+`make signoff` builds the hand-off views (`make views`), runs `signoff run signoff/clu.toml` on the final database and then every
+own check below, and fails at the end if any of them failed. From an empty `build/` it takes about four hours on eight threads,
+half of it in detailed routing, with a peak of about 33 GB.
 
 The own checks cover what `signoff` does not measure:
 
@@ -68,13 +77,24 @@ The own checks cover what `signoff` does not measure:
 | `make clock-tree-check` | `scripts/clock_tree_check.tcl` | insertion delay and skew over every register and macro clock pin, SS and FF |
 | `make slvt-share` | `scripts/slvt_share.tcl` | SLVT share of cells |
 | `make outline-check` | `scripts/outline_check.tcl` | utilization, outline aspect and pin sides of the routed design |
-| `make power-ratio` | `scripts/power_ratio.tcl` | idle and quarter-load standard-cell power against full load |
-| `make bump-map` | `scripts/bump_map.tcl` | writes the bump map and `signoff/clu.bumps.toml` |
+| `make power-ratio` | `scripts/power_ratio.tcl` | idle and quarter-load standard-cell power against full load, with a table by unit |
+| `make view-check` | `scripts/view_check.tcl` | the LEF and each Liberty view read back, port timing against the flat block at SS, TT and FF |
 | `make check-floorplan` | `scripts/check_floorplan.tcl` | floorplan and scan targets of the placed design (in CI) |
+
+`make bump-map` writes the bump map and `signoff/clu.bumps.toml` (`scripts/bump_map.tcl`), and `scripts/drop_map.py` draws the
+ir check's drop map. Each own check was seen to fail on a bad input.
+
+## Hand-off views
+
+`make views` writes into `build/views` from the final database: the GDS, the netlist for timing and the one with physical cells
+for LVS, the abstract LEF, Liberty timing models at SS, TT and FF (each written in a session with that corner alone, from an SDC
+without `set_driving_cell`), SPEF at each corner, the port constraints of each mode and corner, and the bump map. The LEF, the
+three Liberty files and the bump map are committed under `views/`, and the sign-off's `rebuilt` check compares them with the
+ones just built. `doc/integration.rst` gives what the top level needs to place 24 copies.
 
 ## Test command
 
-`bash .ci/run` runs `make ci` (13 minutes 11 seconds on a clean checkout, with other runs on the machine):
+`bash .ci/run` runs `make ci`:
 
 1. `signoff run signoff/clu.toml --only lock,design,bench,mutants,coverage` (`make bench`),
 2. synthesis and the own stages through global placement, with `flow/ci_checks.tcl` failing on an unconstrained endpoint, an SDC
