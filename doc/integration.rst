@@ -80,12 +80,15 @@ uncertainty, case analysis and the port delays are kept. Internal exceptions, de
 =======  ==================  ===================
 corner   ``clk`` (ps)        ``pclk`` (ps)
 =======  ==================  ===================
-SS       396.5               75.8
-TT       324.0               58.4
-FF       286.8               49.6
+SS       288.8               69.4
+TT       232.3               54.6
+FF       203.4               47.2
 =======  ==================  ===================
 
-These insertions were measured on the first pass's routed database, and the closing run's port SDCs will carry their own.
+These insertions are those of the closing run's port SDCs (``runs/closing.rst``). The first pass's routed database gave 396.5,
+324.0 and 286.8 ps for ``clk``. The spread of the arrivals around this mean is 240.2 to 371.3 ps at SS and 165.5 to 260.1 ps at
+FF (``make clock-tree-check``, closing run), so a top-level tree balanced to the mean sees up to 83 ps of the block's own skew at
+SS.
 
 View check
 ----------
