@@ -214,6 +214,14 @@ Figures
 =====================================  ==========  ===========================  ==========================================
 figure                                 limit       value                        run
 =====================================  ==========  ===========================  ==========================================
+``clk`` arrival at SS, closing run     350 ps      240.2 to 371.3 ps            ``make clock-tree-check``, closing run's
+                                                                                final database (``runs/closing.rst``)
+``clk`` skew at SS, closing run        80 ps       131.1 ps                     same
+``clk`` arrival at FF, closing run     350 ps      165.5 to 260.1 ps            same
+``clk`` skew at FF, closing run        80 ps       94.7 ps                      same
+clock-pin slew at TT, closing run      60 ps       met                          closing run (``clocks``)
+port-register skew, closing run        62.5 ps     73.6 ps at SS, TT and FF     closing run (``clocks``)
+                                                   met
 ``clk`` arrival at SS, built tree      350 ps      275 to 443 ps, skew 169 ps   first pass, clock-tree stage, placement
                                                                                 estimate (``runs/clock_tree.rst``)
 ``clk`` arrival at SS, routed          350 ps      298.7 to 615.2 ps            ``make clock-tree-check``, routed database
