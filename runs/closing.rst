@@ -109,7 +109,8 @@ check                       result
 ``make slvt-share``         26.4% against 32%
 ``make outline-check``      aspect 1.980, utilization 59.1%, pins on their edges
 ``make power-ratio``        idle 7.2%, quarter 54.4% of a full load of 23.899 mW: quarter missed
-``make view-check``         read the views committed before the run: 420 faults at SS
+``make view-check``         read the views committed before the run: 420 faults at SS; on the committed views of this run
+                            afterwards: 242 port figures within 5 ps or 3% at SS, TT and FF
 ==========================  ==========================================================================================
 
 The mean clock insertion that the port constraints of the views carry is 288.8 ps at SS, 232.3 ps at TT and 203.4 ps at FF,

@@ -49,6 +49,7 @@ estimates, since the memories have a typical view only.
 | DRC, LVS, routing | no marker | corner-spacing and enclosure markers, 21 wires missing from GDS (missed) | closing run |
 | scan chains shifted | 9 of 9 | 9 of 9 | `make scan-shift`, closing run |
 | control outputs known after reset | all | all | `make four-state`, closing run |
+| timing views against the flat block | 5 ps or 3% | 242 port figures within, SS, TT, FF | `make view-check` on the committed views |
 
 ## Tools
 
