@@ -15,7 +15,8 @@ findings are in `doc/design_review.rst`.
 
 Release 1.0 is not signed off. The closing run is one `make signoff` from a clean clone with an empty `build/`
 (`runs/closing.rst`), built from commit `ab3d00e` (the run started at `58fa312`, and took the ECO stage of `bb669cc` and then
-`ab3d00e` before that stage ran; no earlier stage's input differs). Its `signoff run` ended `SIGNOFF FAIL`. The release run is
+`ab3d00e` before that stage ran; no earlier stage's input differs). Its `signoff run` ended `SIGNOFF FAIL`. The release run at the
+commit tagged `v1.0` (`b9bc249`) ended `SIGNOFF FAIL` with routing, drc, lvs, slack, clocks and electrical failed; it is
 recorded in `runs/release.rst`.
 
 Closed in the closing run: setup in both modes at every corner, clock-pin slew, the `scan_en` buffer tree and the port buffers,
