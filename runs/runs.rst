@@ -34,6 +34,7 @@ closing 1.1                clock tree          -582.7    -185,928  -33.9      n/
 closing 1.1                clock-tree repair   +35.7     0         -4.8       n/a       n/a        15,969      closing_1_1.rst
 closing 1.1                global route        +6.8      0         +15.2      0         n/a        16,033      closing_1_1.rst
 closing 1.1, stopped       detailed route      not read  not read  not read   0         498        16,033      closing_1_1.rst
+release 1.1 clean run      started             not read  not read  not read   n/a       n/a        not read    closing_1_1.rst
 =========================  ==================  ========  ========  =========  ========  =========  ==========  ===================
 
 Areas include the macros. Slack is at the slow corner (setup) and the fast corner (hold) with ideal clocks up to detailed placement,
@@ -41,3 +42,7 @@ and with propagated clocks from the clock tree on. Up to global route the parasi
 rows of the closing run use the ECO stage's own extraction, and the sign-off rows the sign-off's. The DRC count is the router's;
 the stopped ECO row gives the router's count after its first pass, and the stopped detailed-route row of release 1.1 its count after the
 8th pass.
+
+The release 1.1 clean run is ``/usr/bin/time -v make signoff`` at commit a8c424e, started at 20:34 UTC on 2026-12-24 in a fresh
+clone with ``build/`` linked to an empty folder, at the committed thread count (``NUM_CORES = 8``). Its row is filled in as its
+stages end.
