@@ -43,6 +43,8 @@ rows of the closing run use the ECO stage's own extraction, and the sign-off row
 the stopped ECO row gives the router's count after its first pass, and the stopped detailed-route row of release 1.1 its count after the
 8th pass.
 
-The release 1.1 clean run is ``/usr/bin/time -v make signoff`` at commit a8c424e, started at 20:34 UTC on 2026-12-24 in a fresh
-clone with ``build/`` linked to an empty folder, at the committed thread count (``NUM_CORES = 8``). Its row is filled in as its
-stages end.
+The release 1.1 clean run is ``/usr/bin/time -v make signoff`` at commit 29cd0b9, started at 21:38 UTC on 2026-12-24 in a fresh
+clone with ``build/`` linked to an empty folder, at the committed thread count (``NUM_CORES = 8``, ``SIGNOFF_CORES = 4``). Its row is
+filled in as its stages end. An earlier start of the same flow, at commit a8c424e (20:34 UTC), reached detailed routing at 21:07 UTC
+and ended with its machine at about 21:15 UTC; its build folder did not survive, so the run was started again from synthesis.
+Commit 29cd0b9 differs from a8c424e only in this file, which feeds no stage.
