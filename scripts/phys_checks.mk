@@ -22,7 +22,7 @@ QUARTER_POWER_MAX_PCT := 45
 CHECK_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(CHECKS)/orfs NUM_CORES=4 run
 
-.PHONY: clock-tree-check slvt-share outline-check power-ratio bump-map
+.PHONY: clock-tree-check clock-levels slvt-share outline-check power-ratio bump-map
 
 # both corners run before the verdict
 clock-tree-check:
@@ -64,3 +64,19 @@ bump-map:
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/bump_map.tcl RUN_LOG_NAME_STEM=bump_map \
 	  BUMP_ODB=$(abspath $(BUMP_ODB)) BUMP_PITCH=$(BUMP_PITCH) BUMP_PAD=$(BUMP_PAD) BUMP_PHASE="$(BUMP_PHASE)" \
 	  BUMP_CSV=$(CURDIR)/$(CHECKS)/clu_bumps.csv BUMP_TOML=$(CURDIR)/signoff/clu.bumps.toml
+
+# clock insertion by level on the routed database, clk and pclk, SS and FF
+# Parasitics are extracted from the database unless a SPEF is named.
+LEVELS_ODB ?= $(FLOW)/final.odb
+LEVELS_SPEF_SLOW ?=
+LEVELS_SPEF_FAST ?=
+LEVELS_RUN = $(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_levels_routed.tcl \
+  LEVELS_ODB=$(abspath $(LEVELS_ODB)) LEVELS_DIR=$(abspath $(CHECKS))
+clock-levels:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	$(LEVELS_RUN) CORNERS=slow RUN_LOG_NAME_STEM=clock_levels_slow \
+	  LEVELS_SPEF=$(if $(LEVELS_SPEF_SLOW),$(abspath $(LEVELS_SPEF_SLOW))) || status=1; \
+	$(LEVELS_RUN) CORNERS=fast RUN_LOG_NAME_STEM=clock_levels_fast \
+	  LEVELS_SPEF=$(if $(LEVELS_SPEF_FAST),$(abspath $(LEVELS_SPEF_FAST))) || status=1; \
+	exit $$status
