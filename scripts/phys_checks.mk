@@ -22,7 +22,7 @@ QUARTER_POWER_MAX_PCT := 45
 CHECK_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(CHECKS)/orfs NUM_CORES=4 run
 
-.PHONY: clock-tree-check clock-levels slvt-share outline-check power-ratio bump-map
+.PHONY: clock-tree-check clock-levels worst-paths slvt-share outline-check power-ratio bump-map
 
 # both corners run before the verdict
 clock-tree-check:
@@ -79,4 +79,18 @@ clock-levels:
 	  LEVELS_SPEF=$(if $(LEVELS_SPEF_SLOW),$(abspath $(LEVELS_SPEF_SLOW))) || status=1; \
 	$(LEVELS_RUN) CORNERS=fast RUN_LOG_NAME_STEM=clock_levels_fast \
 	  LEVELS_SPEF=$(if $(LEVELS_SPEF_FAST),$(abspath $(LEVELS_SPEF_FAST))) || status=1; \
+	exit $$status
+
+# worst setup path at SS and worst hold path at FF, each mode, on the views' parasitics
+PATHS_ODB ?= $(FLOW)/final.odb
+PATHS_RUN = $(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl PATHS_ODB=$(abspath $(PATHS_ODB)) \
+  PATHS_SPEF_DIR=$(abspath build/views)
+worst-paths:
+	@status=0; \
+	for mode in func scan; do \
+	  for corner in slow fast; do \
+	    $(PATHS_RUN) CORNERS=$$corner PATHS_MODE=$$mode PATHS_SDC=$(CURDIR)/constraints/clu_$$mode.sdc \
+	      RUN_LOG_NAME_STEM=worst_paths_$${mode}_$$corner || status=1; \
+	  done; \
+	done; \
 	exit $$status
