@@ -99,12 +99,14 @@ proc swap_for_hold {guard target passes} {
     }
     # Paths go stale once timing is queried or a cell changes, so their
     # output pins are listed first. Each path then takes the output with the
-    # most setup slack, if above the guard.
+    # most setup slack, if above the guard. A path lists its pins from the
+    # endpoint back, so they are walked reversed, from the launch on; walked
+    # as listed, only the launching flop was ever a candidate.
     set path_outputs {}
     foreach end $ends {
       set outputs {}
       set data 0
-      foreach pin [[$end path] pins] {
+      foreach pin [lreverse [[$end path] pins]] {
         set inst [sta::sta_to_db_inst [$pin instance]]
         if {$inst eq "NULL"} {
           set data [expr {[get_full_name $pin] ni {clk pclk}}]
