@@ -83,8 +83,9 @@ clock-levels:
 
 # worst setup path at SS and worst hold path at FF, each mode, on the views' parasitics
 PATHS_ODB ?= $(FLOW)/final.odb
+PATHS_VIEWS ?= build/views
 PATHS_RUN = $(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl PATHS_ODB=$(abspath $(PATHS_ODB)) \
-  PATHS_SPEF_DIR=$(abspath build/views)
+  PATHS_SPEF_DIR=$(abspath $(PATHS_VIEWS))
 worst-paths:
 	@status=0; \
 	for mode in func scan; do \
