@@ -214,7 +214,7 @@ the flow or the RTL, and the run that covers it. "Closing run" is the clean buil
    * - W2
      - Quarter-load power was 54.4% of full load. The trees under the lane gates' copies (729 buffers) drew 6.8 mW at full load and 82% of it at quarter load, since every sharing unit was clocked whenever its lane ran.
      - Each sharing slot has its own gate on ``clk`` beside the lane gate, enabled by the lane enable while the unit holds work (``runs/rtl_freeze.rst``).
-     - ``make slot-gate-check``, 11 of 11 runs, seen to fail on two broken enables; ``make power-ratio`` estimate on the tree database of the release 1.1 run, 42.9% (``runs/closing_1_1.rst``); not yet measured on a routed netlist
+     - ``make slot-gate-check``, 11 of 11 runs, seen to fail on two broken enables; ``make power-ratio`` on the routed final database of the release 1.1 clean run, quarter load 42.5% and idle 7.9% of full load, met (the tree-stage estimate was 42.9%; ``runs/closing_1_1.rst``)
    * - H1
      - A clean build failed ``rebuilt``: the committed bump view named ``build/flow/prelim_grid.odb`` in its first line, where a clean build copies the sign-off bump map generated from ``final.odb``.
      - The committed view is the copy that a clean build writes. The points were already equal.
@@ -234,12 +234,12 @@ the flow or the RTL, and the run that covers it. "Closing run" is the clean buil
    * - C6
      - Release 1.0 routed 240.2 to 371.3 ps at SS (skew 131.1 ps), 165.5 to 260.1 ps at FF (94.7 ps), and port-register skew 73.6 ps at SS, from a loader register gate on the trunk.
      - Insertion budget by level (``doc/physical_plan.rst``), measured by ``scripts/clock_levels.tcl``. Register gates on the trunk take a matched delay. A double-width rule on the trunk was tried and is switched off, since the router left Rect Only markers on M4 to M6.
-     - release 1.1 run at global route, 300.8 to 358.8 ps at SS (58.1 ps) and 200.1 to 245.0 ps at FF (44.9 ps); not routed, open
+     - release 1.1 clean run, routed (``make clock-tree-check``): ``clk`` 387.5 ps and skew 93.1 ps at SS, missed, 282.8 ps and 74.5 ps at FF, met; port-register skew 39.5 ps, met (``clocks``); the trunk takes 227.3 ps of a 340.9 ps mean against its 170 ps budget (``make clock-levels``); open
    * - T5
      - Hold -16.3 ps at FF on ``rst_n`` to ``u_control/reset_port``, repaired only after the tree on placement parasitics.
      - Hold margin of 17 ps before routing, from the measured difference, and a second hold repair at global route on its parasitics with a setup pass after it. The ECO stage's threshold swaps stay the last step.
-     - release 1.1 run at global route, the path mended from -23.7 to +17 ps, hold +15.2 ps; not routed, open
+     - release 1.1 clean run, routed: ``rst_n`` to ``u_control/reset_port`` is no longer the worst path; hold -7.6 ps at FF into a slot-0 bank and -4.0 ps at SS from ``scan_in[3]``, with ECO plans that walked paths from the endpoint (``slack``); the ECO rerun with the walk corrected read +9.9 ps at SS, +4.5 ps at TT and +0.012 ps at FF in both modes, met (``slack``, ``runs/closing_1_1.rst``)
    * - E3
      - Slew up to 1.11 ns on 793 test-enable pins of the gate copies, which took the original gate's ``scan_en`` net after cloning.
      - The clock-tree repair lifts ``scan_en``'s case analysis around ``repair_design``, so those nets join the enable's tree.
-     - release 1.1 run, at most 249 ps on the 1,547 gate test enables at SS on its global-route database with placement estimates; ``electrical`` not yet run on a routed database, open
+     - release 1.1 clean run, routed (``electrical``): up to 0.81 ns at SS on 645 test-enable pins, missed; the ``scan_en`` tree's buffers drive up to 157 enables each over their unit, sized on placement estimates that read at most 249 ps; open

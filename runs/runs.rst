@@ -34,17 +34,25 @@ closing 1.1                clock tree          -582.7    -185,928  -33.9      n/
 closing 1.1                clock-tree repair   +35.7     0         -4.8       n/a       n/a        15,969      closing_1_1.rst
 closing 1.1                global route        +6.8      0         +15.2      0         n/a        16,033      closing_1_1.rst
 closing 1.1, stopped       detailed route      not read  not read  not read   0         498        16,033      closing_1_1.rst
-release 1.1 clean run      started             not read  not read  not read   n/a       n/a        not read    closing_1_1.rst
+1.1 clean run              clock-tree repair   +35.7     0         -4.8       n/a       n/a        15,969      closing_1_1.rst
+1.1 clean run              global route        +20.4     0         -5.1       0         n/a        16,040      closing_1_1.rst
+1.1 clean run              detailed route      -14.4     not read  -15.7      0         0          16,040      closing_1_1.rst
+1.1 clean run              ECO, threshold      +19.0     not read  -7.6       n/a       n/a        16,040      closing_1_1.rst
+1.1 clean run, extracted   sign-off            +19.0     0         -7.6       0         2          16,040      closing_1_1.rst
+1.1 ECO rerun              ECO, threshold      +19.0     not read  0.0        n/a       n/a        16,040      closing_1_1.rst
+1.1 ECO rerun, extracted   sign-off            +19.0     0         +0.0       0         2          16,040      closing_1_1.rst
 =========================  ==================  ========  ========  =========  ========  =========  ==========  ===================
 
 Areas include the macros. Slack is at the slow corner (setup) and the fast corner (hold) with ideal clocks up to detailed placement,
 and with propagated clocks from the clock tree on. Up to global route the parasitics are estimates. The detailed-route and ECO
-rows of the closing run use the ECO stage's own extraction, and the sign-off rows the sign-off's. The DRC count is the router's;
+rows of the closing run use the ECO stage's own extraction, and the sign-off rows the sign-off's. The DRC count is the router's,
+except in the sign-off rows of release 1.1, which give the sign-off routing check's markers;
 the stopped ECO row gives the router's count after its first pass, and the stopped detailed-route row of release 1.1 its count after the
 8th pass.
 
 The release 1.1 clean run is ``/usr/bin/time -v make signoff`` at commit 29cd0b9, started at 21:38 UTC on 2026-12-24 in a fresh
-clone with ``build/`` linked to an empty folder, at the committed thread count (``NUM_CORES = 8``, ``SIGNOFF_CORES = 4``). Its row is
-filled in as its stages end. An earlier start of the same flow, at commit a8c424e (20:34 UTC), reached detailed routing at 21:07 UTC
+clone with ``build/`` linked to an empty folder, at the committed thread count (``NUM_CORES = 8``, ``SIGNOFF_CORES = 4``). It ended
+at 01:47 UTC after 4 h 9 min with a peak resident memory of 32.9 GB. The ECO rerun is ``make signoff SIGNOFF_ARGS=--record`` at
+commit f8fee70 on a copy of its routed database, from the ECO plan on (``closing_1_1.rst``). An earlier start of the same flow, at commit a8c424e (20:34 UTC), reached detailed routing at 21:07 UTC
 and ended with its machine at about 21:15 UTC; its build folder did not survive, so the run was started again from synthesis.
 Commit 29cd0b9 differs from a8c424e only in this file, which feeds no stage.

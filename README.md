@@ -9,51 +9,48 @@ The specification is `doc/specification.rst`, the ports and registers are in `do
 `doc/physical_plan.rst`, the notes for the chip's top level are `doc/integration.rst`, and the review of the plan and the closure
 findings are in `doc/design_review.rst`.
 
-![routed layout of the closing run, cells coloured by unit](runs/routed.png)
+![routed layout of the release 1.1 clean run, cells coloured by unit](runs/routed.png)
 
 ## Status
 
-The block is not signed off, and release 1.0 is the latest release. Its figures below come from the closing run of commit
-`ab3d00e` (`runs/closing.rst`, about 3 h 30 min and 33 GB at its peak on eight threads), and its release run at `b9bc249` (tag
-`v1.0`) ended `SIGNOFF FAIL` with routing, drc, lvs, slack, clocks and electrical failed (`runs/release.rst`).
+The block is not signed off. Release 1.1 (tag `v1.1`) is the latest release, built by one clean `make signoff` at commit
+`29cd0b9` and an ECO rerun at `f8fee70` on the same routed database (`runs/closing_1_1.rst`); every figure below comes from
+those two runs unless its row names another. The clean run took 4 h 9 min wall time from an empty `build/` on eight flow threads and
+four sign-off threads, with a peak resident memory of 32.9 GB (the detailed router); detailed routing ended with no marker after its
+12th pass. The release run at the tagged commit is recorded in `runs/release.rst`.
 
-Since then the routing, drc and lvs markers were traced to the ECO stage, whose extraction dropped the router's patches. With
-the ECO stage split into a planning and an applying session, release 1.0's routed database passes routing, drc and lvs
-(`runs/routing_patches.rst`), and those pending rows are removed. The flow and the RTL also changed for hold, the test enables of
-the gate copies, the clock tree and quarter-load power (a clock gate per sharing slot). A clean run with all of them together
-(`runs/closing_1_1.rst`, commit `ffaa3e2`, ECO plan of `17e8987`) reached global route with setup +6.8 ps, hold +15.2 ps, no
-overflow, and `clk` at 300.8 to 358.8 ps at SS and 200.1 to 245.0 ps at FF, then did not converge in detailed routing: a
-double-width rule on the clock trunk left Rect Only markers on M4 to M6 (357 after eight passes). That rule is now off. No routed
-figure exists for the present RTL and flow, so the rows of `signoff/pending` give release 1.0's figure beside the newer
-estimate. Paths through the memories, and the power and IR figures, are estimates, since the memories have a typical view only.
-The Liberty views carry late arcs only (a `tool:` row in `signoff/pending`), and the early tables under `views/` stand in for
-hold at the top.
+Closed in release 1.1: setup in both modes at every corner, port-register skew, quarter-load and idle power, IR drop, DRC and
+LVS, the scan chains and the outputs after reset, and hold, which the ECO rerun closed at +0.012 ps at FF, the limit itself. Open, each with its routed figure, cause and attempts in
+`signoff/pending`: clock insertion and skew at SS, clock-pin slew at TT on one leaf, test-enable slew on the gate copies, one
+routing marker on M4, and the Liberty views' missing early arcs (a `tool:` row). Paths through the memories, and the power and IR
+figures, are estimates, since the memories have a typical view only.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| region interval, back to back | 480 cycles | 407 cycles | closing run, bench `test=workload` |
-| latency, last beat to last record | 560 cycles | 434 cycles | closing run |
-| line and branch coverage | 90% | 99.36%, 99.03% | closing run |
-| mutants caught, all / control | 85% / 70% | 100% / 95% | closing run |
-| cells, synthesized (planned about 50,000, corrected at trial synthesis) | 150,000 | 79,496 | closing run (`size`) |
-| cells as placed | 100,000 | 86,130 | closing run (`placement`) |
-| die area | 27,200 um2 | 26,932.6 um2 | closing run (`goals`) |
-| SLVT share of cells | 32% | 26.4% | `make slvt-share`, closing run |
-| outline aspect, utilization | 2:1 at 54% starting | die 1.980, core 1.998; 54.0% at floorplan, 59.1% routed | `make outline-check`, closing run |
-| setup slack, SS | 0 ps | +43.3 ps func, +798.9 ps scan | closing run (`slack`) |
-| hold slack, all corners | 0 ps | -16.3 ps at FF, one port path (missed) | closing run (`slack`) |
-| clock insertion and skew, SS | 350 ps, 80 ps | 371.3 ps, 131.1 ps (missed) | `make clock-tree-check`, closing run |
-| clock insertion and skew, FF | 350 ps, 80 ps | 260.1 ps, 94.7 ps (skew missed) | `make clock-tree-check`, closing run |
-| clock-pin slew at TT | 60 ps | met | closing run (`clocks`) |
-| port-register skew | 62.5 ps | 73.6 ps at SS (missed), TT and FF met | closing run (`clocks`) |
-| slew, capacitance, port buffers | Liberty, SDC | test enables of gate copies up to 1.11 ns (missed) | closing run (`electrical`) |
-| idle power, share of full load | 15% | 7.2% | `make power-ratio`, closing run |
-| quarter-load power, share of full load | 45% | 54.4% (missed) | `make power-ratio`, closing run |
-| static IR drop at full-load power | 2.4% | 1.26% | closing run (`ir`) |
-| DRC, LVS, routing | no marker | corner-spacing and enclosure markers, 21 wires missing from GDS (missed); none on the same database after the split ECO stage | closing run; `runs/routing_patches.rst` |
-| scan chains shifted | 9 of 9 | 9 of 9 | `make scan-shift`, closing run |
-| control outputs known after reset | all | all | `make four-state`, closing run |
-| timing views against the flat block | 5 ps or 3% | 242 port figures within, SS, TT, FF; 394 early-table figures within, SS, FF | `make view-check` on the committed views |
+| region interval, back to back | 480 cycles | 407 cycles | ECO rerun, bench `test=workload` |
+| latency, last beat to last record | 560 cycles | 434 cycles | ECO rerun |
+| line and branch coverage | 90% | 99.36%, 99.03% | ECO rerun |
+| mutants caught, all / control | 85% / 70% | 100% / 95% | ECO rerun |
+| cells, synthesized (planned about 50,000, corrected at trial synthesis) | 150,000 | 78,259 | clean run (`size`) |
+| cells as placed | 100,000 | 91,526 | ECO rerun (`placement`) |
+| die area | 27,200 um2 | 26,932.6 um2 | ECO rerun (`placement`) |
+| SLVT share of cells | 32% | 22.7% | `make slvt-share`, clean run |
+| outline aspect, utilization | 2:1 at 54% starting | die 1.980, core 1.998; 61.3% routed | `make outline-check`, clean run |
+| setup slack, SS | 0 ps | +19.0 ps func, +690.7 ps scan | ECO rerun (`slack`) |
+| hold slack, all corners | 0 ps | +9.9 ps SS, +4.5 ps TT, +0.012 ps FF, both modes (clean run before the corrected ECO plan: -7.6 ps at FF) | ECO rerun (`slack`) |
+| clock insertion and skew, SS | 350 ps, 80 ps | 387.5 ps, 93.1 ps (missed) | `make clock-tree-check`, clean run |
+| clock insertion and skew, FF | 350 ps, 80 ps | 282.8 ps, 74.5 ps | `make clock-tree-check`, clean run |
+| clock-pin slew at TT | 60 ps | 91.6 ps on 14 pins of one leaf (missed) | ECO rerun (`clocks`) |
+| port-register skew | 62.5 ps | 39.5 ps | ECO rerun (`clocks`) |
+| slew, capacitance, port buffers | Liberty, SDC | test enables of gate copies up to 0.81 ns at SS on 645 pins (missed) | ECO rerun (`electrical`) |
+| idle power, share of full load | 15% | 7.9% | `make power-ratio`, clean run |
+| quarter-load power, share of full load | 45% | 42.5% | `make power-ratio`, clean run |
+| static IR drop at full-load power | 2.4% | 1.26% | ECO rerun (`ir`) |
+| DRC, LVS | no marker | none (the sign-off's DRC deck ran on 58 of the die's 288 windows, as it chooses) | ECO rerun (`drc`, `lvs`) |
+| routing | no marker | one spacing and one end-of-line marker on M4 at (206.8, 5.6) um (missed) | ECO rerun (`routing`), and on the detailed-route database |
+| scan chains shifted | 9 of 9 | 9 of 9 | `make scan-shift`, clean run |
+| control outputs known after reset | all | all | `make four-state`, clean run |
+| timing views against the flat block | 5 ps or 3% | 242 port figures within, SS, TT, FF; 394 early-table figures within, SS, FF | `make view-check` on the committed views against the ECO rerun's final database |
 
 ## Tools
 
@@ -72,8 +69,8 @@ loaded (`flow/eco.tcl`), since extraction drops the router's patches. Settings a
 a cache folder.
 
 `make signoff` builds the hand-off views (`make views`), runs `signoff run signoff/clu.toml` on the final database and then every
-own check below, and fails at the end if any of them failed. From an empty `build/` it takes about four hours on eight threads,
-half of it in detailed routing, with a peak of about 33 GB.
+own check below, and fails at the end if any of them failed. From an empty `build/` it took 4 h 9 min on eight threads in the release
+1.1 clean run, 2 h 18 min of it in detailed routing, with a peak of 32.9 GB.
 
 The own checks cover what `signoff` does not measure:
 
@@ -88,6 +85,8 @@ The own checks cover what `signoff` does not measure:
 | `make view-check` | `scripts/view_check.tcl` | the LEF and each Liberty view read back, port timing against the flat block at SS, TT and FF, and the early tables against a fresh flat timing at SS and FF |
 | `make check-floorplan` | `scripts/check_floorplan.tcl` | floorplan and scan targets of the placed design (in CI) |
 | `make slot-gate-check` | `scripts/slot_gate_check.sh` | every bench run with structural assertions on the sharing slot gates, in Verilator (with `make bench`) |
+| `make clock-levels` | `scripts/clock_levels_routed.tcl` | reports `clk` and `pclk` insertion by level on the routed database at SS and FF, against the budget in `doc/physical_plan.rst` (a report without a verdict; it fails on a missing or unrouted database) |
+| `make worst-paths` | `scripts/worst_paths.tcl` | reports the worst setup path at SS and hold path at FF in each mode on the views' parasitics (a report without a verdict; it fails on a missing file or an empty report) |
 
 `make bump-map` writes the bump map and `signoff/clu.bumps.toml` (`scripts/bump_map.tcl`), and `scripts/drop_map.py` draws the
 ir check's drop map. Each own check was seen to fail on a bad input.
