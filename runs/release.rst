@@ -1,4 +1,45 @@
 ===========
+Release 1.1
+===========
+
+Release 1.1 is the database and views of the release 1.1 clean run and its ECO rerun (``runs/closing_1_1.rst``). It is not
+signed off.
+
+The build is one ``/usr/bin/time -v make signoff`` at commit ``29cd0b9`` in a fresh clone with an empty ``build/`` (started
+21:38 UTC on 2026-12-24, ended 01:47 UTC, 4 h 9 min, peak 32.9 GB), followed by ``make signoff SIGNOFF_ARGS=--record`` at
+``f8fee70`` on a copy of its build folder, which reran the ECO plan, the ECO, the final stage, the views, the sign-off and the own
+checks, since only ``flow/eco_plan.tcl`` differs in the stage inputs. Its views and ``runs/signoff.csv`` were committed, and
+``signoff run signoff/clu.toml --release --out build/signoff-release -j 8`` was run on that build at commit ``2ccb709``, which is
+tagged ``v1.1``. No stage input differs between ``f8fee70`` and ``2ccb709``.
+
+The misses left, each with its routed figure, cause and attempts in ``signoff/pending``:
+
+- clock insertion 387.5 ps and skew 93.1 ps at SS against 350 ps and 80 ps (the trunk at 227.3 ps against its 170 ps budget),
+- clock-pin slew 91.6 ps at TT on 14 pins of one leaf,
+- test-enable slew up to 0.81 ns at SS on 645 gate-copy enables,
+- one spacing and one end-of-line marker on M4 at (206.824, 5.649) um in ``routing``,
+- the Liberty views' missing early arcs (a ``tool:`` row; the early tables stand in).
+
+Closed since release 1.0: hold (+0.012 ps at FF), port-register skew (39.5 ps), quarter-load power (42.5%), and the corner-spacing
+markers and missing wires of release 1.0.
+
+``signoff run signoff/clu.toml --release`` printed::
+
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 201 s
+   FAIL  electrical   7 of 13 items passed, 197 s
+   FAIL  clocks       14 of 16 items passed, 385 s
+   FAIL  routing      5 of 7 items passed, 1112 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL clu (not signed off): 27 passed; failed: routing, clocks, electrical; not applicable: frozen, antenna, levels,
+   faults
+
+With ``--release`` nothing may be open, so the pending rows count as failures; ``clock_tree`` and ``early_views`` are the
+project's own rows and not checks of the command. Every other check passed, ``drc`` on the 58 of 288 windows the deck chose.
+The own checks of the ECO rerun's build: scan shift 9 of 9, four-state 0 unknown samples, SLVT share 22.7%, outline met, clock tree
+missed at SS (387.5 ps, 93.1 ps) and met at FF; the view check on the committed views passed at SS, TT and FF.
+
+===========
 Release 1.0
 ===========
 
