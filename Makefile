@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
-SIGNOFF_CORES ?= 4
+NUM_CORES ?= 10
+SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 
 FLOW := build/flow

@@ -90,9 +90,17 @@ export CTS_DIRECT_SPAN = 24
 export CTS_UNIT_SINKS = 24
 export CTS_UNIT_SPAN = 48
 export CTS_UNIT_TREE = 1
+export CTS_LEAF_MOVE = 5
 export CTS_BALANCE_WINDOW = 45
 export CTS_BALANCE_PERCENTILE = 99
 export CTS_DELAY_STEP = 24
+
+# test enable
+# A buffer of the scan_en tree drives at most this many enables within the
+# span, so that routed wire keeps the slew at SS well under 0.32 ns.
+export SCAN_EN_FANOUT = 32
+export SCAN_EN_SPAN = 40
+export SCAN_EN_BUFFER = BUFx4f_ASAP7_75t_R
 
 # routing
 export MIN_ROUTING_LAYER = M2

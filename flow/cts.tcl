@@ -15,32 +15,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# clusters by location
-# A set of sinks is halved across its longer side until each part holds at
-# most the limit and spans at most the given width plus height, so each part
-# stays compact.
-proc split_by_location {items limit span} {
-  set xs {}
-  set ys {}
-  foreach item $items {
-    lappend xs [lindex $item 0]
-    lappend ys [lindex $item 1]
-  }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
-  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-  if {[llength $items] <= 1 || ([llength $items] <= $limit && $width + $height <= $span)} {
-    return [list $items]
-  }
-  set index [expr {$width >= $height ? 0 : 1}]
-  set sorted [lsort -integer -index $index $items]
-  set parts [expr {max(2, int(ceil([llength $items] / double($limit))))}]
-  set cut [expr {int(ceil($parts / 2.0)) * [llength $items] / $parts}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
-    [split_by_location [lrange $sorted $cut end] $limit $span]]
-}
-
 proc sink_items {net} {
   set items {}
   foreach iterm [$net getITerms] {
@@ -164,6 +138,61 @@ set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
   -clk_nets [join $tree_nets " "] -sink_clustering_enable -repair_clock_nets \
   -balance_levels
+
+# leaf buffers
+# The builder leaves each leaf buffer at its H-tree branch point, which can
+# stand far from the registers it drives (50 um from 14 u_control registers,
+# 91.6 ps of clock-pin slew at TT). Each leaf moves to the centre of its
+# sinks, with its dummy loads, so the long wire is driven from the stronger
+# level above.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$output eq "" || $output eq "NULL"} continue
+  set sinks {}
+  set dummies {}
+  set leaf 1
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {[string match clkload* [$load getName]]} {
+      lappend dummies $load
+      continue
+    }
+    if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+    lappend sinks $iterm
+  }
+  if {!$leaf || [llength $sinks] == 0} continue
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$x / [llength $sinks]}]
+  set y [expr {$y / [llength $sinks]}]
+  set box [$inst getBBox]
+  set distance [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+  if {$distance > $::env(CTS_LEAF_MOVE) * $dbu} {
+    $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    foreach dummy $dummies {
+      $dummy setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    }
+    incr moved
+  }
+}
+puts "leaf buffers moved to their sinks: $moved"
+detailed_placement
 
 # port buffer
 # The tree's root stands among the sinks, far from the west edge, and the

@@ -14,7 +14,12 @@ global_route -congestion_iterations 100 -verbose \
 # nets.
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# The enable tree's slew is repaired on routed estimates too, since routed
+# wire on its nets read three times the placement figure.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 report_worst_slack -min -digits 1
 repair_hold $::env(ROUTE_HOLD_MARGIN)

@@ -18,7 +18,13 @@ proc load_stage {database} {
   read_db $database
   read_sdc $::env(SDC_FILE)
   source $::env(SET_RC_TCL)
+  set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
   set_dont_use $::env(DONT_USE_CELLS)
+
+  # The scan stage swaps the scan flops in by odb, so synthesis must not map
+  # them, but repair may size them. Barred, a weak flop on a critical launch
+  # stayed at x1.
+  unset_dont_use [get_lib_cells SDFH*]
   set_thread_count $::env(NUM_CORES)
   if {[llength [[ord::get_db_block] getTrackGrids]]} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -83,4 +89,30 @@ proc remove_unloaded_ties {} {
       }
     }
   }
+}
+
+# clusters by location
+# A set of sinks is halved across its longer side until each part holds at
+# most the limit and spans at most the given width plus height, so each part
+# stays compact.
+proc split_by_location {items limit span} {
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 0]
+    lappend ys [lindex $item 1]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $items] <= 1 || ([llength $items] <= $limit && $width + $height <= $span)} {
+    return [list $items]
+  }
+  set index [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $index $items]
+  set parts [expr {max(2, int(ceil([llength $items] / double($limit))))}]
+  set cut [expr {int(ceil($parts / 2.0)) * [llength $items] / $parts}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
+    [split_by_location [lrange $sorted $cut end] $limit $span]]
 }
