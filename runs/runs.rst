@@ -56,3 +56,7 @@ at 01:47 UTC after 4 h 9 min with a peak resident memory of 32.9 GB. The ECO rer
 commit f8fee70 on a copy of its routed database, from the ECO plan on (``closing_1_1.rst``). An earlier start of the same flow, at commit a8c424e (20:34 UTC), reached detailed routing at 21:07 UTC
 and ended with its machine at about 21:15 UTC; its build folder did not survive, so the run was started again from synthesis.
 Commit 29cd0b9 differs from a8c424e only in this file, which feeds no stage.
+
+The release 1.2 clean run is ``/usr/bin/time -v make signoff SIGNOFF_ARGS=--record`` at commit c71879c, started at 04:45 UTC
+on 2026-12-25 in a fresh clone with ``build/`` linked to an empty folder, at the committed thread count (``NUM_CORES = 10``,
+``SIGNOFF_CORES = 8``). Its figures are recorded in ``closing_1_2.rst`` when it ends.
