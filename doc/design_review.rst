@@ -243,3 +243,23 @@ the flow or the RTL, and the run that covers it. "Closing run" is the clean buil
      - Slew up to 1.11 ns on 793 test-enable pins of the gate copies, which took the original gate's ``scan_en`` net after cloning.
      - The clock-tree repair lifts ``scan_en``'s case analysis around ``repair_design``, so those nets join the enable's tree.
      - release 1.1 clean run, routed (``electrical``): up to 0.81 ns at SS on 645 test-enable pins, missed; the ``scan_en`` tree's buffers drive up to 157 enables each over their unit, sized on placement estimates that read at most 249 ps; open
+   * - C7
+     - Clock-pin slew 91.6 ps at TT on 14 ``u_control`` registers (release 1.1 clean run, routed), whose leaf buffer stood at its H-tree branch point 50 um from them.
+     - The tree stage moves every leaf buffer of the builder, with its dummy loads, to the centre of its sinks and legalizes (``runs/closing_1_2.rst``).
+     - trial t5 at global route, 52.0 ps at TT; release 1.2 clean run, routed (``clocks``): 49.3 ps at TT, no pin over, met
+   * - E4
+     - Test-enable slew 0.81 ns at SS on 645 gate-copy enables (release 1.1 clean run, routed), behind ``scan_en`` tree buffers that drove up to 157 enables over their unit.
+     - The clock-tree repair splits every net of the ``scan_en`` tree into groups of at most 32 enables within 40 um, each behind its own buffer, and global route repairs the tree's slew again on its own parasitics.
+     - trial t5 at global route, 192.6 ps at SS; release 1.2 clean run, routed (``electrical``): no test enable over the limit, met for the enables; 278 other pins of long nets up to 0.41 ns at SS stay open (``signoff/pending``)
+   * - D2
+     - One M4 spacing and one end-of-line marker against a VDD via pad at (206.824, 5.649) um (release 1.1 clean run, detailed-route and final databases), which the router's last pass did not report.
+     - Cause traced to the router: a corner-spacing patch that ends 1 nm past the pad's edge, in a region that no later pass checked (``runs/closing_1_2.rst``). A whole-block recheck ran out of memory and a one-net reroute stopped with ``DRT-1231``, so no repair stage was added.
+     - release 1.2 clean run (``routing``): no marker on the final or the detailed-route database, met
+   * - C8
+     - The trunk takes 227.3 ps of the mean insertion against its 170 ps budget (release 1.1 clean run, routed).
+     - Attempt 4 held the non-leaf clock nets to M6 and M7 without a width rule, with the tree's estimate on M6, and in one variant three levels below the root. It read 187.0 to 190.6 ps at the tree stage, over budget, and its global route did not converge; it is not in the flow. The leaf moves of C7 shorten the trunk's last level.
+     - trials t2, t3 and t5 (``runs/closing_1_2.rst``); release 1.2 clean run, routed (``make clock-levels``): trunk 211.7 ps of a 325.6 ps mean at SS, over budget; ``make clock-tree-check`` 378.9 ps and skew 82.9 ps at SS, missed; open
+   * - T6
+     - Setup met at +19.0 ps (release 1.1 ECO rerun) only after the ECO's swaps, on a path launched by ``quotient[149]``, an ``SDFHx1`` with 267 ps of output slew; hold at FF met with 0.012 ps to spare, worst into a memory whose write clock came 69 ps after its launching register.
+     - The stages free the ``SDFH`` cells for sizing after loading the synthesis don't-use list, which barred every scan flop from repair. The leaf moves of C7 take the write clock's leaf buffer to its gate copies (50.1 ps at FF on global route).
+     - trial t5 at global route, setup +40.3 ps and hold +16.9 ps; release 1.2 clean run, routed (``slack``): setup +36.7 ps at SS, met; hold -7.0 ps at FF on one memory input, whose write clock came 66.8 ps late through another leaf after the new placement, missed; open

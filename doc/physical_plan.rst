@@ -204,28 +204,30 @@ and the skew limit bounds the spread below the mean.
 
 The measured columns are the mean share of each level over the 10,624 registers of that kind, read by ``report_clock_levels``
 (``scripts/clock_levels.tcl``), which splits each sink's latest rising arrival at the input of each level's first cell. The
-closing run of release 1.0 was read on its final database with its ECO stage's extraction; the tree and global-route columns
-are those of the third start of the release 1.1 closing run, from its stage logs, and the last column is the release 1.1 clean
-run's final database with its sign-off view's parasitics at SS (``make clock-levels``, ``runs/closing_1_1.rst``).
+global-route columns are from the clean runs' stage logs, and the routed columns from their final databases with the sign-off
+views' parasitics at SS (``make clock-levels``, ``runs/closing_1_1.rst`` and ``runs/closing_1_2.rst``).
 
 =============================================  ===========  ===============  ===============  ===============  ===============
-level                                          budget (ps)  1.0, routed      1.1, tree        1.1, global      1.1 clean run,
-                                                                                              route            routed
+level                                          budget (ps)  1.1 clean run,   1.1 clean run,   1.2 clean run,   1.2 clean run,
+                                                            global route     routed           global route     routed
 =============================================  ===========  ===============  ===============  ===============  ===============
-port pin to the port buffer                    5            4.4              4.7              5.1              4.4
-port buffer, wire to the root and the trunk    170          198.3            208.1            201.8            227.3
-unit-gate copy                                 25           23.1             23.6             24.1             23.4
-unit tree                                      60           64.4             57.7             59.6             57.4
-register-gate copy to the clock pin            30           28.5             28.2             29.7             28.5
-mean arrival                                   290          318.6            322.4            320.2            340.9
+port pin to the port buffer                    5            5.1              4.4              5.1              4.4
+port buffer, wire to the root and the trunk    170          252.6            227.3            238.0            211.7
+unit-gate copy                                 25           24.4             23.4             24.4             23.4
+unit tree                                      60           59.6             57.4             59.9             57.7
+register-gate copy to the clock pin            30           29.7             28.5             29.6             28.4
+mean arrival                                   290          371.4            340.9            357.0            325.6
 =============================================  ===========  ===============  ===============  ===============  ===============
 
-The trunk is the level over its budget, by 57.3 ps on the routed clean run of release 1.1. It holds the ``BUFx24`` at the pin, about 115 um of wire to the root among the sinks,
+The trunk is the level over its budget, by 41.7 ps on the routed clean run of release 1.2. It holds the ``BUFx24`` at the pin, about 115 um of wire to the root among the sinks,
 and four levels of the tree builder's buffers down to the unit gates, about 28 ps of cell delay each. The closing run of
 release 1.1 gave its 63 nets a rule of double width and spacing (``clock_trunk``), which the tree stage's estimate on M5 does not
 model. The detailed router then left Rect Only markers on M4 to M6 that it cleared by only a tenth a pass, so the rule is off
-(``CTS_TRUNK_NDR = 0``). The register gates that hang on the trunk take a matched delay in front of their clock pin. The trunk's depth is the builder's,
-whose ``-balance_levels`` option is obsolete in the installed version (CTS-0132) and was never in effect.
+(``CTS_TRUNK_NDR = 0``). Holding the trunk's nets to M6 and M7 without a width rule read 187 to 191 ps at the tree stage, and
+global route did not converge with it, so the trunk stays on M4 to M7. The tree stage moves each leaf buffer of the builder to
+the centre of its sinks, which took 15.6 ps out of the routed trunk in release 1.2. The register gates that hang on the trunk
+take a matched delay in front of their clock pin. The trunk's depth is the builder's, whose ``-balance_levels`` option is
+obsolete in the installed version (CTS-0132) and was never in effect.
 
 Figures
 -------

@@ -41,12 +41,18 @@ closing 1.1, stopped       detailed route      not read  not read  not read   0 
 1.1 clean run, extracted   sign-off            +19.0     0         -7.6       0         2          16,040      closing_1_1.rst
 1.1 ECO rerun              ECO, threshold      +19.0     not read  0.0        n/a       n/a        16,040      closing_1_1.rst
 1.1 ECO rerun, extracted   sign-off            +19.0     0         +0.0       0         2          16,040      closing_1_1.rst
+1.2 trial t5               global route        +40.3     0         +16.9      0         n/a        16,093      closing_1_2.rst
+1.2 clean run              clock-tree repair   +29.6     0         +3.9       n/a       n/a        16,023      closing_1_2.rst
+1.2 clean run              global route        -11.6     -12.7     -17.9      0         n/a        16,114      closing_1_2.rst
+1.2 clean run              detailed route      -29.8     -261.7    -19.8      0         0          16,114      closing_1_2.rst
+1.2 clean run              ECO, threshold      +36.7     0         -7.0       n/a       n/a        16,114      closing_1_2.rst
+1.2 clean run, extracted   sign-off            +36.7     0         -7.0       0         0          16,114      closing_1_2.rst
 =========================  ==================  ========  ========  =========  ========  =========  ==========  ===================
 
 Areas include the macros. Slack is at the slow corner (setup) and the fast corner (hold) with ideal clocks up to detailed placement,
 and with propagated clocks from the clock tree on. Up to global route the parasitics are estimates. The detailed-route and ECO
 rows of the closing run use the ECO stage's own extraction, and the sign-off rows the sign-off's. The DRC count is the router's,
-except in the sign-off rows of release 1.1, which give the sign-off routing check's markers;
+except in the sign-off rows of releases 1.1 and 1.2, which give the sign-off routing check's markers;
 the stopped ECO row gives the router's count after its first pass, and the stopped detailed-route row of release 1.1 its count after the
 8th pass.
 
@@ -59,4 +65,5 @@ Commit 29cd0b9 differs from a8c424e only in this file, which feeds no stage.
 
 The release 1.2 clean run is ``/usr/bin/time -v make signoff SIGNOFF_ARGS=--record`` at commit c71879c, started at 04:45 UTC
 on 2026-12-25 in a fresh clone with ``build/`` linked to an empty folder, at the committed thread count (``NUM_CORES = 10``,
-``SIGNOFF_CORES = 8``). Its figures are recorded in ``closing_1_2.rst`` when it ends.
+``SIGNOFF_CORES = 8``). It ran through without a stop and ended at 07:42 UTC after 2 h 57 min, with a peak resident memory of
+34.2 GB (``closing_1_2.rst``).
