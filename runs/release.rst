@@ -1,4 +1,45 @@
 ===========
+Release 1.2
+===========
+
+Release 1.2 is the database and views of the release 1.2 clean run (``runs/closing_1_2.rst``). It is not signed off.
+
+The build is one ``/usr/bin/time -v make signoff SIGNOFF_ARGS=--record`` at commit ``c71879c`` in a fresh clone with an empty
+``build/`` (started 04:45 UTC on 2026-12-25, ended 07:42 UTC, 2 h 57 min, peak 34.2 GB, 10 flow and 8 sign-off threads), which ran
+through without a stop. Its views and ``runs/signoff.csv`` were committed, and ``signoff run signoff/clu.toml --release --out
+build/signoff-release -j 8`` was run on that build at commit ``bf138bc``, which is tagged ``v1.2``. No stage input differs between
+``c71879c`` and ``bf138bc``.
+
+The misses left, each with its routed figure, cause and attempts in ``signoff/pending``:
+
+- hold -7.0 ps at FF in both modes on one of 25,419 endpoints, a memory's write data whose write clock comes 66.8 ps after its
+  launching register,
+- slew up to 0.41 ns at SS on 278 pins of long nets, none of them a test enable,
+- clock insertion 378.9 ps and skew 82.9 ps at SS against 350 ps and 80 ps (the trunk at 211.7 ps against its 170 ps budget;
+  a fourth attempt on M6 and M7 was not taken),
+- the Liberty views' missing early arcs (a ``tool:`` row; the early tables stand in).
+
+Closed since release 1.1: clock-pin slew at TT (49.3 ps), the test enables' slew, and the routing markers, on both the final
+and the detailed-route database.
+
+``signoff run signoff/clu.toml --release`` printed::
+
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   FAIL  electrical   7 of 13 items passed, 162 s
+   FAIL  slack        34 of 36 items passed, 165 s
+   PASS  clocks       16 of 16 items passed, 352 s
+   PASS  routing      6 of 6 items passed, 625 s
+   PASS  drc          3 of 3 items passed, 754 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL clu (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, antenna, levels, faults
+
+With ``--release`` nothing may be open, so the pending rows count as failures; ``clock_tree`` and ``early_views`` are the
+project's own rows and not checks of the command. Every other check passed, ``drc`` on the 58 of 288 windows the deck chose.
+The own checks of the clean run: scan shift 9 of 9, four-state 0 unknown samples, SLVT share 22.6%, outline met, slot-gate check
+11 of 11, power ratio met (quarter 42.5%, idle 7.8%), clock tree missed at SS (378.9 ps, 82.9 ps) and met at FF; the view check
+on the committed views passed at SS, TT and FF.
+
+===========
 Release 1.1
 ===========
 
