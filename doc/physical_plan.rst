@@ -432,22 +432,73 @@ removed. This holds in both modes. The whole sign-off run found 62 crossings, ev
 Repair margins
 --------------
 
-Each repair works to a margin above zero slack.
+Each repair works to a margin above zero slack and below the electrical limits.
 
-=====  ======================================  =========  ==========================  ==================================
-check  stages                                  margin     ``flow/config.mk``          parasitics
-=====  ======================================  =========  ==========================  ==================================
-setup  repair after placement, clock-tree      40 ps      ``SETUP_SLACK_MARGIN``      placement, then global-route
-       repair, global route                                                           estimates
-setup  ECO                                     5 ps       ``ECO_SETUP_MARGIN``        extracted
-hold   clock-tree repair, ECO                  10 ps      ``HOLD_SLACK_MARGIN``       placement estimates, extracted
-=====  ======================================  =========  ==========================  ==================================
+======  ======================================  =========  ==============================  ==================================
+check   stages                                  margin     ``flow/config.mk``              parasitics
+======  ======================================  =========  ==============================  ==================================
+setup   repair after placement, clock-tree      40 ps      ``SETUP_SLACK_MARGIN``          placement, then global-route
+        repair, global route                                                               estimates
+setup   ECO                                     5 ps       ``ECO_SETUP_MARGIN``            extracted
+hold    clock-tree repair                       20 ps      ``HOLD_SLACK_MARGIN``           placement estimates
+hold    global route                            20 ps      ``ROUTE_HOLD_MARGIN``           global-route estimates
+slew    clock-tree repair, global route         27%        ``REPAIR_SLEW_MARGIN``          placement, then global-route
+                                                                                           estimates
+cap     clock-tree repair, global route         20%        ``REPAIR_CAP_MARGIN``           as above
+wire    clock-tree repair, global route         100 um     ``REPAIR_MAX_WIRE_LENGTH``      Steiner estimate
+======  ======================================  =========  ==============================  ==================================
 
 The first pass repaired setup to zero margin, and its routed block read 34 ps less setup slack than at global route. The 40 ps
 covers that loss. The ECO stage extracts the routed block, reads the parasitics into both corners and repairs only if either check
 misses. It needs only a small margin, since it works on extracted parasitics. Hold repair may use the platform's delay cells
 ``HB1xp67`` to ``HB4xp67``, which its don't-use list otherwise bars. They are freed for each hold repair and barred again after
 it.
+
+Hold margin
+~~~~~~~~~~~
+
+The hold margin at global route is the worst drift of hold slack at FF from global route to the routed block in release 1.2's
+clean run (commit c71879c), read on its ``global_route.odb`` with global-route parasitics and on its ``detail_route.odb`` with
+the ECO plan's extraction, before the ECO's swaps, each in a session with the fast libraries alone. Of the 6,352 endpoints under
+30 ps at FF routed, the worst lost 15.5 ps from global route to routing (``g_lane[0].u_lane/g_slot[1].u_share/seed[96]``, 34.8
+to 19.3 ps), the 327 memory inputs among them at most 14.4 ps (``g_tower[1].g_parity[1].u_ram`` write data, 29.9 to 15.4 ps),
+and the mean was 0.9 ps. The margin of 20 ps covers the worst with 4.5 ps to spare, so an endpoint that leaves global route at
+its margin stays above zero once routed. The clock-tree repair keeps the same margin, so that global route's own hold pass has
+little left to do.
+
+Each stage repairs setup, then hold, then setup again. The last setup pass keeps the hold buffers (``-skip_buffer_removal``
+and ``-skip_size_down``), since in release 1.2 it removed buffers that the hold pass had just placed and global route ended at
+-17.9 ps at FF. A last hold pass that may not cost setup follows it. The timing passes, the legalization and the reroute
+after them leave some nets over the slew margin and some endpoints under the hold margin again, so the tree repair then runs
+the design repair and that hold pass once more, and global route runs two closing rounds of the same, each with its own
+incremental route (``ROUTE_CLOSING_ROUNDS``). Each stage prints its worst setup and hold and the count of endpoints under the
+hold margin at its end, and global route after each round.
+
+Slew, capacitance and wire length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's clean run routed 278 pins over the 0.32 ns slew limit at SS. On the same pins, the routed slew (the ECO plan's
+extraction, equal to the sign-off's at SS) read 0.95 to 1.36 times the global-route figure, 1.20 in the median and 1.30 at the
+95th percentile; the highest ratios were the gate copies' enables on a shared ``OR2x2`` and a few ``OR3x1`` nets. Global route
+therefore repairs to 0.32 ns / 1.36 = 235 ps, a slew margin of 27%. The worst routed capacitance used 65% of its pin's limit
+(14.9 of 23.0 fF), so a capacitance margin of 20% costs little and keeps a routed overshoot of the same size clear.
+
+The maximum wire length follows from the signal layers' RC at SS (the platform's layer figures) and the same 235 ps. Of M2 to
+M7, M2 has the highest product of resistance and capacitance: 46.2 ohm/um by 0.185 fF/um, 8.53e-3 ps/um2. A wire of length L
+driven by a repeater of the smallest size that repair inserts (``BUFx2``, whose output transition at SS rises by 7.08 ps/fF)
+reaches its far end with a transition of about
+
+    7.08 ps/fF x 0.185 fF/um x L + 0.9 x 8.53e-3 ps/um2 x L^2,
+
+the first term the driver charging the wire, the second the distributed line's own 10-to-90% rise. The sum reaches 235 ps at
+L = 109.5 um; the flow uses 100 um. The nets that routed worst in release 1.2 spanned 41 to 133 um (half-perimeter) behind
+weak drivers (``SDFHx1`` outputs, ``INVx1``, ``OR3x1``), so the slew margin, not the length, repairs most of them; the length
+catches nets such as ``pass_start`` (133 um, 16 loads), whose slew is the wire's at every corner.
+
+The copies of one clock gate share its enable. Each set of copies takes one ``BUFx6f`` at its centre (or one for each part of
+at most 16 copies within 100 um), placed by ``flow/cts.tcl`` when it makes the copies (``GATE_ENABLE_FANOUT``,
+``GATE_ENABLE_SPAN``, ``GATE_ENABLE_BUFFER``), so that the enable's span is driven by a strong buffer and not by the enable
+logic's own gate.
 
 Margins reached
 ---------------

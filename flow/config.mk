@@ -66,11 +66,20 @@ export PLACE_DENSITY = 0.62
 # stage works on extracted parasitics and keeps a little.
 export SETUP_SLACK_MARGIN = 40
 export ECO_SETUP_MARGIN = 5
-# Hold before routing keeps the 17 ps by which the routed sign-off read hold
-# worse than the ECO stage's extraction, after the tree and again at global
-# route on its own parasitics.
-export HOLD_SLACK_MARGIN = 17
-export ROUTE_HOLD_MARGIN = 17
+# Hold before routing keeps 20 ps, after the tree and again at global route
+# on its own parasitics: in release 1.2's clean run, hold at FF of the
+# endpoints under 30 ps lost at most 15.5 ps from global route to the routed
+# block, and the memory inputs at most 14.4 ps (doc/physical_plan.rst).
+export HOLD_SLACK_MARGIN = 20
+export ROUTE_HOLD_MARGIN = 20
+# Slew and capacitance repair keep a margin in percent of the limit, and
+# long nets get repeaters (doc/physical_plan.rst).
+export REPAIR_SLEW_MARGIN = 27
+export REPAIR_CAP_MARGIN = 20
+export REPAIR_MAX_WIRE_LENGTH = 100
+# Rounds of design and hold repair on global-route parasitics after the
+# timing passes, each with its own incremental route.
+export ROUTE_CLOSING_ROUNDS = 2
 
 # clock tree
 # Register gates are cloned to small groups that each copy drives directly,
@@ -94,6 +103,12 @@ export CTS_LEAF_MOVE = 5
 export CTS_BALANCE_WINDOW = 45
 export CTS_BALANCE_PERCENTILE = 99
 export CTS_DELAY_STEP = 24
+# The copies of one gate share its enable. Each set of copies takes one strong
+# buffer at its centre, or one for each part of at most this many copies
+# within the span, so that the enable's long wire has a strong driver.
+export GATE_ENABLE_FANOUT = 16
+export GATE_ENABLE_SPAN = 100
+export GATE_ENABLE_BUFFER = BUFx6f_ASAP7_75t_L
 
 # test enable
 # A buffer of the scan_en tree drives at most this many enables within the

@@ -91,9 +91,12 @@ proc unit_gate_size {sinks} {
 set direct_limit $::env(CTS_DIRECT_SINKS)
 set direct_nets {}
 set register_gates 0
+set copy_sets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L"} continue
-  foreach gate [clone_gate $inst $direct_limit $::env(CTS_DIRECT_SPAN) {register_gate_size}] {
+  set copies [clone_gate $inst $direct_limit $::env(CTS_DIRECT_SPAN) {register_gate_size}]
+  lappend copy_sets $copies
+  foreach gate $copies {
     lappend direct_nets [[[$gate findITerm GCLK] getNet] getName]
     incr register_gates
   }
@@ -108,7 +111,9 @@ set unit_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "ICGx4_ASAP7_75t_$flavour"} continue
   if {[string match *_clone* [$inst getName]]} continue
-  foreach gate [clone_gate $inst $unit_limit $::env(CTS_UNIT_SPAN) {unit_gate_size}] {
+  set copies [clone_gate $inst $unit_limit $::env(CTS_UNIT_SPAN) {unit_gate_size}]
+  lappend copy_sets $copies
+  foreach gate $copies {
     lappend unit_nets [[[$gate findITerm GCLK] getNet] getName]
   }
 }
@@ -116,6 +121,42 @@ puts "unit gates after cloning: [llength $unit_nets]"
 if {!$::env(CTS_UNIT_TREE)} {
   lappend direct_nets {*}$unit_nets
 }
+
+# copies' enables
+# The copies of one gate share its enable net, which then spans all their
+# groups: eight copies of one u_centroid_table gate hung on an OR2x2 over
+# 82 by 16 um, and read 0.41 ns of slew at SS once routed, against 0.32 at
+# global route. Each compact group of copies gets its enable from a buffer of
+# its own at the group's centre, so no copy's enable pin hangs on a weak
+# driver's long wire.
+set enable_buffers 0
+set span [expr {round($::env(GATE_ENABLE_SPAN) * $dbu)}]
+foreach copies $copy_sets {
+  if {[llength $copies] < 2} continue
+  set items {}
+  foreach gate $copies {
+    set iterm [$gate findITerm ENA]
+    set box [$iterm getBBox]
+    lappend items [list [$box xCenter] [$box yCenter] $iterm]
+  }
+  foreach group [split_by_location $items $::env(GATE_ENABLE_FANOUT) $span] {
+    set pins {}
+    set x 0
+    set y 0
+    foreach item $group {
+      set iterm [lindex $item 2]
+      lappend pins [get_pins [[$iterm getInst] getName]/ENA]
+      set x [expr {$x + [lindex $item 0]}]
+      set y [expr {$y + [lindex $item 1]}]
+    }
+    set location [list [expr {$x / double([llength $group]) / $dbu}] [expr {$y / double([llength $group]) / $dbu}]]
+    insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -buffer_cell $::env(GATE_ENABLE_BUFFER) -location $location \
+      -buffer_name gate_enable -net_name gate_enable_net
+    incr enable_buffers
+  }
+}
+puts "gate enable buffers: $enable_buffers"
 detailed_placement
 
 # tree nets

@@ -64,17 +64,26 @@ puts "test-enable buffers inserted: $inserted on [llength $tree_nets] nets"
 # case analysis is lifted again, as in the repair stage, while repair_design
 # builds those nets into the scan_en tree.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design_with_margins
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 
 # Hold is repaired at both corners, with the margin that the fakeram inputs
-# need, ahead of the final setup pass.
+# need, ahead of the final setup pass, which keeps the hold buffers. A last
+# hold pass that may not cost setup mends what that pass took back.
 repair_hold $::env(HOLD_SLACK_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_setup_keeping_hold
+repair_hold $::env(HOLD_SLACK_MARGIN) keep_setup
+
+# The timing passes resize and buffer after the design repair, and their
+# moves leave some nets over the slew margin again: the design repair and a
+# hold pass that may not cost setup run once more.
+repair_design_after_timing
+repair_hold $::env(HOLD_SLACK_MARGIN) keep_setup
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
 report_stage
+report_stage_margins $::env(HOLD_SLACK_MARGIN)
 save_stage cts_repair

@@ -47,11 +47,55 @@ proc save_stage {stage} {
 # shift path's buffer goes at a flop output that feeds logic too: without
 # that, repair stopped at 0.1 ps with RSZ-0064. A setup pass follows every
 # call.
-proc repair_hold {margin} {
+# With "keep_setup", the pass may not cost setup slack: the stages end with
+# one such pass after their last setup pass.
+proc repair_hold {margin {mode allow_setup}} {
   set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $margin -allow_setup_violations
+  if {$mode eq "keep_setup"} {
+    repair_timing -hold -hold_margin $margin
+  } else {
+    repair_timing -hold -hold_margin $margin -allow_setup_violations
+  }
   set_dont_use $delay_cells
+}
+
+# setup after hold
+# A setup pass that follows a hold pass keeps the hold buffers: the resizer's
+# unbuffer move removed the buffers that the hold pass had just placed, and
+# global route then ended at -17.9 ps of hold at FF. Downsizing is left out
+# as well, so no hold buffer is resized by it.
+proc repair_setup_keeping_hold {} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+    -skip_buffer_removal -skip_size_down
+}
+
+# design repair with margins
+# Slew and capacitance are repaired with a margin, and long nets get
+# repeaters, since routed slew read up to 1.36 times the global-route figure
+# on the pins that missed the limit. doc/physical_plan.rst derives the
+# figures.
+proc repair_design_with_margins {} {
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN) \
+    -max_wire_length $::env(REPAIR_MAX_WIRE_LENGTH)
+}
+
+# The same after the timing passes, with scan_en's case analysis lifted so
+# that the enable tree is repaired too.
+proc repair_design_after_timing {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design_with_margins
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# the stage's end figures: worst setup and hold, and the endpoints under the
+# hold margin
+proc report_stage_margins {hold_margin} {
+  set under [llength [sta::find_timing_paths -path_delay min -group_path_count 1000000 \
+    -endpoint_path_count 1 -slack_max $hold_margin]]
+  puts [format "stage end: setup %.1f ps (margin %s), hold %.1f ps, %d endpoints under the hold margin of %s ps" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] $::env(SETUP_SLACK_MARGIN) \
+    [expr {[sta::worst_slack_cmd min] * 1e12}] $under $hold_margin]
 }
 
 proc macro_instances {master} {
