@@ -67,3 +67,7 @@ The release 1.2 clean run is ``/usr/bin/time -v make signoff SIGNOFF_ARGS=--reco
 on 2026-12-25 in a fresh clone with ``build/`` linked to an empty folder, at the committed thread count (``NUM_CORES = 10``,
 ``SIGNOFF_CORES = 8``). It ran through without a stop and ended at 07:42 UTC after 2 h 57 min, with a peak resident memory of
 34.2 GB (``closing_1_2.rst``).
+
+The release 1.3 clean run is ``/usr/bin/time -v make signoff SIGNOFF_ARGS=--record`` at commit c518b65, started at 09:52 UTC
+on 2026-12-25 in a fresh clone with ``build/`` linked to an empty folder, at the committed thread count (``NUM_CORES = 10``,
+``SIGNOFF_CORES = 8``). Its figures are recorded in ``closing_1_3.rst`` when it ends.
