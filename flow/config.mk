@@ -103,12 +103,9 @@ export CTS_LEAF_MOVE = 5
 export CTS_BALANCE_WINDOW = 45
 export CTS_BALANCE_PERCENTILE = 99
 export CTS_DELAY_STEP = 24
-# The copies of one gate share its enable. Each set of copies takes one strong
-# buffer at its centre, or one for each part of at most this many copies
-# within the span, so that the enable's long wire has a strong driver.
-export GATE_ENABLE_FANOUT = 16
-export GATE_ENABLE_SPAN = 100
-export GATE_ENABLE_BUFFER = BUFx6f_ASAP7_75t_L
+# The driver of a gate's enable, shared by its copies, is sized up to this
+# drive strength where the cell has such a size.
+export GATE_ENABLE_MAX_SIZE = 6
 
 # test enable
 # A buffer of the scan_en tree drives at most this many enables within the

@@ -126,37 +126,56 @@ if {!$::env(CTS_UNIT_TREE)} {
 # The copies of one gate share its enable net, which then spans all their
 # groups: eight copies of one u_centroid_table gate hung on an OR2x2 over
 # 82 by 16 um, and read 0.41 ns of slew at SS once routed, against 0.32 at
-# global route. Each compact group of copies gets its enable from a buffer of
-# its own at the group's centre, so no copy's enable pin hangs on a weak
-# driver's long wire.
-set enable_buffers 0
-set span [expr {round($::env(GATE_ENABLE_SPAN) * $dbu)}]
+# global route. The enable's driver takes the strongest size of its own cell
+# in its own threshold flavour that repair may use, up to a drive of
+# GATE_ENABLE_MAX_SIZE, so that the span has a strong driver before any
+# estimate is read and the enable logic before it is not loaded down. A
+# buffer at each set of copies was tried first: with the repeaters that the
+# wire-length limit adds, it cost the centroid table's gate enables 180 ps
+# of setup at global route (runs/closing_1_3.rst, trial t8).
+proc strongest_size {master} {
+  if {![regexp {^([A-Za-z0-9]+)x([0-9]+f?)(_ASAP7_75t_[A-Z]+)$} [$master getName] -> family size flavour]} {
+    return $master
+  }
+  set best $master
+  set best_size [string trimright $size f]
+  foreach library [[ord::get_db] getLibs] {
+    foreach candidate [$library getMasters] {
+      if {![regexp "^${family}x(\[0-9\]+f?)${flavour}\$" [$candidate getName] -> other]} continue
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern [$candidate getName]]} {
+          set barred 1
+        }
+      }
+      if {$barred || [llength [get_lib_cells -quiet [$candidate getName]]] == 0} continue
+      set other_size [string trimright $other f]
+      if {$other_size > $best_size && $other_size <= $::env(GATE_ENABLE_MAX_SIZE)} {
+        set best $candidate
+        set best_size $other_size
+      }
+    }
+  }
+  return $best
+}
+
+set sized_drivers 0
 foreach copies $copy_sets {
   if {[llength $copies] < 2} continue
-  set items {}
-  foreach gate $copies {
-    set iterm [$gate findITerm ENA]
-    set box [$iterm getBBox]
-    lappend items [list [$box xCenter] [$box yCenter] $iterm]
-  }
-  foreach group [split_by_location $items $::env(GATE_ENABLE_FANOUT) $span] {
-    set pins {}
-    set x 0
-    set y 0
-    foreach item $group {
-      set iterm [lindex $item 2]
-      lappend pins [get_pins [[$iterm getInst] getName]/ENA]
-      set x [expr {$x + [lindex $item 0]}]
-      set y [expr {$y + [lindex $item 1]}]
+  set net [[[lindex $copies 0] findITerm ENA] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    set master [$driver getMaster]
+    if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|TIE)} [$master getName]]} continue
+    set stronger [strongest_size $master]
+    if {$stronger ne $master} {
+      $driver swapMaster $stronger
+      incr sized_drivers
     }
-    set location [list [expr {$x / double([llength $group]) / $dbu}] [expr {$y / double([llength $group]) / $dbu}]]
-    insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
-      -buffer_cell $::env(GATE_ENABLE_BUFFER) -location $location \
-      -buffer_name gate_enable -net_name gate_enable_net
-    incr enable_buffers
   }
 }
-puts "gate enable buffers: $enable_buffers"
+puts "gate enable drivers sized: $sized_drivers"
 detailed_placement
 
 # tree nets

@@ -76,9 +76,11 @@ repair_setup_keeping_hold
 repair_hold $::env(HOLD_SLACK_MARGIN) keep_setup
 
 # The timing passes resize and buffer after the design repair, and their
-# moves leave some nets over the slew margin again: the design repair and a
-# hold pass that may not cost setup run once more.
+# moves leave some nets over the slew margin again: the design repair, a
+# setup pass that keeps the hold buffers and a hold pass that may not cost
+# setup run once more.
 repair_design_after_timing
+repair_setup_keeping_hold
 repair_hold $::env(HOLD_SLACK_MARGIN) keep_setup
 detailed_placement
 check_placement -verbose

@@ -32,13 +32,15 @@ report_stage_margins $::env(ROUTE_HOLD_MARGIN)
 
 # closing rounds
 # The timing passes, the legalization and the reroute after them leave nets
-# over the slew margin and endpoints under the hold margin: in a trial, 106
+# over the slew margin and endpoints under the hold margin: in trial t7, 106
 # pins over 235 ps at SS, up to 326 ps, and hold at 16.9 ps on 15 endpoints.
-# Each round repairs the design on the new routes, then hold without cost to
-# setup, and routes the changes.
+# Each round repairs the design on the new routes, then setup keeping the
+# hold buffers, then hold without cost to setup, and routes the changes.
+# Rounds without the setup pass left setup at -59 and -82 ps in trial t8.
 for {set round 1} {$round <= $::env(ROUTE_CLOSING_ROUNDS)} {incr round} {
   global_route -start_incremental
   repair_design_after_timing
+  repair_setup_keeping_hold
   repair_hold $::env(ROUTE_HOLD_MARGIN) keep_setup
   detailed_placement
   global_route -end_incremental -congestion_report_file build/flow/global_route_round${round}_congestion.rpt
