@@ -263,3 +263,11 @@ the flow or the RTL, and the run that covers it. "Closing run" is the clean buil
      - Setup met at +19.0 ps (release 1.1 ECO rerun) only after the ECO's swaps, on a path launched by ``quotient[149]``, an ``SDFHx1`` with 267 ps of output slew; hold at FF met with 0.012 ps to spare, worst into a memory whose write clock came 69 ps after its launching register.
      - The stages free the ``SDFH`` cells for sizing after loading the synthesis don't-use list, which barred every scan flop from repair. The leaf moves of C7 take the write clock's leaf buffer to its gate copies (50.1 ps at FF on global route).
      - trial t5 at global route, setup +40.3 ps and hold +16.9 ps; release 1.2 clean run, routed (``slack``): setup +36.7 ps at SS, met; hold -7.0 ps at FF on one memory input, whose write clock came 66.8 ps late through another leaf after the new placement, missed; open
+   * - T7
+     - Hold -7.0 ps at FF on one memory input (release 1.2 clean run, routed): global route ended at -17.9 ps, since its last setup pass removed the buffers that its hold pass had just placed (the resizer's unbuffer move), and the tree repair ended at +3.9 ps the same way.
+     - The setup pass after a hold pass skips buffer removal and downsizing, a hold pass that may not cost setup follows it, and the hold margin at the tree repair and at global route is 20 ps, from release 1.2's worst drift of 15.5 ps (memory inputs 14.4 ps) from global route to routing (``runs/closing_1_3.rst``, ``doc/physical_plan.rst``).
+     - release 1.3 clean run: +18.4 ps at FF at global route, +9.2 ps routed before the ECO, and +18.5 ps at FF in both modes after it (``slack``), met
+   * - E5
+     - Slew up to 0.414 ns at SS on 278 pins of long nets (release 1.2 clean run, routed), repaired to the limit at global route without margin or wire-length limit; routed slew read up to 1.36 times the global-route figure, highest on the gate copies' shared enables.
+     - ``repair_design`` with a 27% slew margin, a 20% capacitance margin and a 100 um wire limit at the tree repair and global route; the gate enables' drivers sized up where the copies are made; two closing rounds of design, setup and hold repair at global route (``runs/closing_1_3.rst``).
+     - release 1.3 clean run, routed (``electrical``): 11 pins up to 0.365 ns at SS and 3 at TT and FF, on three centroid-table nets that the rounds' setup and hold passes and reroute left over the margin, missed; no gate-copy enable over; trial t10 with the design repair last in each round: no pin over 0.32 ns at global route; open

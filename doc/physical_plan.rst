@@ -470,8 +470,8 @@ Each stage repairs setup, then hold, then setup again. The last setup pass keeps
 and ``-skip_size_down``), since in release 1.2 it removed buffers that the hold pass had just placed and global route ended at
 -17.9 ps at FF. A last hold pass that may not cost setup follows it. The timing passes, the legalization and the reroute
 after them leave some nets over the slew margin and some endpoints under the hold margin again, so the tree repair then runs
-the design repair and that hold pass once more, and global route runs two closing rounds of the same, each with its own
-incremental route (``ROUTE_CLOSING_ROUNDS``). Each stage prints its worst setup and hold and the count of endpoints under the
+the design repair, a setup pass that keeps the hold buffers and that hold pass once more, and global route runs two closing
+rounds of the same, each with its own incremental route (``ROUTE_CLOSING_ROUNDS``). Each stage prints its worst setup and hold and the count of endpoints under the
 hold margin at its end, and global route after each round.
 
 Slew, capacitance and wire length
@@ -495,10 +495,11 @@ L = 109.5 um; the flow uses 100 um. The nets that routed worst in release 1.2 sp
 weak drivers (``SDFHx1`` outputs, ``INVx1``, ``OR3x1``), so the slew margin, not the length, repairs most of them; the length
 catches nets such as ``pass_start`` (133 um, 16 loads), whose slew is the wire's at every corner.
 
-The copies of one clock gate share its enable. Each set of copies takes one ``BUFx6f`` at its centre (or one for each part of
-at most 16 copies within 100 um), placed by ``flow/cts.tcl`` when it makes the copies (``GATE_ENABLE_FANOUT``,
-``GATE_ENABLE_SPAN``, ``GATE_ENABLE_BUFFER``), so that the enable's span is driven by a strong buffer and not by the enable
-logic's own gate.
+The copies of one clock gate share its enable. Where ``flow/cts.tcl`` makes the copies, the enable's driver takes the
+strongest size of its own cell and threshold flavour that repair may use, up to a drive of 6 (``GATE_ENABLE_MAX_SIZE``; an
+``OR2x2`` becomes an ``OR2x6``), so that the enable's span has a strong driver before any estimate is read. A ``BUFx6f`` at
+the centre of each set of copies was tried first (trial t8, ``runs/closing_1_3.rst``) and cost the centroid table's gate
+enables 180 ps of setup at global route.
 
 Margins reached
 ---------------

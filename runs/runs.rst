@@ -70,7 +70,8 @@ on 2026-12-25 in a fresh clone with ``build/`` linked to an empty folder, at the
 
 The release 1.3 clean run is ``/usr/bin/time -v make signoff SIGNOFF_ARGS=--record`` at commit cdefb40, started at 10:57 UTC
 on 2026-12-25 in a fresh clone with ``build/`` linked to an empty folder, at the committed thread count (``NUM_CORES = 10``,
-``SIGNOFF_CORES = 8``). Its figures are recorded in ``closing_1_3.rst`` when it ends. A first start of the same command at
+``SIGNOFF_CORES = 8``). It ran through without a stop and ended at 14:50 UTC after 3 h 53 min, with a peak resident memory of
+34.4 GB (``closing_1_3.rst``). A first start of the same command at
 commit c518b65 (09:52 UTC) was stopped at 10:56 UTC in its first closing round of global route: trial t8, with the same flow
 and ten minutes ahead of it, had ended global route at -82.4 ps of setup at SS, and the run's own stage log read the same
 -71.1 ps and +1.5 ps of hold as t8 before its rounds. Its build folder was emptied for the new start.
