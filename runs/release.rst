@@ -1,4 +1,75 @@
 ===========
+Release 1.3
+===========
+
+Release 1.3 is the database and views of the release 1.3 clean run (``runs/closing_1_3.rst``). It is not signed off.
+
+The build is one ``/usr/bin/time -v make signoff SIGNOFF_ARGS=--record`` at commit ``cdefb40`` in a fresh clone with an empty
+``build/`` (started 10:57 UTC on 2026-12-25, ended 14:50 UTC, 3 h 53 min, peak 34.4 GB, 10 flow and 8 sign-off threads), which ran
+through without a stop. Its views and ``runs/signoff.csv`` were committed, and ``signoff run signoff/clu.toml --release --out
+build/signoff-release -j 8`` was run on that build at commit ``eea395c``, which is tagged ``v1.3``. No stage input differs
+between ``cdefb40`` and ``eea395c``.
+
+Closed since release 1.2: hold at FF (+18.5 ps in both modes, from -7.0 ps), with setup met at every corner (+12.9 ps at SS).
+
+The misses left, each with its routed figure, cause and attempts in ``signoff/pending``:
+
+- slew up to 0.365 ns at SS on 11 pins of three centroid-table nets, and up to 0.348 ns on 3 of them at TT and FF (278 pins up
+  to 0.414 ns in release 1.2),
+- clock insertion 383.5 ps and skew 93.2 ps at SS against 350 ps and 80 ps (best of four attempts 378.9 ps and 82.9 ps, in
+  release 1.2),
+- the Liberty views' missing early arcs (a ``tool:`` row; the early tables stand in).
+
+``signoff run signoff/clu.toml --release`` (18 min) printed, each fail line cut where the pending row's text begins::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 54 s
+   PASS  size         2 of 2 items passed, 58 s
+   PASS  structure    7 of 7 items passed, 71 s
+   PASS  design       14 of 14 items passed, 87 s
+   PASS  grid         7 of 7 items passed, 90 s
+   PASS  bench        15 of 15 items passed, 132 s
+   PASS  crossings    6 of 6 items passed, 161 s
+   PASS  coverage     3 of 3 items passed, 220 s
+   PASS  equiv        6 of 6 items passed, 257 s
+   PASS  macros       11 of 11 items passed, 257 s
+   PASS  parasitics   3 of 3 items passed, 271 s
+   FAIL  electrical   7 of 13 items passed, 271 s
+           fail slew/func/SS: 11 pins over; worst u_centroid_table/_10049_/A 0.3646 ns (at most 0.32), u_centroid_table/_12759_/A2 0.364 ns (at most 0.32) [open: ...]
+           fail slew/func/TT: 3 pins over; worst u_centroid_table/_10049_/A 0.3481 ns (at most 0.32), u_centroid_table/_12759_/A2 0.3474 ns (at most 0.32) [open: ...]
+           fail slew/func/FF: 3 pins over; worst u_centroid_table/_10049_/A 0.343 ns (at most 0.32), u_centroid_table/_12759_/A2 0.3423 ns (at most 0.32) [open: ...]
+           fail slew/scan/SS: 11 pins over; worst u_centroid_table/_10049_/A 0.3646 ns (at most 0.32), u_centroid_table/_12759_/A2 0.364 ns (at most 0.32) [open: ...]
+           fail slew/scan/TT: 3 pins over; worst u_centroid_table/_10049_/A 0.3481 ns (at most 0.32), u_centroid_table/_12759_/A2 0.3474 ns (at most 0.32) [open: ...]
+           fail slew/scan/FF: 3 pins over; worst u_centroid_table/_10049_/A 0.343 ns (at most 0.32), u_centroid_table/_12759_/A2 0.3423 ns (at most 0.32) [open: ...]
+   PASS  slack        36 of 36 items passed, 278 s
+   PASS  corners      11 of 11 items passed, 283 s
+   PASS  lvs          7 of 7 items passed, 335 s
+   PASS  exceptions   3 of 3 items passed, 589 s
+   PASS  clocks       16 of 16 items passed, 589 s
+   PASS  constrained  19 of 19 items passed, 589 s
+   PASS  sdc          23 of 23 items passed, 590 s
+   PASS  power        4 of 4 items passed, 721 s
+   PASS  rtl          7 of 7 items passed, 839 s
+   PASS  ir           2 of 2 items passed, 902 s
+   PASS  gatesim      22 of 22 items passed, 933 s
+   PASS  routing      6 of 6 items passed, 990 s
+   PASS  drc          3 of 3 items passed, 1038 s
+   PASS  mutants      2 of 2 items passed, 1086 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL clu (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, levels, faults
+
+With ``--release`` nothing may be open, so the pending row of ``electrical`` counts as a failure; ``clock_tree`` and
+``early_views`` are the project's own rows and not checks of the command. Every other check passed, ``slack`` among them, and
+``drc`` on the windows the deck chose. CI (``.ci/run`` on a clean clone of ``eea395c`` with an empty HOME)
+passed.
+
+===========
 Release 1.2
 ===========
 
@@ -22,7 +93,7 @@ The misses left, each with its routed figure, cause and attempts in ``signoff/pe
 Closed since release 1.1: clock-pin slew at TT (49.3 ps), the test enables' slew, and the routing markers, on both the final
 and the detailed-route database.
 
-``signoff run signoff/clu.toml --release`` printed::
+``signoff run signoff/clu.toml --release`` (18 min) printed::
 
    PASS  rebuilt      5 of 5 items passed, 0 s
    FAIL  electrical   7 of 13 items passed, 162 s
@@ -64,7 +135,7 @@ The misses left, each with its routed figure, cause and attempts in ``signoff/pe
 Closed since release 1.0: hold (+0.012 ps at FF), port-register skew (39.5 ps), quarter-load power (42.5%), and the corner-spacing
 markers and missing wires of release 1.0.
 
-``signoff run signoff/clu.toml --release`` printed::
+``signoff run signoff/clu.toml --release`` (18 min) printed::
 
    PASS  rebuilt      5 of 5 items passed, 0 s
    PASS  slack        36 of 36 items passed, 201 s
