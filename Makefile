@@ -122,7 +122,7 @@ $(FLOW)/cts_repair.odb: $(FLOW)/cts_repair.hash
 cts: $(FLOW)/cts_repair.odb
 
 # routing
-$(FLOW)/global_route.hash: $(FLOW)/cts_repair.odb flow/global_route.tcl scripts/clock_levels.tcl $(STAGE_SCRIPTS) FORCE
+$(FLOW)/global_route.hash: $(FLOW)/cts_repair.odb flow/global_route.tcl flow/route_rc.tcl scripts/clock_levels.tcl $(STAGE_SCRIPTS) FORCE
 	$(stamp)
 $(FLOW)/global_route.odb: $(FLOW)/global_route.hash
 	$(call stage,global_route)

@@ -446,6 +446,9 @@ slew    clock-tree repair, global route         27%        ``REPAIR_SLEW_MARGIN`
                                                                                            estimates
 cap     clock-tree repair, global route         20%        ``REPAIR_CAP_MARGIN``           as above
 wire    clock-tree repair, global route         100 um     ``REPAIR_MAX_WIRE_LENGTH``      Steiner estimate
+slew    end of global route                     235 ps     ``ROUTE_SLEW_TARGET``           global-route estimates with
+                                                                                           ``flow/route_rc.tcl``
+hold    end of global route                     16 ps      ``ROUTE_HOLD_FLOOR``            global-route estimates
 ======  ======================================  =========  ==============================  ==================================
 
 The first pass repaired setup to zero margin, and its routed block read 34 ps less setup slack than at global route. The 40 ps
@@ -470,9 +473,14 @@ Each stage repairs setup, then hold, then setup again. The last setup pass keeps
 and ``-skip_size_down``), since in release 1.2 it removed buffers that the hold pass had just placed and global route ended at
 -17.9 ps at FF. A last hold pass that may not cost setup follows it. The timing passes, the legalization and the reroute
 after them leave some nets over the slew margin and some endpoints under the hold margin again, so the tree repair then runs
-the design repair, a setup pass that keeps the hold buffers and that hold pass once more, and global route runs two closing
-rounds of the same, each with its own incremental route (``ROUTE_CLOSING_ROUNDS``). Each stage prints its worst setup and hold and the count of endpoints under the
-hold margin at its end, and global route after each round.
+the design repair, a setup pass that keeps the hold buffers and that hold pass once more. Global route then runs closing
+rounds, each a setup pass that keeps the hold buffers, the setup-keeping hold pass, and the design repair last, so that it
+also repairs the round's own hold buffers and resized drivers, followed by the round's incremental route. With the design
+repair first, release 1.3's rounds rerouted nets after their last slew repair and ended global route with pins over 0.32 ns.
+The rounds stop once the rerouted block has no pin over the slew target (``ROUTE_SLEW_TARGET``, below), hold at FF at or
+above 16 ps (``ROUTE_HOLD_FLOOR``, the 15.5 ps worst drift rounded up) and setup met, or after six rounds
+(``ROUTE_CLOSING_ROUNDS``), when the stage prints that it is not closed. Each stage prints its worst setup and hold and the
+count of endpoints under the hold margin at its end, and global route after each round.
 
 Slew, capacitance and wire length
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -491,9 +499,90 @@ reaches its far end with a transition of about
     7.08 ps/fF x 0.185 fF/um x L + 0.9 x 8.53e-3 ps/um2 x L^2,
 
 the first term the driver charging the wire, the second the distributed line's own 10-to-90% rise. The sum reaches 235 ps at
-L = 109.5 um; the flow uses 100 um. The nets that routed worst in release 1.2 spanned 41 to 133 um (half-perimeter) behind
-weak drivers (``SDFHx1`` outputs, ``INVx1``, ``OR3x1``), so the slew margin, not the length, repairs most of them; the length
-catches nets such as ``pass_start`` (133 um, 16 loads), whose slew is the wire's at every corner.
+L = 109.5 um; the flow uses 100 um.
+
+The limit measures the longest path from the driver to any one load along the net's Steiner tree, built from the pins'
+placed positions (the resizer's ``maxLoadWireLength`` of the buffered net in ``repair_design``). It measures neither the
+global or detailed route nor the net's total wire. A net with many loads in a row, or one that global route detours round
+crowded tracks, can carry far more wire than its limit sees. In release 1.3's clean run the nets behind the 11 pins over the
+limit were of that kind:
+
+==============================  ===============  =====  ===============  =================  ============  ===========
+net (``u_centroid_table/``)      driver           loads  farthest load    half-perimeter     global route  routed
+==============================  ===============  =====  ===============  =================  ============  ===========
+``_03961_``                     ``BUFx4f``       10     72.1 um          74.9 um            234.8 um      174.6 um
+``_04886_``                     ``BUFx3``        10     74.4 um          76.1 um            199.5 um      145.4 um
+``_02731_``                     ``BUFx2``        5      42.5 um          44.1 um            228.0 um      163.4 um
+==============================  ===============  =====  ===============  =================  ============  ===========
+
+The farthest load is the Manhattan distance from the driver (the Steiner path is at least that and, for loads in a row, about
+that), global route is its reported length and routed the sign-off layout's. Each net's Steiner path stayed under 100 um, so
+the length limit did not split them; their slew is repaired by the slew margin on global-route parasitics, and only if that
+repair runs after the last change to the net's route (below).
+
+Global-route estimate against extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make rc-correlation`` reads a run's ``global_route.odb`` with global-route estimates and its final database with the
+sign-off's extracted SPEF, each at SS in a session of its own, and compares every signal net with over 40 um of routed wire
+(``scripts/rc_correlation.tcl``, ``scripts/rc_correlation.py``). On release 1.3's clean run (commit cdefb40) that is 3,227 nets.
+The platform's R and C per micron are the values that the estimate uses. The extracted values per routed micron are a least-
+squares fit of each net's extracted resistance and capacitance on its routed length by layer and its vias by cut layer; the
+resistance fits to 0.02% (median), the capacitance to about 6%, since coupling depends on the neighbours.
+
+R in ohm/um and C in fF/um, release 1.3's clean run:
+
+=====  ==========  ==========  ============  ============  ==========  ==========
+layer  platform R  platform C  extracted R   extracted C   own R       own C
+=====  ==========  ==========  ============  ============  ==========  ==========
+M2          46.23      0.1845         29.70        0.1545       40.72      0.1773
+M3          36.33      0.1540         31.29        0.1265       38.99      0.1509
+M4          20.31      0.1894         18.02        0.1725       24.33      0.2214
+M5          19.30      0.1716         18.98        0.1562       19.36      0.2009
+M6          11.86      0.1761         11.86        0.1664       12.49      0.1881
+M7          12.53      0.1470         12.50        0.1718       11.59      0.2108
+=====  ==========  ==========  ============  ============  ==========  ==========
+
+The layer values differ from the extraction by more than a few percent: the platform's resistance is 56% high on M2 and 16%
+high on M3, and its capacitance 6 to 22% high on M2 to M6 and 14% low on M7. Yet the extracted net capacitance is 11% above the
+estimate in the median. The estimate has no capacitance at vias and pin access, which the extraction finds (0.10 to 0.12 fF a
+via on V4 and V5 in the same fit), and the estimate's own wire reads 0.911 of the global-route length that ``report_wire_length`` gives. A median
+ratio above one on every layer but M2 is a bias, not spread.
+
+The project's values (``flow/route_rc.tcl``, written by ``make rc-correlation RC_WRITE=1``) are therefore fitted per
+global-route micron: each net's extracted capacitance and resistance on its global-route length by layer (the resistance with
+the global-route via count as a further term), weighted so that the relative error counts, centred on the median, and divided
+by the estimate's 0.911. They take in the via and pin-access capacitance that the estimate cannot hold, so they stand above
+the extraction's per-micron figures on M4 to M7. Vias take the extraction's resistance by cut layer. The global-route stage
+sources the file after the platform's and uses it for every ``estimate_parasitics -global_routing``; the other stages keep the
+platform's figures with placement estimates.
+
+Extracted over estimated net capacitance, and routed over estimated slew on the pins that routed over 200 ps at SS,
+median / worst, by the layer that carries most of each net, release 1.3's clean run:
+
+=====  =====  ============  ============  =====  ============  ============
+layer  nets   C platform    C own         pins   slew platf.   slew own
+=====  =====  ============  ============  =====  ============  ============
+M2       107   0.97 / 1.40   0.98 / 1.44     11   0.94 / 0.94   0.92 / 0.93
+M3       532   1.05 / 1.53   1.02 / 1.52    136   1.16 / 1.39   1.12 / 1.33
+M4      1242   1.10 / 1.45   1.00 / 1.36    569   1.16 / 1.46   1.08 / 1.34
+M5       380   1.15 / 1.42   1.02 / 1.31    257   1.19 / 1.38   1.09 / 1.29
+M6       866   1.10 / 1.48   1.01 / 1.37    377   1.17 / 1.37   1.10 / 1.28
+M7       100   1.19 / 1.75   0.96 / 1.24     58   1.23 / 1.54   0.99 / 1.22
+all     3227   1.11 / 1.75   1.00 / 1.52   1408   1.17 / 1.54   1.08 / 1.34
+=====  =====  ============  ============  =====  ============  ============
+
+With the project's values the net capacitance is centred (median 1.00), and of the 1,408 pins that routed over 200 ps the
+routed slew reads at most 1.34 times the estimate, where the platform's values left 1.54. The fit and this reading are of the
+same run. On release 1.2's clean run (commit c71879c), which the fit did not use, with its detailed-route database and the ECO
+plan's extraction (the same rules): net capacitance median 1.11 with the platform's values and 1.01 with the project's; of its
+3,385 pins over 200 ps, slew ratio median 1.15 and worst 1.53 with the platform's values, 1.06 and 1.35 with the project's.
+
+The slew target at global route is 0.32 ns over the worst ratio left, 1.35: 237 ps, taken as 235 ps
+(``ROUTE_SLEW_TARGET``), which the slew margin of 27% (233.6 ps) meets. With the platform's values the same reading would
+have asked for 208 ps. The estimate still reads short nets high: in a separate reading of the same files, nets under 5 um of
+routed wire carry 0.57 of the estimated capacitance once extracted with the platform's values and 0.59 with the project's. On
+paths of short nets global route therefore reads setup low and hold high; the hold margin above covers the latter.
 
 The copies of one clock gate share its enable. Where ``flow/cts.tcl`` makes the copies, the enable's driver takes the
 strongest size of its own cell and threshold flavour that repair may use, up to a drive of 6 (``GATE_ENABLE_MAX_SIZE``; an

@@ -77,9 +77,15 @@ export ROUTE_HOLD_MARGIN = 20
 export REPAIR_SLEW_MARGIN = 27
 export REPAIR_CAP_MARGIN = 20
 export REPAIR_MAX_WIRE_LENGTH = 100
-# Rounds of design and hold repair on global-route parasitics after the
-# timing passes, each with its own incremental route.
-export ROUTE_CLOSING_ROUNDS = 2
+# Closing rounds on global-route parasitics after the timing passes, each
+# with its own incremental route, at most this many: they stop once no pin
+# is over the slew target at SS, hold at FF is at or above the floor, and
+# setup is met (doc/physical_plan.rst derives the target and the floor).
+# Trial t12 closed in its fourth round (61, 24, 8 and 0 pins over the target
+# after each reroute); six leaves two rounds for a reroute that leaves more.
+export ROUTE_CLOSING_ROUNDS = 6
+export ROUTE_SLEW_TARGET = 235
+export ROUTE_HOLD_FLOOR = 16
 
 # clock tree
 # Register gates are cloned to small groups that each copy drives directly,

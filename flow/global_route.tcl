@@ -1,6 +1,8 @@
 set ::clock_tree_built 1
 source flow/load.tcl
 load_stage build/flow/cts_repair.odb
+# the global-route estimate's own per-layer RC
+source flow/route_rc.tcl
 
 source $::env(FASTROUTE_TCL)
 pin_access
@@ -32,21 +34,28 @@ report_stage_margins $::env(ROUTE_HOLD_MARGIN)
 
 # closing rounds
 # The timing passes, the legalization and the reroute after them leave nets
-# over the slew margin and endpoints under the hold margin: in trial t7, 106
-# pins over 235 ps at SS, up to 326 ps, and hold at 16.9 ps on 15 endpoints.
-# Each round repairs the design on the new routes, then setup keeping the
-# hold buffers, then hold without cost to setup, and routes the changes.
-# Rounds without the setup pass left setup at -59 and -82 ps in trial t8.
-for {set round 1} {$round <= $::env(ROUTE_CLOSING_ROUNDS)} {incr round} {
+# over the slew target and endpoints under the hold margin. Each round
+# repairs setup keeping the hold buffers, then hold without cost to setup,
+# and the design last, so that the round's own hold buffers and resized
+# drivers are repaired too; then it routes the changes. With the design
+# repair first, release 1.3 ended global route with pins over 0.32 ns at SS
+# (runs/closing_1_4.rst). Rounds go on until the rerouted block has no pin
+# over the slew target, hold at or above its floor and setup met, or until
+# the last round allowed.
+set round 0
+while {1} {
+  incr round
   global_route -start_incremental
-  repair_design_after_timing
   repair_setup_keeping_hold
   repair_hold $::env(ROUTE_HOLD_MARGIN) keep_setup
+  repair_design_after_timing
   detailed_placement
-  global_route -end_incremental -congestion_report_file build/flow/global_route_round${round}_congestion.rpt
+  clear_route_overflow
+  global_route -end_incremental
   estimate_parasitics -global_routing
   puts "closing round $round"
   report_stage_margins $::env(ROUTE_HOLD_MARGIN)
+  if {[route_closed $round]} break
 }
 source scripts/clock_levels.tcl
 report_clock_levels slow

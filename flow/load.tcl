@@ -98,6 +98,78 @@ proc report_stage_margins {hold_margin} {
     [expr {[sta::worst_slack_cmd min] * 1e12}] $under $hold_margin]
 }
 
+# pins whose slew at the slow corner is over the given target, in ps, on the
+# parasitics in use
+proc count_slew_over {target} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} continue
+      foreach edge {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $edge]
+        if {$slew ne "" && $slew > $target} {
+          incr count
+          break
+        }
+      }
+    }
+  }
+  return $count
+}
+
+# Global route keeps the gcells that it leaves over capacity as markers of
+# the category "Global route", made only when some are over. The rounds clear
+# it before each reroute, so that what is left afterwards is that reroute's.
+proc clear_route_overflow {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+}
+
+# gcells over capacity and their summed overflow after the last reroute
+proc route_overflow {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category eq "NULL"} {
+    return {0 0}
+  }
+  set gcells 0
+  set overflow 0
+  set categories [list $category]
+  while {[llength $categories]} {
+    set categories [lassign $categories current]
+    lappend categories {*}[$current getMarkerCategories]
+    foreach marker [$current getMarkers] {
+      if {![regexp {overflow:(-?[0-9]+)} [$marker getComment] -> value]} {
+        error "route_overflow: unread marker [$marker getComment]"
+      }
+      incr gcells
+      incr overflow $value
+    }
+  }
+  if {$gcells != [$category getMarkerCount]} {
+    error "route_overflow: read $gcells markers of [$category getMarkerCount]"
+  }
+  return [list $gcells $overflow]
+}
+
+# the end test of a closing round at global route: no pin over the slew
+# target, hold at FF at or above its floor, and setup met; or the last round
+proc route_closed {round} {
+  set over [count_slew_over $::env(ROUTE_SLEW_TARGET)]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  lassign [route_overflow] gcells overflow
+  set closed [expr {$over == 0 && $hold >= $::env(ROUTE_HOLD_FLOOR) && $setup >= 0}]
+  puts [format "closing round %d: %d pins over the slew target of %s ps, hold %.1f ps (floor %s), setup %.1f ps, %d gcells over capacity (overflow %d): %s" \
+    $round $over $::env(ROUTE_SLEW_TARGET) $hold $::env(ROUTE_HOLD_FLOOR) $setup $gcells $overflow \
+    [expr {$closed ? "closed" : ($round >= $::env(ROUTE_CLOSING_ROUNDS) ? "NOT CLOSED, last round" : "another round")}]]
+  return [expr {$closed || $round >= $::env(ROUTE_CLOSING_ROUNDS)}]
+}
+
 proc macro_instances {master} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

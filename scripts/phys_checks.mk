@@ -22,7 +22,7 @@ QUARTER_POWER_MAX_PCT := 45
 CHECK_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(CHECKS)/orfs NUM_CORES=4 run
 
-.PHONY: clock-tree-check clock-levels worst-paths slvt-share outline-check power-ratio bump-map
+.PHONY: clock-tree-check clock-levels worst-paths slvt-share outline-check power-ratio bump-map rc-correlation
 
 # both corners run before the verdict
 clock-tree-check:
@@ -95,3 +95,29 @@ worst-paths:
 	  done; \
 	done; \
 	exit $$status
+
+# the global-route estimate against the sign-off extraction, by layer
+# (doc/physical_plan.rst): the estimate with the platform's RC and with
+# flow/route_rc.tcl on the global-route database, the extraction on the final
+# one. RC_WRITE=1 writes flow/route_rc.tcl from this run's fit.
+RC_GR_ODB ?= $(FLOW)/global_route.odb
+RC_FINAL_ODB ?= $(FLOW)/final.odb
+RC_SIGNOFF ?= build/signoff
+RC_RUN_NAME ?= this build
+RC_WRITE ?= 0
+RC_DIR := $(CHECKS)/rc
+PLATFORM_RC ?= $(FLOW_HOME)/platforms/asap7/setRC.tcl
+RC_TCL = $(CHECK_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/rc_correlation.tcl
+rc-correlation:
+	@mkdir -p $(RC_DIR)
+	$(RC_TCL) RUN_LOG_NAME_STEM=rc_platform RC_SIDE=estimate RC_ODB=$(abspath $(RC_GR_ODB)) \
+	  RC_OUT=$(abspath $(RC_DIR))/platform RC_OWN=0
+	$(RC_TCL) RUN_LOG_NAME_STEM=rc_own RC_SIDE=estimate RC_ODB=$(abspath $(RC_GR_ODB)) \
+	  RC_OUT=$(abspath $(RC_DIR))/own RC_OWN=1
+	$(RC_TCL) RUN_LOG_NAME_STEM=rc_extracted RC_SIDE=extracted RC_ODB=$(abspath $(RC_FINAL_ODB)) \
+	  RC_OUT=$(abspath $(RC_DIR))/extracted RC_SPEF=$(abspath $(firstword $(wildcard $(RC_SIGNOFF)/parasitics/*.spef)))
+	python3 scripts/rc_correlation.py --def $(RC_SIGNOFF)/layout/final.def \
+	  --ext $(firstword $(wildcard $(RC_SIGNOFF)/parasitics/*.spef)) --ext-slew $(RC_DIR)/extracted.slew \
+	  --platform $(RC_DIR)/platform --own $(RC_DIR)/own --platform-rc $(PLATFORM_RC) \
+	  --run "$(RC_RUN_NAME)" $(if $(filter 1,$(RC_WRITE)),--write-rc flow/route_rc.tcl) > $(RC_DIR)/table.rst
+	@cat $(RC_DIR)/table.rst
