@@ -75,3 +75,7 @@ on 2026-12-25 in a fresh clone with ``build/`` linked to an empty folder, at the
 commit c518b65 (09:52 UTC) was stopped at 10:56 UTC in its first closing round of global route: trial t8, with the same flow
 and ten minutes ahead of it, had ended global route at -82.4 ps of setup at SS, and the run's own stage log read the same
 -71.1 ps and +1.5 ps of hold as t8 before its rounds. Its build folder was emptied for the new start.
+
+The release 1.4 clean run is ``/usr/bin/time -v make signoff SIGNOFF_ARGS=--record`` at commit 7f0bcd9, started at 16:55 UTC
+on 2026-12-25 in a fresh clone with ``build/`` linked to an empty folder, at the committed thread count (``NUM_CORES = 10``,
+``SIGNOFF_CORES = 8``) (``closing_1_4.rst``).
