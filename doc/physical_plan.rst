@@ -478,7 +478,7 @@ rounds, each a setup pass that keeps the hold buffers, the setup-keeping hold pa
 also repairs the round's own hold buffers and resized drivers, followed by the round's incremental route. With the design
 repair first, release 1.3's rounds rerouted nets after their last slew repair and ended global route with pins over 0.32 ns.
 The rounds stop once the rerouted block has no pin over the slew target (``ROUTE_SLEW_TARGET``, below), hold at FF at or
-above 16 ps (``ROUTE_HOLD_FLOOR``, the 15.5 ps worst drift rounded up) and setup met, or after six rounds
+above 16 ps (``ROUTE_HOLD_FLOOR``, the 15.5 ps worst drift rounded up) and setup met, or after ten rounds
 (``ROUTE_CLOSING_ROUNDS``), when the stage prints that it is not closed. Each stage prints its worst setup and hold and the
 count of endpoints under the hold margin at its end, and global route after each round.
 

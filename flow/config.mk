@@ -81,9 +81,10 @@ export REPAIR_MAX_WIRE_LENGTH = 100
 # with its own incremental route, at most this many: they stop once no pin
 # is over the slew target at SS, hold at FF is at or above the floor, and
 # setup is met (doc/physical_plan.rst derives the target and the floor).
-# Trial t12 closed in its fourth round (61, 24, 8 and 0 pins over the target
-# after each reroute); six leaves two rounds for a reroute that leaves more.
-export ROUTE_CLOSING_ROUNDS = 6
+# At ten threads release 1.4's first clean start left 142, 89, 33, 14, 16
+# and 3 pins over the target after its six rounds, and a seventh round on its
+# database closed (trial t13); ten leaves three rounds more.
+export ROUTE_CLOSING_ROUNDS = 10
 export ROUTE_SLEW_TARGET = 235
 export ROUTE_HOLD_FLOOR = 16
 
