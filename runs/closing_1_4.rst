@@ -71,7 +71,7 @@ while global route took 234.8, 199.5 and 228.0 um (detours through the centroid 
 serve a net whose slew is the wire's, such as ``_10049_/A`` behind ``_03961_``; the slew repair does that only if it runs after
 the last change to the net's route.
 
-Fixes (commits 7f0bcd9 and CAPCOMMIT)
+Fixes (commits 7f0bcd9 and 8040cf4)
 =====================================
 
 - ``flow/route_rc.tcl``: the project's per-layer R and C for the global-route estimate, written by ``make rc-correlation
@@ -80,7 +80,7 @@ Fixes (commits 7f0bcd9 and CAPCOMMIT)
   last, then the legalization and the reroute.
 - The rounds repeat until the rerouted block has no pin over 235 ps at SS (``ROUTE_SLEW_TARGET``), hold at FF at or above 16 ps
   (``ROUTE_HOLD_FLOOR``, release 1.2's 15.5 ps worst drift rounded up) and setup met, at most six at commit 7f0bcd9 and ten
-  at commit CAPCOMMIT (``ROUTE_CLOSING_ROUNDS``, below).
+  at commit 8040cf4 (``ROUTE_CLOSING_ROUNDS``, below).
   Each round prints its pins over the target, hold, setup and the gcells that its reroute left over capacity (the router's
   ``Global route`` markers, cleared before each reroute).
 - Margins unchanged: slew 27% (233.6 ps), capacitance 20%, wire 100 um, hold 20 ps, setup 40 ps.

@@ -76,6 +76,9 @@ commit c518b65 (09:52 UTC) was stopped at 10:56 UTC in its first closing round o
 and ten minutes ahead of it, had ended global route at -82.4 ps of setup at SS, and the run's own stage log read the same
 -71.1 ps and +1.5 ps of hold as t8 before its rounds. Its build folder was emptied for the new start.
 
-The release 1.4 clean run is ``/usr/bin/time -v make signoff SIGNOFF_ARGS=--record`` at commit 7f0bcd9, started at 16:55 UTC
+The release 1.4 clean run is ``/usr/bin/time -v make signoff SIGNOFF_ARGS=--record`` at commit 8040cf4, started at 17:50 UTC
 on 2026-12-25 in a fresh clone with ``build/`` linked to an empty folder, at the committed thread count (``NUM_CORES = 10``,
-``SIGNOFF_CORES = 8``) (``closing_1_4.rst``).
+``SIGNOFF_CORES = 8``) (``closing_1_4.rst``). A first start of the same command at commit 7f0bcd9 (16:55 UTC) was stopped at
+17:50 UTC, eleven minutes into detailed routing: its global route had ended its six closing rounds with 3 pins over the 235 ps
+target, and trial t13 closed them with one round more on its database. Commit 8040cf4 raises the cap on the rounds to ten;
+the new start's build folder was emptied first.
