@@ -47,6 +47,10 @@ closing 1.1, stopped       detailed route      not read  not read  not read   0 
 1.2 clean run              detailed route      -29.8     -261.7    -19.8      0         0          16,114      closing_1_2.rst
 1.2 clean run              ECO, threshold      +36.7     0         -7.0       n/a       n/a        16,114      closing_1_2.rst
 1.2 clean run, extracted   sign-off            +36.7     0         -7.0       0         0          16,114      closing_1_2.rst
+1.4 trial t11              global route        +35.3     0         +13.8      1         n/a        16,430      closing_1_4.rst
+1.4 trial t12              global route        +43.9     0         +16.0      1         n/a        16,487      closing_1_4.rst
+1.4 first start, stopped   global route        +41.6     0         +18.7      0         n/a        16,488      closing_1_4.rst
+1.4 trial t13              global route        +41.6     0         +17.1      0         n/a        16,489      closing_1_4.rst
 =========================  ==================  ========  ========  =========  ========  =========  ==========  ===================
 
 Areas include the macros. Slack is at the slow corner (setup) and the fast corner (hold) with ideal clocks up to detailed placement,
@@ -54,7 +58,8 @@ and with propagated clocks from the clock tree on. Up to global route the parasi
 rows of the closing run use the ECO stage's own extraction, and the sign-off rows the sign-off's. The DRC count is the router's,
 except in the sign-off rows of releases 1.1 and 1.2, which give the sign-off routing check's markers;
 the stopped ECO row gives the router's count after its first pass, and the stopped detailed-route row of release 1.1 its count after the
-8th pass.
+8th pass. The release 1.4 global-route rows are read with the project's per-layer RC (``flow/route_rc.tcl``), hold in a session
+with the fast libraries alone, and their overflow is the router's count of gcells over capacity left in the saved database.
 
 The release 1.1 clean run is ``/usr/bin/time -v make signoff`` at commit 29cd0b9, started at 21:38 UTC on 2026-12-24 in a fresh
 clone with ``build/`` linked to an empty folder, at the committed thread count (``NUM_CORES = 8``, ``SIGNOFF_CORES = 4``). It ended
