@@ -190,3 +190,23 @@ from 7): round 7 closed, with 0 pins over 235 ps, hold +17.1 ps and setup +41.6 
 hold at FF +17.1 ps (3 endpoints under 20 ps, none under 16 ps), setup at SS +41.6 ps, worst slew 233.5 ps, no pin over 235 ps
 or 0.32 ns, no gcell over capacity; 94,717 cells (13,524.3 um2), 9,108 buffers (1,250.1 um2), 10,847 delay cells (1,107.0
 um2). The cap on the rounds was raised to ten for the clean run.
+
+The clean run
+=============
+
+``/usr/bin/time -v make signoff SIGNOFF_ARGS=--record`` at commit 8040cf4, started at 17:50 UTC in a fresh clone with
+``build/`` linked to an empty folder, at ten flow threads and eight sign-off threads (``runs/runs.rst``). Its stages up to the
+tree repair gave the first start's databases again, and its global route repeated the first start's six rounds line for line
+and closed in the seventh:
+
+=====  ================  ===========  ===========  ==========================
+round  pins over 235 ps  hold (ps)    setup (ps)   gcells over capacity
+=====  ================  ===========  ===========  ==========================
+6      3                 +20.0        +41.6        0
+7      0                 +20.0        +41.6        0 (closed)
+=====  ================  ===========  ===========  ==========================
+
+Judged as the trials on its ``global_route.odb`` with the project's values: hold at FF +18.7 ps (2 endpoints under 20 ps, none
+under 16 ps), setup at SS +41.6 ps, worst slew at SS 233.5 ps (``u_centroid_table/_09338_/A2``), no pin over 235 ps or 0.32
+ns, no gcell over capacity; 94,717 cells (13,524.4 um2), 9,108 buffers (1,250.2 um2), 10,847 delay cells (1,107.0 um2). The
+stage ran from 18:04 to 18:33 UTC.
