@@ -28,6 +28,10 @@ estimate against extraction"). In short:
   ratio of 1.34. On release 1.2's clean run, which the fit did not use, the same reading gave 1.11 and 1.53 with the platform's
   values and 1.01 and 1.35 with the project's (table below).
 
+``make rc-correlation`` was seen to fail on a bad input: with a database that does not exist it stops in its first session
+(``rc_correlation: no database``, exit 2), and ``scripts/rc_correlation.py`` stops on a SPEF with a resistor line of three
+fields (``unread resistor line``, exit 1).
+
 Release 1.2's clean run (commit c71879c), detailed-route database with the ECO plan's extraction, own values fitted on release
 1.3 (``scripts/rc_correlation.py`` output, ``R`` in ohm/um, ``C`` in fF/um)::
 

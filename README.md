@@ -65,7 +65,10 @@ regenerates `tests/cases/` from the reference model.
 floorplan, grid, taps, scan flops, global placement, scan stitching, repair, detailed placement, clock tree, clock-tree repair,
 global route, detailed route, ECO and final, and streams the GDS with the platform's layer map. The ECO stage plans its
 threshold swaps on extracted parasitics in a session of its own (`flow/eco_plan.tcl`) and applies them to the routed database as
-loaded (`flow/eco.tcl`), since extraction drops the router's patches. Settings are in
+loaded (`flow/eco.tcl`), since extraction drops the router's patches. Global route estimates parasitics with the project's
+per-layer RC (`flow/route_rc.tcl`, fitted to the sign-off's extraction by `make rc-correlation`) and repeats closing rounds of
+setup, hold and design repair, each with its own incremental route, until no pin is over 235 ps of slew at SS, hold at FF is at
+or above 16 ps and setup is met (`doc/physical_plan.rst`). Settings are in
 `flow/config.mk`, by stage. A stage reruns when the content of its inputs changes, not their dates, and `build/` may be a link to
 a cache folder.
 
@@ -88,6 +91,7 @@ The own checks cover what `signoff` does not measure:
 | `make slot-gate-check` | `scripts/slot_gate_check.sh` | every bench run with structural assertions on the sharing slot gates, in Verilator (with `make bench`) |
 | `make clock-levels` | `scripts/clock_levels_routed.tcl` | reports `clk` and `pclk` insertion by level on the routed database at SS and FF, against the budget in `doc/physical_plan.rst` (a report without a verdict; it fails on a missing or unrouted database) |
 | `make worst-paths` | `scripts/worst_paths.tcl` | reports the worst setup path at SS and hold path at FF in each mode on the views' parasitics (a report without a verdict; it fails on a missing file or an empty report) |
+| `make rc-correlation` | `scripts/rc_correlation.tcl`, `scripts/rc_correlation.py` | reports the global-route estimate against the sign-off's extraction by layer (R and C per micron, net capacitance and pin slew ratios) and fits the project's per-layer values, which `RC_WRITE=1` writes to `flow/route_rc.tcl` (a report without a verdict; it fails on a missing file or an unread line) |
 
 `make bump-map` writes the bump map and `signoff/clu.bumps.toml` (`scripts/bump_map.tcl`), and `scripts/drop_map.py` draws the
 ir check's drop map. Each own check was seen to fail on a bad input.
