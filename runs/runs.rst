@@ -86,4 +86,8 @@ on 2026-12-25 in a fresh clone with ``build/`` linked to an empty folder, at the
 ``SIGNOFF_CORES = 8``) (``closing_1_4.rst``). A first start of the same command at commit 7f0bcd9 (16:55 UTC) was stopped at
 17:50 UTC, eleven minutes into detailed routing: its global route had ended its six closing rounds with 3 pins over the 235 ps
 target, and trial t13 closed them with one round more on its database. Commit 8040cf4 raises the cap on the rounds to ten;
-the new start's build folder was emptied first.
+the new start's build folder was emptied first. The start at 17:50 UTC ended global route in its seventh round, finished
+detailed routing at 20:19 UTC and wrote the ECO's final database at 20:22 UTC; it ended with its machine at about 20:40 UTC,
+while the views and the sign-off ran. Its build folder did not survive, so the run was started again from synthesis at
+20:55 UTC, at the same commit, in the same fresh clone with ``build/`` linked to a new empty folder. The figures in
+``closing_1_4.rst`` for global route come from the 17:50 start; the routed and sign-off figures come from the 20:55 start.
