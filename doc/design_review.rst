@@ -270,4 +270,8 @@ the flow or the RTL, and the run that covers it. "Closing run" is the clean buil
    * - E5
      - Slew up to 0.414 ns at SS on 278 pins of long nets (release 1.2 clean run, routed), repaired to the limit at global route without margin or wire-length limit; routed slew read up to 1.36 times the global-route figure, highest on the gate copies' shared enables.
      - ``repair_design`` with a 27% slew margin, a 20% capacitance margin and a 100 um wire limit at the tree repair and global route; the gate enables' drivers sized up where the copies are made; two closing rounds of design, setup and hold repair at global route (``runs/closing_1_3.rst``).
-     - release 1.3 clean run, routed (``electrical``): 11 pins up to 0.365 ns at SS and 3 at TT and FF, on three centroid-table nets that the rounds' setup and hold passes and reroute left over the margin, missed; no gate-copy enable over; trial t10 with the design repair last in each round: no pin over 0.32 ns at global route; open
+     - release 1.3 clean run, routed (``electrical``): 11 pins up to 0.365 ns at SS and 3 at TT and FF, on three centroid-table nets that the rounds' setup and hold passes and reroute left over the margin, missed; no gate-copy enable over; trial t10 with the design repair last in each round: no pin over 0.32 ns at global route; release 1.4 clean run, routed (``electrical``), with the rounds of E6: no pin over the slew or capacitance limit at SS, TT or FF in either mode, worst 0.272 ns at SS, met (``runs/closing_1_4.rst``)
+   * - E6
+     - The global-route estimate used the platform's layer RC, which differs from the sign-off's extraction per routed micron by 56% in resistance on M2 and 6 to 22% in capacitance on M2 to M7; extracted net capacitance read 1.11 times the estimate in the median (worst 1.75), and routed slew 1.17 times it (worst 1.54) on the 1,408 pins over 200 ps (release 1.3 clean run, 3,227 nets, ``make rc-correlation``).
+     - The project's per-layer R and C for the global-route estimate (``flow/route_rc.tcl``), fitted per global-route micron by ``make rc-correlation RC_WRITE=1`` on release 1.3's clean run; slew target at global route 235 ps, 0.32 ns over the worst ratio left (1.35 on release 1.2's clean run, which the fit did not use); closing rounds of setup, hold and design repair, in that order, repeated until no pin is over the target, hold at FF is at or above 16 ps and setup is met (``doc/physical_plan.rst``, ``runs/closing_1_4.rst``).
+     - ``make rc-correlation`` on the release 1.4 clean run (commit 8040cf4), which the fit did not use: net capacitance median 1.01 (1.11 with the platform's values), slew ratio median 1.12 and worst 1.57 on 922 pins over 200 ps, the worst on four pins of one net at 132 ps estimated, and 1.25 at most on the pins over 200 ps at global route; the 1.35 on which the target rests is exceeded there, listed as a weakness; the same run, routed (``electrical``): no pin over 0.32 ns, met

@@ -508,7 +508,7 @@ crowded tracks, can carry far more wire than its limit sees. In release 1.3's cl
 limit were of that kind:
 
 ==============================  ===============  =====  ===============  =================  ============  ===========
-net (``u_centroid_table/``)      driver           loads  farthest load    half-perimeter     global route  routed
+net (``u_centroid_table/``)     driver           loads  farthest load    half-perimeter     global route  routed
 ==============================  ===============  =====  ===============  =================  ============  ===========
 ``_03961_``                     ``BUFx4f``       10     72.1 um          74.9 um            234.8 um      174.6 um
 ``_04886_``                     ``BUFx3``        10     74.4 um          76.1 um            199.5 um      145.4 um
@@ -583,6 +583,15 @@ The slew target at global route is 0.32 ns over the worst ratio left, 1.35: 237 
 have asked for 208 ps. The estimate still reads short nets high: in a separate reading of the same files, nets under 5 um of
 routed wire carry 0.57 of the estimated capacitance once extracted with the platform's values and 0.59 with the project's. On
 paths of short nets global route therefore reads setup low and hold high; the hold margin above covers the latter.
+
+On release 1.4's clean run (commit 8040cf4), whose global route used the project's values and which the fit did not use, the
+same reading over 3,206 nets gave net capacitance median 1.11 with the platform's values and 1.01 with the project's; of its
+922 pins over 200 ps, slew ratio median 1.19 and worst 1.64 with the platform's values, 1.12 and 1.57 with the project's
+(``runs/closing_1_4.rst``). The worst ratio, 1.57, is on four pins of one net that read 132 ps at global route and 208 ps
+routed; every other pin is at or under 1.36. Of the 692 pins that read over 200 ps at global route the worst ratio is 1.25,
+and of the 233 over 220 ps 1.21, so no pin reached 0.32 ns.
+The target rests on the worst ratio of two runs, and a third gave a higher one on low-slew pins: the margin is not proven for
+a net that leaves global route near 235 ps with that net's ratio.
 
 The copies of one clock gate share its enable. Where ``flow/cts.tcl`` makes the copies, the enable's driver takes the
 strongest size of its own cell and threshold flavour that repair may use, up to a drive of 6 (``GATE_ENABLE_MAX_SIZE``; an

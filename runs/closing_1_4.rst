@@ -201,7 +201,10 @@ The clean run
 ``/usr/bin/time -v make signoff SIGNOFF_ARGS=--record`` at commit 8040cf4, started at 17:50 UTC in a fresh clone with
 ``build/`` linked to an empty folder, at ten flow threads and eight sign-off threads (``runs/runs.rst``). Its stages up to the
 tree repair gave the first start's databases again, and its global route repeated the first start's six rounds line for line
-and closed in the seventh:
+and closed in the seventh. That start ended with its machine during the sign-off, and its build folder was lost; the run was
+started again from synthesis at 20:55 UTC at the same commit, in a new empty build folder on the replacement machine. The
+second start's global route printed the same lines again, from its first pass (setup +26.6 ps, hold -8.3 ps, 218 endpoints
+under the margin) through its seven rounds:
 
 =====  ================  ===========  ===========  ==========================
 round  pins over 235 ps  hold (ps)    setup (ps)   gcells over capacity
@@ -213,4 +216,213 @@ round  pins over 235 ps  hold (ps)    setup (ps)   gcells over capacity
 Judged as the trials on its ``global_route.odb`` with the project's values: hold at FF +18.7 ps (2 endpoints under 20 ps, none
 under 16 ps), setup at SS +41.6 ps, worst slew at SS 233.5 ps (``u_centroid_table/_09338_/A2``), no pin over 235 ps or 0.32
 ns, no gcell over capacity; 94,717 cells (13,524.4 um2), 9,108 buffers (1,250.2 um2), 10,847 delay cells (1,107.0 um2). The
-stage ran from 18:04 to 18:33 UTC.
+stage ran from 18:04 to 18:33 UTC in the first start and from 21:14 to 22:00 UTC in the second. The second start's
+``global_route.odb``, judged again the same way, read the same hold (+18.7 ps, 2 endpoints under 20 ps, none under 16 ps),
+setup (+41.6 ps), worst slew (233.5 ps at ``_09338_/A2``), buffers and delay cells. Every routed and sign-off figure below
+comes from the second start.
+
+Detailed routing reported, pass by pass, 38724, 9857, 9004, 1404, 613, 390, 283, 201, 119, 89, 28, 22, 20, 20 and 0 markers,
+the same sequence as the first start at 17:50 UTC; it ran from 22:00 UTC to 00:02 UTC on 2026-12-26.
+
+Hold from global route to sign-off
+----------------------------------
+
+======================================================  ==============  ==============
+hold at FF (ps)                                         1.3 clean run   1.4 clean run
+======================================================  ==============  ==============
+global route's end (global-route estimates, FF)         +18.4           +18.7
+routed, before the ECO (ECO plan's extraction)          +9.2            +9.9
+after the ECO's swaps (ECO plan)                        +18.5           +18.5
+sign-off, FF, modes func and scan                       +18.5           +16.7
+======================================================  ==============  ==============
+
+At global route, release 1.3's figure is on the platform's RC and release 1.4's on the project's (``flow/route_rc.tcl``), each
+the estimate that its flow used. The ECO plan's own lines in this run::
+
+   worst slack max 54.2
+   worst slack min 9.9
+   hold pass 1: 206 endpoints under 20 ps before, 9 after, 202 cells swapped in all, worst hold 17.4 ps, worst setup 54.2 ps
+   hold pass 2: 9 endpoints under 20 ps before, 1 after, 210 cells swapped in all, worst hold 18.5 ps, worst setup 54.2 ps
+   worst slack max 54.2
+   worst slack min 18.5
+   eco plan: 209 master swaps written to build/flow/eco_changes.tcl
+
+The routed block read +9.9 ps of hold before the swaps: positive, and 8.8 ps under its global-route figure on the project's
+estimate, within the 15.5 ps of worst drift measured on releases 1.2 and 1.3 (the 20.2 ps that the project's estimate showed on
+release 1.3's memory inputs, above, did not occur on this run's worst endpoint). The sign-off's worst hold at FF, +16.7 ps, is
+the port path from ``scan_in[4]`` to ``u_reducer/held_sum[243]$_DFFE_PP_/SI`` in both modes, 1.8 ps under the ECO plan's
+worst; the plan's session was not read for that path.
+
+Sign-off
+--------
+
+``signoff run`` in the clean run printed::
+
+   SIGNOFF FAIL clu (not signed off): 27 passed; failed: electrical, rebuilt; not applicable: frozen, antenna, levels, faults, record
+   fail pending/*: nothing fails under the pending row clu:electrical: remove the row                                 (electrical)
+   fail views/clu_ff.lib: 511 entries differ from build/views/clu_ff.lib (532 in clu_ss.lib, 515 in clu_tt.lib)       (rebuilt)
+
+``electrical`` failed only on its pending row, which is now removed: no pin is over the slew or capacitance limit at any
+corner in either mode. ``rebuilt`` compared release 1.3's views with this run's, which are now committed. ``routing`` passed
+on the final database (6 of 6 items) and, in a run of its own (``signoff run signoff/clu.toml --only routing -D
+stage=detail_route --out build/signoff-dr -j 4``), on the detailed-route database (6 of 6, 526 s). ``drc`` and ``lvs`` read
+the GDS, which the flow streams from the final database only; the ECO's threshold swaps leave the wires unchanged.
+
+The sign-off's own lines for ``electrical`` (the same in modes ``func`` and ``scan``)::
+
+   slew/func/SS: 0 pins over; worst u_event_record/row[204]$_DFFE_PP_/SI 0.2715 ns (at most 0.32)
+   slew/func/TT: 0 pins over; worst u_centroid_table/_12564_/A2 0.215 ns (at most 0.32)
+   slew/func/FF: 0 pins over; worst u_centroid_table/_08208_/A2 0.2009 ns (at most 0.32)
+   capacitance/func/SS: 0 pins over; worst hold3470/Y 11.42 fF (at most 23.04)
+   capacitance/func/TT: 0 pins over; worst hold3470/Y 11.46 fF (at most 23.04)
+   capacitance/func/FF: 0 pins over; worst hold3470/Y 11.53 fF (at most 23.04)
+
+and for ``slack``, setup (paths into registers and memories) and hold::
+
+   setup/func/SS 0.054196 ns   setup/func/TT 0.31652 ns   setup/func/FF 0.392 ns
+   setup/scan/SS 0.76662 ns    setup/scan/TT 0.88327 ns   setup/scan/FF 0.94729 ns
+   hold/func/SS 0.033858 ns    hold/func/TT 0.024273 ns   hold/func/FF 0.016721 ns
+   hold/scan/SS 0.033858 ns    hold/scan/TT 0.024273 ns   hold/scan/FF 0.016721 ns
+
+=====================================  ==========================  ==========================
+figure (sign-off unless named)         release 1.3 clean run       release 1.4 clean run
+=====================================  ==========================  ==========================
+setup at SS, TT, FF, mode func (ps)    +12.9, +264.2, +366.9       +54.2, +316.5, +392.0
+setup at SS, TT, FF, mode scan (ps)    +755.2, +861.4, +920.3      +766.6, +883.3, +947.3
+hold at SS, TT, FF, both modes (ps)    +35.7, +27.6, +18.5         +33.9, +24.3, +16.7
+slew at SS, TT, FF (``electrical``)    11, 3, 3 pins over;         0, 0, 0 pins over;
+                                       worst 0.365 ns at SS        worst 0.272 ns at SS
+capacitance (``electrical``)           none over                   none over; worst 11.4 fF
+clock-pin slew at TT (``clocks``)      41.4 ps, none over          43.3 ps, none over
+port-register skew at SS (``clocks``)  28.1 ps                     19.0 ps
+routing markers, final and             0 and 0                     0 and 0
+detailed-route database
+DRC, LVS                               pass                        pass
+IR drop, VDD and VSS                   0.97%, 1.27%                1.02%, 1.27%
+``make clock-tree-check``, clk at SS   383.5 ps, skew 93.2 ps      375.3 ps, skew 87.7 ps
+``make clock-tree-check``, clk at FF   274.9 ps, skew 72.0 ps      268.9 ps, skew 69.3 ps
+``make power-ratio``, quarter, idle    42.3%, 7.8%                 42.4%, 7.8%
+``make slvt-share``                    22.2%                       22.1%
+``make outline-check``                 aspect 1.980, 62.8%, met    aspect 1.980, 63.0%, met
+cells, placed (``placement``)          94,371                      94,717
+=====================================  ==========================  ==========================
+
+The worst setup path at SS in mode ``func`` runs from ``g_lane[1].u_lane/g_slot[0].u_share/older_hit`` into the ``wdata_in[16]``
+pin of that slot's bank memory (+54.2 ps); release 1.3's worst path, from ``u_control/process_parity`` into a sharing unit's
+centroid register, now leads at TT (+316.5 ps). ``output_setup`` in mode ``func`` reads +74.8 ps at SS, +230.6 ps at TT and
++309.9 ps at FF. The worst hold path at every corner is the port path above. ``runs/paths_1_4.rst`` gives the worst setup path
+at SS and the worst hold path at FF in each mode from the sign-off's reports. Setup at SS is 41.3 ps above release 1.3's and
+above the 40 ps that the stages before routing work to; the closing rounds at global route cost 346 cells and 54.5 um2 of cell
+area against release 1.3 (94,717 and 13,524.4 um2 against 94,371 and 13,469.9 um2).
+
+Slew, global route against routed
+---------------------------------
+
+Global route ended with no pin over 235 ps at SS on the project's estimate (worst 233.5 ps at ``u_centroid_table/_09338_/A2``),
+and the routed block has none over 0.32 ns: its worst pin at SS, the scan input ``u_event_record/row[204]$_DFFE_PP_/SI``, reads
+271.5 ps, at most 1.16 times the 235 ps target, inside the worst ratio of 1.35 from which the target was set. The three
+centroid-table nets of release 1.3 carry no pin over the limit. ``make rc-correlation`` on this run (below) gives the
+estimate's ratios on a run that the fit did not use.
+
+Clocks by level
+---------------
+
+``make clock-levels`` on the clean run's final database, with the parasitics of its SS and FF views. Means over the sinks of each
+path kind, in ps::
+
+   clock clk, slow
+   path                                      sinks     mean      max    port   trunk    unit unit_tree register  delays
+   port-trunk-unit-unit_tree-register        10624    316.7    375.3     4.4   202.6    23.5    57.8    28.5    0.04
+   port-trunk-unit-unit_tree                   693    311.1    353.0     4.4   214.8    27.0    65.0     0.0    0.54
+   port-trunk-unit-unit_tree-unit               18    338.4    351.4     4.4   208.2    75.6    50.3     0.0    0.00
+   port-trunk-unit-register                     47    322.0    328.8     4.4   269.2    20.2     0.0    28.2    2.04
+   port-trunk-unit                               8    327.1    334.0     4.4   273.8    48.9     0.0     0.0    0.00
+   port-trunk                                   40    305.4    307.1     4.4   301.0     0.0     0.0     0.0    0.00
+   port-trunk-register                         128    316.7    332.1     4.4   286.0     0.0     0.0    26.3    2.15
+   clock pclk, slow
+   port-trunk-register                          80     92.2     94.8    12.4    51.8     0.0     0.0    28.1    0.00
+   port-trunk                                   10     83.0     83.3    11.8    71.2     0.0     0.0     0.0    0.00
+   clock clk, fast
+   port-trunk-unit-unit_tree-register        10624    223.8    268.9     2.6   149.8    14.6    39.4    17.4    0.04
+   port-trunk-unit-unit_tree                   693    219.9    254.2     2.6   157.1    16.5    43.7     0.0    0.54
+   port-trunk-unit-unit_tree-unit               18    236.0    248.4     2.6   155.7    43.9    33.7     0.0    0.00
+   port-trunk-unit-register                     47    220.7    228.8     2.6   188.8    12.2     0.0    17.1    2.04
+   port-trunk-unit                               8    222.4    229.3     2.6   193.2    26.7     0.0     0.0    0.00
+   port-trunk                                   40    217.7    219.3     2.6   215.1     0.0     0.0     0.0    0.00
+   port-trunk-register                         128    217.0    229.4     2.6   199.1     0.0     0.0    15.3    2.15
+   clock pclk, fast
+   port-trunk-register                          80     59.0     61.1     7.4    34.4     0.0     0.0    17.2    0.00
+   port-trunk                                   10     53.9     54.2     6.8    47.1     0.0     0.0     0.0    0.00
+
+The main path kind arrives at 316.7 ps at SS (325.5 ps in release 1.3), and the trunk takes 202.6 ps of it against the 170 ps
+budget of ``doc/physical_plan.rst`` (211.4 ps in release 1.3). The tree is release 1.2's, built again; the trunk's 8.8 ps less
+at SS comes with this run's routing, and its cause was not read further. The skew at SS (87.7 ps, against 93.2 ps in release
+1.3 and 82.9 ps in release 1.2) comes from the latest branches, 58.6 ps above the mean.
+
+Quarter-load power, routed
+--------------------------
+
+``make power-ratio`` in the clean run (``POWER_UNITS=1``, extracted parasitics of the final database) printed::
+
+   standard-cell power of final.odb at the typical corner, extracted parasitics: idle 7.8% (limit 15%), quarter 42.4% (limit 45%) of full load 24.361 mW, 100.0% of pins annotated: met
+
+The global-route estimate against this run's extraction
+-------------------------------------------------------
+
+``make rc-correlation RC_RUN_NAME="release 1.4's clean run"`` on the clean run's ``global_route.odb`` and final database, after
+the run; the fit did not use this run (``scripts/rc_correlation.py`` output; the "own R, C" columns are what the fit gives on
+this run's files, and the "own" ratio columns use the committed ``flow/route_rc.tcl``)::
+
+   Global-route estimate against the extraction, release 1.4's clean run: 3206 signal nets over 40 um of routed wire.
+   The estimate reads 0.912 of the capacitance that the platform values give on the reported global-route lengths (median).
+   Extraction fit per routed micron: median relative error of R 0.0002.
+
+   .. table: R in ohm/um and C in fF/um by layer
+
+   =====  ==========  ==========  ============  ============  ==========  ==========
+   layer  platform R  platform C  extracted R   extracted C   own R       own C
+   =====  ==========  ==========  ============  ============  ==========  ==========
+   M2          46.23      0.1845         29.71        0.1500       41.52      0.1785
+   M3          36.33      0.1540         31.29        0.1275       39.20      0.1524
+   M4          20.31      0.1894         18.02        0.1738       24.14      0.2205
+   M5          19.30      0.1716         18.98        0.1552       18.91      0.1992
+   M6          11.86      0.1761         11.86        0.1700       12.91      0.1901
+   M7          12.53      0.1470         12.50        0.1629       11.90      0.1992
+   =====  ==========  ==========  ============  ============  ==========  ==========
+
+   Vias, extracted per cut layer: V1 17.62 ohm -0.061 fF, V2 17.73 ohm 0.029 fF, V3 17.70 ohm 0.047 fF, V4 12.26 ohm 0.122 fF, V5 12.21 ohm 0.097 fF, V6 8.59 ohm 0.063 fF
+
+   .. table: extracted/estimated net capacitance and routed/estimated pin slew (pins over 200 ps routed), median and worst
+
+   =====  =====  ============  ============  =====  ============  ============
+   layer  nets   C platform    C own         pins   slew platf.   slew own
+   =====  =====  ============  ============  =====  ============  ============
+   M2        98   0.96 / 1.43   0.96 / 1.48     11   0.95 / 1.09   0.97 / 1.05
+   M3       542   1.05 / 1.57   1.01 / 1.59    148   1.18 / 1.35   1.13 / 1.36
+   M4      1228   1.11 / 1.46   1.01 / 1.40    358   1.17 / 1.49   1.10 / 1.33
+   M5       379   1.15 / 1.45   1.03 / 1.30    152   1.22 / 1.46   1.13 / 1.35
+   M6       857   1.11 / 1.46   1.01 / 1.38    243   1.24 / 1.64   1.16 / 1.57
+   M7       102   1.17 / 1.41   0.93 / 1.12     10   1.20 / 1.31   1.00 / 1.04
+   all     3206   1.11 / 1.57   1.01 / 1.59    922   1.19 / 1.64   1.12 / 1.57
+   =====  =====  ============  ============  =====  ============  ============
+
+   Worst routed/estimated slew ratio 1.572 (own estimate): slew target at global route 200 ps.
+
+The project's values centre the net capacitance again (median 1.01, against 1.11 with the platform's), and this run's fit
+lies within 3.4% of the committed values in R on every layer and within 1.1% in C on M2 to M6; on M7 its C is 5.5% lower. The worst slew ratio left is 1.57, above the 1.35 from which the 235 ps target was set: four pins on one net,
+``u_centroid_table/_01796_``, read 132 ps estimated and 208 ps routed, and every other pin over 200 ps routed is at or under
+1.36. The pins near the target routed at lower ratios: of the 692 pins over 200 ps at global route the worst reads 1.25
+(``u_centroid_table/_12551_/B2``, 214.7 to 268.3 ps), and of the 233 over 220 ps 1.21 (the worst routed pin,
+``u_event_record/row[204]$_DFFE_PP_/SI``, 224.3 to 271.5 ps), so no pin reached 0.32 ns. On this run's ratio the script's target would be 200 ps; the
+235 ps target is kept for release 1.4, and the spread is listed as a weakness of the estimate (``doc/design_review.rst``, E6).
+
+Run figures
+-----------
+
+The clean run's ``/usr/bin/time -v`` printed ``Elapsed (wall clock) time (h:mm:ss or m:ss): 4:03:34`` and ``Maximum resident set
+size (kbytes): 34080460``, exit status 2 (``make signoff`` fails while any check fails; here ``electrical`` on its pending row,
+``rebuilt`` on release 1.3's views and ``make view-check`` on the same views). Global route took 46 min (21:14 to 22:00 UTC)
+and detailed routing 2 h 2 min. Its own checks: scan shift 9 of 9, four-state 0 unknown samples, SLVT share 22.1%, outline met,
+slot-gate check 11 of 11, power ratio met; clock-tree check missed at SS (375.3 ps, 87.7 ps) and met at FF (268.9 ps, 69.3 ps).
+``--record`` wrote ``runs/signoff.csv`` from this run, the views are committed from it, and the layout picture is
+``runs/routed.png`` (``scripts/layout_picture.py`` on the clean run's final DEF).

@@ -51,12 +51,16 @@ closing 1.1, stopped       detailed route      not read  not read  not read   0 
 1.4 trial t12              global route        +43.9     0         +16.0      1         n/a        16,487      closing_1_4.rst
 1.4 first start, stopped   global route        +41.6     0         +18.7      0         n/a        16,488      closing_1_4.rst
 1.4 trial t13              global route        +41.6     0         +17.1      0         n/a        16,489      closing_1_4.rst
+1.4 clean run              global route        +41.6     0         +18.7      0         n/a        16,489      closing_1_4.rst
+1.4 clean run              detailed route      +54.2     not read  +9.9       0         0          16,489      closing_1_4.rst
+1.4 clean run              ECO, threshold      +54.2     not read  +18.5      n/a       n/a        16,489      closing_1_4.rst
+1.4 clean run, extracted   sign-off            +54.2     0         +16.7      0         0          16,489      closing_1_4.rst
 =========================  ==================  ========  ========  =========  ========  =========  ==========  ===================
 
 Areas include the macros. Slack is at the slow corner (setup) and the fast corner (hold) with ideal clocks up to detailed placement,
 and with propagated clocks from the clock tree on. Up to global route the parasitics are estimates. The detailed-route and ECO
 rows of the closing run use the ECO stage's own extraction, and the sign-off rows the sign-off's. The DRC count is the router's,
-except in the sign-off rows of releases 1.1 and 1.2, which give the sign-off routing check's markers;
+except in the sign-off rows of releases 1.1, 1.2 and 1.4, which give the sign-off routing check's markers;
 the stopped ECO row gives the router's count after its first pass, and the stopped detailed-route row of release 1.1 its count after the
 8th pass. The release 1.4 global-route rows are read with the project's per-layer RC (``flow/route_rc.tcl``), hold in a session
 with the fast libraries alone, and their overflow is the router's count of gcells over capacity left in the saved database.
@@ -89,5 +93,7 @@ target, and trial t13 closed them with one round more on its database. Commit 80
 the new start's build folder was emptied first. The start at 17:50 UTC ended global route in its seventh round, finished
 detailed routing at 20:19 UTC and wrote the ECO's final database at 20:22 UTC; it ended with its machine at about 20:40 UTC,
 while the views and the sign-off ran. Its build folder did not survive, so the run was started again from synthesis at
-20:55 UTC, at the same commit, in the same fresh clone with ``build/`` linked to a new empty folder. The figures in
-``closing_1_4.rst`` for global route come from the 17:50 start; the routed and sign-off figures come from the 20:55 start.
+20:55 UTC, at the same commit, in the same fresh clone with ``build/`` linked to a new empty folder. The second start ran
+through without a stop and ended at 00:58 UTC on 2026-12-26 after 4 h 3 min, with a peak resident memory of 34.1 GB; its
+global route and detailed route printed the same lines as the first start's. The run table's 1.4 clean-run rows and every
+routed and sign-off figure in ``closing_1_4.rst`` come from the second start.

@@ -9,22 +9,25 @@ The specification is `doc/specification.rst`, the ports and registers are in `do
 `doc/physical_plan.rst`, the notes for the chip's top level are `doc/integration.rst`, and the review of the plan and the closure
 findings are in `doc/design_review.rst`.
 
-![routed layout of the release 1.3 clean run, cells coloured by unit](runs/routed.png)
+![routed layout of the release 1.4 clean run, cells coloured by unit](runs/routed.png)
 
 ## Status
 
-The block is not signed off. Release 1.3 (tag `v1.3`) is the latest release, built by one clean `make signoff` at commit
-`cdefb40` (`runs/closing_1_3.rst`); every figure below comes from that run unless its row names another. The clean run took
-3 h 53 min wall time from an empty `build/` on ten flow threads and eight sign-off threads, with a peak resident memory of 34.4 GB;
-detailed routing ended with no marker after its 15th pass. The release run at the tagged commit is recorded in
-`runs/release.rst`.
+Release 1.4 (tag `v1.4`) is the latest release, built by one clean `make signoff` at commit `8040cf4`
+(`runs/closing_1_4.rst`); every figure below comes from that run unless its row names another. The clean run took 4 h 3 min
+wall time from an empty `build/` on ten flow threads and eight sign-off threads, with a peak resident memory of 34.1 GB;
+detailed routing ended with no marker after its 15th pass. An earlier start of the same run ended with its machine during
+the sign-off and its build folder was lost, so the run was started again from synthesis (`runs/runs.rst`). The release run
+at the tagged commit is recorded in `runs/release.rst`.
 
-Closed in release 1.3: hold at FF (now met at every corner in both modes, with setup), besides the clock-pin slew at TT, the
-test enables' slew, routing, port-register skew, quarter-load and idle power, IR drop, DRC and LVS, the scan chains and the
-outputs after reset. Open, each with its routed figure, cause and attempts in `signoff/pending`: slew on 11 pins of three
-centroid-table nets (worst 0.365 ns at SS, from 278 pins up to 0.414 ns in release 1.2), clock insertion and skew at SS, and
-the Liberty views' missing early arcs (a `tool:` row). Paths through the memories, and the power and IR figures, are
-estimates, since the memories have a typical view only.
+Closed in release 1.4: slew and capacitance at every corner (no pin over 0.32 ns; worst 0.272 ns at SS, from 11 pins up to
+0.365 ns in release 1.3), closed before detailed routing on a global-route estimate fitted to the sign-off's extraction. Closed
+before it: setup and hold at every corner in both modes, the clock-pin slew at TT, port-register skew, routing, quarter-load and
+idle power, IR drop, DRC and LVS, the scan chains and the outputs after reset. Open, each with its routed figure, cause and
+attempts in `signoff/pending`: clock insertion and skew at SS (375.3 ps and 87.7 ps against 350 ps and 80 ps, from
+`make clock-tree-check`, which the `signoff` command does not judge), and the Liberty views' missing early arcs (a `tool:` row;
+the early tables stand in). Paths through the memories, and the power and IR figures, are estimates, since the memories have a
+typical view only.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -33,19 +36,19 @@ estimates, since the memories have a typical view only.
 | line and branch coverage | 90% | 99.36%, 99.03% | clean run |
 | mutants caught, all / control | 85% / 70% | 100% / 95% | clean run |
 | cells, synthesized (planned about 50,000, corrected at trial synthesis) | 150,000 | 78,259 | clean run (`size`) |
-| cells as placed | 100,000 | 94,371 | clean run (`placement`) |
+| cells as placed | 100,000 | 94,717 | clean run (`placement`) |
 | die area | 27,200 um2 | 26,932.6 um2 | clean run (`placement`) |
-| SLVT share of cells | 32% | 22.2% | `make slvt-share`, clean run |
-| outline aspect, utilization | 2:1 at 54% starting | die 1.980, core 1.998; 62.8% routed | `make outline-check`, clean run |
-| setup slack, SS | 0 ps | +12.9 ps func, +755.2 ps scan | clean run (`slack`) |
-| hold slack, all corners | 0 ps | +35.7 ps SS, +27.6 ps TT, +18.5 ps FF, both modes | clean run (`slack`) |
-| clock insertion and skew, SS | 350 ps, 80 ps | 383.5 ps, 93.2 ps (missed; best of four attempts 378.9 ps, 82.9 ps in release 1.2) | `make clock-tree-check`, clean run |
-| clock insertion and skew, FF | 350 ps, 80 ps | 274.9 ps, 72.0 ps | `make clock-tree-check`, clean run |
-| clock-pin slew at TT | 60 ps | 41.4 ps | clean run (`clocks`) |
-| port-register skew | 62.5 ps | 28.1 ps | clean run (`clocks`) |
-| slew, capacitance, port buffers | Liberty, SDC | slew up to 0.365 ns at SS on 11 pins, 3 pins at TT and FF (missed) | clean run (`electrical`) |
+| SLVT share of cells | 32% | 22.1% | `make slvt-share`, clean run |
+| outline aspect, utilization | 2:1 at 54% starting | die 1.980, core 1.998; 63.0% routed | `make outline-check`, clean run |
+| setup slack, SS | 0 ps | +54.2 ps func, +766.6 ps scan | clean run (`slack`) |
+| hold slack, all corners | 0 ps | +33.9 ps SS, +24.3 ps TT, +16.7 ps FF, both modes | clean run (`slack`) |
+| clock insertion and skew, SS | 350 ps, 80 ps | 375.3 ps, 87.7 ps (missed; best of four attempts 378.9 ps, 82.9 ps in release 1.2) | `make clock-tree-check`, clean run |
+| clock insertion and skew, FF | 350 ps, 80 ps | 268.9 ps, 69.3 ps | `make clock-tree-check`, clean run |
+| clock-pin slew at TT | 60 ps | 43.3 ps | clean run (`clocks`) |
+| port-register skew | 62.5 ps | 19.0 ps | clean run (`clocks`) |
+| slew, capacitance, port buffers | Liberty, SDC | no pin over; worst slew 0.272 ns at SS, 0.215 ns at TT, 0.201 ns at FF; worst load 11.5 fF of 23.0 fF | clean run (`electrical`) |
 | idle power, share of full load | 15% | 7.8% | `make power-ratio`, clean run |
-| quarter-load power, share of full load | 45% | 42.3% | `make power-ratio`, clean run |
+| quarter-load power, share of full load | 45% | 42.4% | `make power-ratio`, clean run |
 | static IR drop at full-load power | 2.4% | 1.27% | clean run (`ir`) |
 | DRC, LVS | no marker | none (the sign-off's DRC deck ran on 58 of the die's 288 windows, as it chooses) | clean run (`drc`, `lvs`) |
 | routing | no marker | none on the final or the detailed-route database | clean run (`routing`) |
@@ -73,8 +76,8 @@ or above 16 ps and setup is met (`doc/physical_plan.rst`). Settings are in
 a cache folder.
 
 `make signoff` builds the hand-off views (`make views`), runs `signoff run signoff/clu.toml` on the final database and then every
-own check below, and fails at the end if any of them failed. From an empty `build/` it took 3 h 53 min on ten flow threads and eight sign-off
-threads in the release 1.3 clean run, about an hour of it in global route and 2 h 8 min in detailed routing, with a peak of 34.4 GB.
+own check below, and fails at the end if any of them failed. From an empty `build/` it took 4 h 3 min on ten flow threads and eight sign-off
+threads in the release 1.4 clean run, 46 min of it in global route and 2 h 2 min in detailed routing, with a peak of 34.1 GB.
 
 The own checks cover what `signoff` does not measure:
 
