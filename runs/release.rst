@@ -1,4 +1,70 @@
 ===========
+Release 1.4
+===========
+
+Release 1.4 is the database and views of the release 1.4 clean run (``runs/closing_1_4.rst``). It is signed off:
+``signoff run signoff/clu.toml --release`` printed ``SIGNOFF PASS``.
+
+The build is one ``/usr/bin/time -v make signoff SIGNOFF_ARGS=--record`` at commit ``8040cf4`` in a fresh clone with an empty
+``build/`` (started 20:55 UTC on 2026-12-25, ended 00:58 UTC on 2026-12-26, 4 h 3 min, peak 34.1 GB, 10 flow and 8 sign-off
+threads), which ran through without a stop. An earlier start of the same command at 17:50 UTC ended with its machine during
+the sign-off, and its build folder was lost, so the run was started again from synthesis (``runs/runs.rst``). Its views and
+``runs/signoff.csv`` were committed, and ``signoff run signoff/clu.toml --release --out build/signoff-release -j 8`` was run
+on that build at commit ``e31a40c``, which is tagged ``v1.4``. No stage input differs between ``8040cf4`` and ``e31a40c``.
+``make view-check`` on the committed views against the same build, at ``e31a40c``, passed at SS, TT and FF.
+
+Closed since release 1.3: slew at every corner (no pin over 0.32 ns; worst 0.272 ns at SS, from 11 pins up to 0.365 ns), with
+setup at SS +54.2 ps (from +12.9 ps) and hold at FF +16.7 ps.
+
+Open, as the project's own rows in ``signoff/pending``, which are not checks of the command:
+
+- clock insertion 375.3 ps and skew 87.7 ps at SS against 350 ps and 80 ps (``make clock-tree-check``; best of four attempts
+  378.9 ps and 82.9 ps, in release 1.2),
+- the Liberty views' missing early arcs (a ``tool:`` row; the early tables stand in).
+
+``signoff run signoff/clu.toml --release`` (19 min) printed::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 42 s
+   PASS  size         2 of 2 items passed, 51 s
+   PASS  structure    7 of 7 items passed, 62 s
+   PASS  design       14 of 14 items passed, 68 s
+   PASS  grid         7 of 7 items passed, 71 s
+   PASS  bench        15 of 15 items passed, 116 s
+   PASS  coverage     3 of 3 items passed, 170 s
+   PASS  equiv        6 of 6 items passed, 203 s
+   PASS  parasitics   3 of 3 items passed, 264 s
+   PASS  electrical   13 of 13 items passed, 264 s
+   PASS  slack        36 of 36 items passed, 270 s
+   PASS  corners      11 of 11 items passed, 271 s
+   PASS  crossings    6 of 6 items passed, 272 s
+   PASS  lvs          7 of 7 items passed, 334 s
+   PASS  macros       11 of 11 items passed, 551 s
+   PASS  exceptions   3 of 3 items passed, 556 s
+   PASS  clocks       16 of 16 items passed, 557 s
+   PASS  constrained  19 of 19 items passed, 557 s
+   PASS  sdc          23 of 23 items passed, 557 s
+   PASS  power        4 of 4 items passed, 818 s
+   PASS  rtl          7 of 7 items passed, 1039 s
+   PASS  routing      6 of 6 items passed, 1041 s
+   PASS  gatesim      22 of 22 items passed, 1042 s
+   PASS  ir           2 of 2 items passed, 1052 s
+   PASS  drc          3 of 3 items passed, 1118 s
+   PASS  mutants      2 of 2 items passed, 1165 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS clu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+With ``--release`` nothing may be open; the two rows left in ``signoff/pending``, ``clock_tree`` and ``early_views``, are the
+project's own and name no check of the command. Every check passed, ``drc`` on the 58 of the die's 288 windows that the deck chose (the printed notes are
+left out above).
+
+===========
 Release 1.3
 ===========
 

@@ -17,10 +17,11 @@ Release 1.4 (tag `v1.4`) is the latest release, built by one clean `make signoff
 (`runs/closing_1_4.rst`); every figure below comes from that run unless its row names another. The clean run took 4 h 3 min
 wall time from an empty `build/` on ten flow threads and eight sign-off threads, with a peak resident memory of 34.1 GB;
 detailed routing ended with no marker after its 15th pass. An earlier start of the same run ended with its machine during
-the sign-off and its build folder was lost, so the run was started again from synthesis (`runs/runs.rst`). The release run
-at the tagged commit is recorded in `runs/release.rst`.
+the sign-off and its build folder was lost, so the run was started again from synthesis (`runs/runs.rst`). At the tagged
+commit, `signoff run signoff/clu.toml --release` on that build printed `SIGNOFF PASS` (30 checks passed, 4 not applicable;
+`runs/release.rst`): the block is signed off by the project's sign-off. Two of the project's own rows stay open beside it, below.
 
-Closed in release 1.4: slew and capacitance at every corner (no pin over 0.32 ns; worst 0.272 ns at SS, from 11 pins up to
+Closed in release 1.4: slew at every corner (no pin over 0.32 ns; worst 0.272 ns at SS, from 11 pins up to
 0.365 ns in release 1.3), closed before detailed routing on a global-route estimate fitted to the sign-off's extraction. Closed
 before it: setup and hold at every corner in both modes, the clock-pin slew at TT, port-register skew, routing, quarter-load and
 idle power, IR drop, DRC and LVS, the scan chains and the outputs after reset. Open, each with its routed figure, cause and
