@@ -109,7 +109,7 @@ $(FLOW)/cts_trial.odb: $(FLOW)/cts_trial.hash
 cts_trial: $(FLOW)/cts_trial.odb
 
 # clock tree and its repair
-$(FLOW)/cts.hash: $(FLOW)/detail_place.odb flow/cts.tcl scripts/clock_levels.tcl $(STAGE_SCRIPTS) FORCE
+$(FLOW)/cts.hash: $(FLOW)/detail_place.odb flow/cts.tcl flow/trunk.tcl scripts/clock_levels.tcl $(STAGE_SCRIPTS) FORCE
 	$(stamp)
 $(FLOW)/cts.odb: $(FLOW)/cts.hash
 	$(call stage,cts)
@@ -122,7 +122,7 @@ $(FLOW)/cts_repair.odb: $(FLOW)/cts_repair.hash
 cts: $(FLOW)/cts_repair.odb
 
 # routing
-$(FLOW)/global_route.hash: $(FLOW)/cts_repair.odb flow/global_route.tcl flow/route_rc.tcl scripts/clock_levels.tcl $(STAGE_SCRIPTS) FORCE
+$(FLOW)/global_route.hash: $(FLOW)/cts_repair.odb flow/global_route.tcl flow/trunk.tcl flow/route_rc.tcl scripts/clock_levels.tcl $(STAGE_SCRIPTS) FORCE
 	$(stamp)
 $(FLOW)/global_route.odb: $(FLOW)/global_route.hash
 	$(call stage,global_route)

@@ -266,6 +266,96 @@ reached 86.2 ps on registers that a unit-gate copy drives over its span. Taken t
 trunk 231.0 ps, unit-gate copy 44.2 ps, register-gate copy 33.1 ps, latest 74.5 ps above the mean. The attempt missed, and the
 flow keeps release 1.4's structure (``CTS_UNIT_TREE = 1``).
 
+Designed trunk: sixth attempt (budget)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fifth attempt's trunk read 214.0 ps at the tree stage and 231.0 ps routed, because the tree stage estimates every clock net
+on M5 at its Steiner length while global route gave the trunk's nets M4 and M5 with detours (``runs/closing_1_5.rst``). In the
+sixth attempt the project decides the trunk's layers and lengths: ``flow/trunk.tcl`` plans an H-tree from the die's centre,
+the tree stage places and fixes its buffers, and the global-route stage replaces the router's routes of its nets by the planned
+runs before the first estimate, so that the estimate, the saved guides and the detailed router take the plan. This budget was
+written before any trial of the attempt ran. It comes from ``make trunk-budget`` (``scripts/trunk_budget.tcl``), which times
+the plan without a database: a netlist of the port buffer, the trunk's buffers and a model of the builder's part below each tap,
+with each wire an RC ladder on its planned layer and length at the project's layer RC (``flow/route_rc.tcl``, the global-route
+estimate's values, fitted to release 1.3's extraction), the SDC's port drive (``BUFx4`` on ``clk``) and its late derate of 1.05.
+
+Topology. The port buffer at the pin drives one net east on M6 at the pin's height (y = 91.88, 113.5 um) and then south on M7
+at x = 115.45 (33.6 um) to the root at the die's centre. The root drives an M6 run of 2 x 57.7 um to two first-level buffers,
+each an M7 run of 2 x 28.9 um to two second-level buffers, each an M6 run of 2 x 28.9 um to two taps: eight taps, one in each
+region of 57.7 um by 58.3 um. Each run's centre line lies in a band between the power straps (M6 pairs every 5.4 um, M7 pairs
+every 10.8 um), at least 0.3 um from a strap's edge, and a pair of runs about their driver is symmetric to a track, so the two
+halves of every level have the same length. Every sink of the port buffer (the unit-gate copies, memory gates, the register
+gates and registers that hang on the trunk) goes to its nearest tap, which is the tap of its region; the tree stage's log lists
+what each tap drives.
+
+===================  ===============  =======================  =======================  ========  ======  ======
+level                cell             place (um)               run it drives            length    SS      FF
+                                                                                         (um)      (ps)    (ps)
+===================  ===============  =======================  =======================  ========  ======  ======
+port pin             (``BUFx4``)      (0, 91.88)               to the port buffer                 4.0     2.3
+port buffer          ``BUFx24`` SL    (2.0, 91.88)             M6 east, M7 south        147.0     54.6    43.2
+root                 ``BUFx24`` SL    (115.45, 58.32)          M6, both ways            116.5     99.2    74.1
+first level (2)      ``BUFx16f`` SL   x = 57.18, 173.72        M7, both ways            57.7      127.3   92.5
+second level (4)     ``BUFx16f`` SL   y = 29.45, 87.19         M6, both ways            57.7      152.8   109.2
+tap (8)              ``BUFx24`` SL    x = 28.32, 86.05,        the builder's tree       (model)   187.1   132.5
+                                      144.86, 202.58
+builder's leaf       ``BUFx16f`` SL   model: 4 a tap, 29 um    five copies at 10 um     (model)   215.4   150.6
+===================  ===============  =======================  =======================  ========  ======  ======
+
+Each arrival is at the input of the cell on the next row: the port buffer's input at 4.0 ps, the root's at 54.6 ps, and so on;
+the last row's is at the unit-gate copies' clock pins. Four levels of ``BUFx24`` read 222.7 ps at the copies; the smaller
+first and second levels, which load the runs less, read 215.4 ps. Three levels with 16 taps read 240.0 ps and two with four taps
+218.5 ps on the same model (each level costs a buffer, and fewer taps leave the builder a larger region). The budget takes the
+three-level plan with the ``BUFx16f`` levels. The builder's part is a model, not a plan: 4 leaf buffers a tap at a quarter of the
+region's half-perimeter on M4/M5, each driving five copies at 10 um. Below the copies the budget takes release 1.4's routed
+levels (``runs/closing_1_4.rst``): unit-gate copy 23.5 ps, unit tree 57.8 ps, register-gate copy 28.5 ps at SS (14.6, 39.4 and
+17.4 ps at FF).
+
+=============================================  ===========  ===========  ===========  ===========  ===============
+main path kind, SS                             tree stage   global       routed       limit        release 1.4,
+                                                            route                                  routed
+=============================================  ===========  ===========  ===========  ===========  ===============
+port and trunk, to the copies' clock pins      238.9        215.4        215.4                     207.0
+copy, unit tree and register-gate copy         109.8        109.8        109.8                     109.8
+mean arrival                                   348.7        325.2        325.2                     316.7
+latest sink at release 1.4's spread above the  377.6        396.8        383.8        350          375.3
+mean at the same point                         (+28.9)      (+71.6)      (+58.6)
+spread above the mean that the limit leaves    1.3          24.8         24.8
+=============================================  ===========  ===========  ===========  ===========  ===============
+
+The tree stage estimates the trunk's runs on M5 (``make trunk-budget BUDGET_TREE_STAGE=1``); from global route on, the estimate
+uses the planned runs at the layer RC, which is the budget's own model, so the trunk should not drift between global route and
+the routed database beyond the pins' vias and jogs and the coupling that extraction adds. The drift that remains applies to the
+tree below the taps: the builder's nets and the unit trees, which the router still routes.
+
+At FF the budget gives a mean of 222.0 ps (150.6 ps to the copies and 71.4 ps below them) and, at release 1.4's spread (+45.1
+ps), a latest sink of 267.1 ps: 82.9 ps under the limit. At SS the budget does not leave margin: the trunk alone reaches the
+copies 8.4 ps later than release 1.4's routed trunk (207.0 ps with the port), so the mean stands at 325.2 ps, and the insertion
+limit is met only if the latest sink stands at most 24.8 ps above the mean, where release 1.4's routed tree stood 58.6 ps above
+it. The skew limit of 80 ps then leaves the earliest sink at 270 ps or later. The attempt can meet the target only by a smaller
+spread below the taps than release 1.4 had; the trials measure it.
+
+Layers and rules. The runs use M6 and M7 at the default width (0.032 um) and spacing. The width table of both layers allows
+0.16 um and wider, which would cut the runs' resistance, but the sign-off's extraction rules (``rcx_patterns.rules``) and the
+project's estimate hold one width a layer, so neither would show a wider run as it is; the budget does not count on one. This
+avoids two earlier failures. Release 1.1's trunk rule gave the trunk 0.064 um on M4 to M7, which is no width of the M6 and M7
+width tables and drew wide wires against narrow vias; the detailed router then left Rect Only markers (the LEF's RECTONLY on M2
+to M7) that it cleared by a tenth a pass. The planned runs are straight, of the default width, with no rule for the router to
+meet. The fourth attempt held every non-leaf clock net to M6 and M7, several hundred nets down to the unit trees' first level,
+whose pins all had to climb through the crowded lower layers; global route did not end. Here only the trunk's 8 nets (23 pins)
+take M6 and M7, and their routes are set, not searched.
+
+Buffers. ``trunk::place_at`` puts each buffer with its output pin at the nearest site to its planned place on a row segment,
+which the floorplan cut around the macros' halos, and marks it FIRM and dont_touch, with its net dont_touch too. The legaliser
+then moves the cells under it. The repair stages after the tree, the hold repair and the ECO stage may neither move nor resize
+the trunk's buffers, nor buffer its nets; the balancing walk puts no delay chain on them.
+
+Below the taps. The builder builds below the taps only (``clock_tree_synthesis -clk_nets`` with the taps' nets, the unit-gate
+copies' nets and ``pclk``), with release 1.4's unit trees (``CTS_UNIT_TREE = 1``) and its balancing walk (one pass, 24 ps a
+cell). The scan chains are stitched after global placement (``flow/scan_stitch.tcl``), by gate net and location, before the
+tree exists; the trunk changes no gate net, so the chains' order is the one that stage gives, and a shift path between the
+regions of two taps crosses the trunk where its two halves are planned equal.
+
 Figures
 -------
 

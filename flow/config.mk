@@ -101,6 +101,14 @@ export CTS_SKEW_LIMIT = 80
 # The trunk rule of double width and spacing left Rect Only markers on M4 to
 # M6 that the detailed router did not clear (the LEF's RECTONLY on M2 to M7).
 export CTS_TRUNK_NDR = 0
+# The designed trunk (flow/trunk.tcl): an H-tree from the die's centre whose
+# nets run on M6 and M7 as planned, with 2^CTS_TRUNK_LEVELS taps and the
+# cells of each level (root first, the last repeats). With 0, the builder
+# builds the trunk, as in releases 1.0 to 1.4; the sixth attempt's trials
+# set 1 (doc/physical_plan.rst, "Designed trunk").
+export CTS_TRUNK ?= 0
+export CTS_TRUNK_LEVELS = 3
+export CTS_TRUNK_CELLS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_DIRECT_SINKS = 16
 export CTS_DIRECT_SPAN = 24
 export CTS_UNIT_SINKS = 24

@@ -190,9 +190,45 @@ foreach copies $copy_sets {
 puts "gate enable drivers sized: $sized_drivers"
 detailed_placement
 
+# port buffer
+# The tree's root stands among the sinks, far from the west edge, and the
+# port's own driver is weak. A strong buffer at the pin drives that wire.
+proc insert_port_buffer {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port [$block findBTerm clk]
+  set port_box [$port getBBox]
+  set port_loads [get_pins -of_objects [get_nets clk] -filter "direction==input"]
+  insert_buffer -net [get_nets clk] -load_pins $port_loads -buffer_cell $::env(CTS_ROOT_BUF) \
+    -location [list [expr {[$port_box xCenter] / double($dbu)}] [expr {[$port_box yCenter] / double($dbu)}]] \
+    -buffer_name clock_port -net_name clock_port_net
+  detailed_placement
+}
+
+# designed trunk
+# With CTS_TRUNK, the port buffer goes in first and stays where it is, and
+# flow/trunk.tcl places the H-tree's buffers and hangs every sink of the port
+# buffer on its nearest tap. The builder then builds below the taps only.
+set tap_nets {}
+if {$::env(CTS_TRUNK)} {
+  source flow/trunk.tcl
+  insert_port_buffer
+  set port_buffer [$block findInst clock_port]
+  $port_buffer setPlacementStatus FIRM
+  $port_buffer setDoNotTouch 1
+  set tap_nets [trunk::build]
+  detailed_placement
+  trunk::report_placement
+}
+
 # tree nets
-# Every clock net gets a tree, except the nets of the register gates above.
-set tree_nets {clk pclk}
+# Every clock net gets a tree, except the nets of the register gates above;
+# with the designed trunk, the taps' nets stand in for clk.
+if {$::env(CTS_TRUNK)} {
+  set tree_nets [concat $tap_nets pclk]
+} else {
+  set tree_nets {clk pclk}
+}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm GCLK] getNet]
@@ -266,16 +302,9 @@ foreach inst [$block getInsts] {
 puts "leaf buffers moved to their sinks: $moved"
 detailed_placement
 
-# port buffer
-# The tree's root stands among the sinks, far from the west edge, and the
-# port's own driver is weak. A strong buffer at the pin drives that wire.
-set port [$block findBTerm clk]
-set port_box [$port getBBox]
-set port_loads [get_pins -of_objects [get_nets clk] -filter "direction==input"]
-insert_buffer -net [get_nets clk] -load_pins $port_loads -buffer_cell $::env(CTS_ROOT_BUF) \
-  -location [list [expr {[$port_box xCenter] / double($dbu)}] [expr {[$port_box yCenter] / double($dbu)}]] \
-  -buffer_name clock_port -net_name clock_port_net
-detailed_placement
+if {!$::env(CTS_TRUNK)} {
+  insert_port_buffer
+}
 
 # trunk rule
 # Every sink's clock runs through the trunk from the port to the unit gates,
@@ -494,7 +523,10 @@ if {$window > 0} {
         set cell [get_full_name [get_cells -of_objects $pin]]
         if {![dict exists $latest $cell]} continue
         set deficit [expr {$target - [dict get $latest $cell]}]
-        if {$deficit > $window} {
+        # no chain goes on the designed trunk's nets: the walk goes on below
+        if {[string match clock_trunk_* $cell] || $cell eq "clock_port"} {
+          lappend queue [clock_output [get_cells -of_objects $pin]]
+        } elseif {$deficit > $window} {
           lappend plans [list [get_full_name $net] [list $pin] [expr {int($deficit / $step)}]]
         } else {
           lappend queue [clock_output [get_cells -of_objects $pin]]

@@ -25,7 +25,7 @@ CHECK_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 PICTURE_ODB ?= $(FLOW)/final.odb
 
-.PHONY: clock-picture clock-tree-check clock-levels worst-paths slvt-share outline-check power-ratio bump-map rc-correlation
+.PHONY: trunk-budget clock-picture clock-tree-check clock-levels worst-paths slvt-share outline-check power-ratio bump-map rc-correlation
 
 # both corners run before the verdict
 clock-tree-check:
@@ -132,3 +132,22 @@ clock-picture:
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_picture.tcl RUN_LOG_NAME_STEM=clock_picture \
 	  PICTURE_ODB=$(abspath $(PICTURE_ODB)) PICTURE_TSV=$(abspath $(CHECKS))/clock_tree.tsv
 	python3 scripts/clock_picture.py $(CHECKS)/clock_tree.tsv $(CHECKS)/clock_tree.png
+
+# the designed trunk's budget from the layer RC and the libraries, at SS and
+# FF, without a database (scripts/trunk_budget.tcl)
+BUDGET_DIE ?= 230.904 116.64
+BUDGET_PORT ?= 2.0 91.884
+BUDGET_LEAVES ?= 4
+BUDGET_LEAF_LOADS ?= 5
+BUDGET_LEAF_REACH ?= 10
+BUDGET_TREE_STAGE ?= 0
+trunk-budget:
+	@mkdir -p $(CHECKS)/trunk_budget
+	@status=0; \
+	for corner in slow fast; do \
+	  $(CHECK_RUN) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/scripts/trunk_budget.tcl RUN_LOG_NAME_STEM=trunk_budget_$$corner \
+	    'BUDGET_DIE=$(BUDGET_DIE)' 'BUDGET_PORT=$(BUDGET_PORT)' BUDGET_LEAVES=$(BUDGET_LEAVES) \
+	    BUDGET_LEAF_LOADS=$(BUDGET_LEAF_LOADS) BUDGET_LEAF_REACH=$(BUDGET_LEAF_REACH) BUDGET_TREE_STAGE=$(BUDGET_TREE_STAGE) \
+	    BUDGET_DIR=$(abspath $(CHECKS))/trunk_budget || status=1; \
+	done; \
+	exit $$status
