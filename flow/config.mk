@@ -109,6 +109,11 @@ export CTS_TRUNK_NDR = 0
 export CTS_TRUNK ?= 0
 export CTS_TRUNK_LEVELS = 3
 export CTS_TRUNK_CELLS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+# Below each tap, a leaf buffer drives each group of at most this many sinks
+# within this span (width plus height, um).
+export CTS_TRUNK_LEAF_CELL = BUFx16f_ASAP7_75t_SL
+export CTS_TRUNK_LEAF_SINKS = 6
+export CTS_TRUNK_LEAF_SPAN = 30
 export CTS_DIRECT_SINKS = 16
 export CTS_DIRECT_SPAN = 24
 export CTS_UNIT_SINKS = 24

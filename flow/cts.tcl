@@ -213,7 +213,14 @@ set tap_nets {}
 if {$::env(CTS_TRUNK)} {
   source flow/trunk.tcl
   insert_port_buffer
-  set port_buffer [$block findInst clock_port]
+  # insert_buffer numbers the names it is given; the trunk's scripts find
+  # the port buffer and its net by the plain names
+  set port_buffer [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
+  if {![string match clock_port* [$port_buffer getName]] || [llength [[[$block findBTerm clk] getNet] getITerms]] != 1} {
+    error "trunk: the port's net does not drive the port buffer alone"
+  }
+  $port_buffer rename clock_port
+  [[$port_buffer findITerm Y] getNet] rename clock_port_net
   $port_buffer setPlacementStatus FIRM
   $port_buffer setDoNotTouch 1
   set tap_nets [trunk::build]
@@ -223,9 +230,9 @@ if {$::env(CTS_TRUNK)} {
 
 # tree nets
 # Every clock net gets a tree, except the nets of the register gates above;
-# with the designed trunk, the taps' nets stand in for clk.
+# with the designed trunk, clk's tree stands already down to its leaves.
 if {$::env(CTS_TRUNK)} {
-  set tree_nets [concat $tap_nets pclk]
+  set tree_nets {pclk}
 } else {
   set tree_nets {clk pclk}
 }

@@ -9,12 +9,23 @@ pin_access
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file build/flow/global_route_congestion.rpt
 
+# designed trunk
+# The planned runs replace the router's routes of the trunk's nets before
+# the first estimate, so that the estimate, the repair rounds, the saved
+# guides and the detailed router take them (flow/trunk.tcl). A database
+# without the designed trunk is left as routed.
+source flow/trunk.tcl
+trunk::route [expr {[info exists ::env(STAGE_SAVE_DIR)] && $::env(STAGE_SAVE_DIR) ne "" ? $::env(STAGE_SAVE_DIR) : "build/flow"}]
+
 # repair on the routed estimate
 # Hold was repaired after the tree with its full margin, so few endpoints are
 # left for this pass, port paths among them. With most of the block to
 # repair it made no progress in twelve minutes, as each move reroutes its
 # nets.
 estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  trunk::check_parasitics $corner
+}
 read_port_constraints
 global_route -start_incremental
 
@@ -57,6 +68,9 @@ while {1} {
   puts "closing round $round"
   report_stage_margins $::env(ROUTE_HOLD_MARGIN)
   if {[route_closed $round]} break
+}
+foreach corner $::env(CORNERS) {
+  trunk::check_parasitics $corner
 }
 source scripts/clock_levels.tcl
 report_clock_levels slow

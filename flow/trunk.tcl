@@ -221,10 +221,55 @@ proc trunk::build {} {
     incr moved
   }
   puts "trunk: [dict size [dict get $plan nodes]] buffers, [llength $taps] taps, $moved sinks moved to their taps"
+  # leaves
+  # Each tap's sinks are split by location into groups of at most
+  # CTS_TRUNK_LEAF_SINKS within CTS_TRUNK_LEAF_SPAN um (width plus height),
+  # and each group gets a leaf buffer at its centre, so that every sink
+  # stands the same number of cells from the port. Left to the builder, the
+  # taps' trees took a root buffer of their own and two or three levels by
+  # their sinks' number, and the balancing walk then padded the shallow
+  # ones with 558 delay cells (trial s6t1, runs/closing_1_5.rst).
+  set leaf_master [$db findMaster $::env(CTS_TRUNK_LEAF_CELL)]
+  if {$leaf_master eq "NULL"} {
+    error "trunk: no master $::env(CTS_TRUNK_LEAF_CELL)"
+  }
+  set leaves 0
   set tap_nets {}
   foreach tap $taps {
-    lappend tap_nets [lindex $tap 3]
+    set tap_net [$block findNet [lindex $tap 3]]
+    lappend tap_nets [$tap_net getName]
+    set items {}
+    foreach iterm [$tap_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set box [$iterm getBBox]
+      lappend items [list [$box xCenter] [$box yCenter] $iterm]
+    }
+    foreach group [split_by_location $items $::env(CTS_TRUNK_LEAF_SINKS) [expr {round($::env(CTS_TRUNK_LEAF_SPAN) * $dbu)}]] {
+      set leaf [odb::dbInst_create $block $leaf_master "clock_leaf_$leaves"]
+      set net [odb::dbNet_create $block "clock_leaf_net_$leaves"]
+      $net setSigType CLOCK
+      [$leaf findITerm A] connect $tap_net
+      [$leaf findITerm Y] connect $net
+      foreach iterm [$leaf getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "POWER"} { $iterm connect [$block findNet VDD] }
+        if {[[$iterm getMTerm] getSigType] eq "GROUND"} { $iterm connect [$block findNet VSS] }
+      }
+      set x 0
+      set y 0
+      foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $net
+        set x [expr {$x + [lindex $item 0]}]
+        set y [expr {$y + [lindex $item 1]}]
+      }
+      set count [llength $group]
+      $leaf setLocation [expr {$x / $count - [$leaf_master getWidth] / 2}] [expr {$y / $count}]
+      $leaf setPlacementStatus PLACED
+      incr leaves
+    }
   }
+  puts "trunk: $leaves leaf buffers below the taps"
   return $tap_nets
 }
 
@@ -236,7 +281,7 @@ proc trunk::place_at {inst x y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [$inst getMaster]
-  set y_pin [lindex [[[$master findMTerm Y] getMPins] 0] 0]
+  set y_pin [lindex [[$master findMTerm Y] getMPins] 0]
   set pin_box [$y_pin getBBox]
   set pin_dx [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set want_x [expr {round($x * $dbu) - $pin_dx}]
@@ -407,8 +452,12 @@ proc trunk::route {folder} {
     }
     dict lappend segments $current $line
   }
-  # the gcell size: the step between neighbouring gcell centres
-  set tile [[ord::get_db_block] getGCellTileSize]
+  # the gcell size: the step of the router's gcell grid
+  set xs [[[ord::get_db_block] getGCellGrid] getGridX]
+  set tile [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  if {$tile <= 0} {
+    error "trunk: no gcell size read"
+  }
   set out [open $planned w]
   set replaced 0
   foreach name $order {
@@ -450,11 +499,25 @@ proc trunk::report_placement {} {
       [dict get $node x] [dict get $node y] $px $py \
       [expr {abs($px - [dict get $node x]) + abs($py - [dict get $node y])}]]
     set net [$block findNet [dict get $node output_net]]
-    $net setDoNotTouch 1
     if {![string match clock_tap_net_* [$net getName]]} continue
     set kinds [dict create]
+    set leaf_count 0
+    set sinks {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
+      if {[string match clock_leaf_* [[$iterm getInst] getName]]} {
+        incr leaf_count
+        foreach below [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
+          if {[$below isInputSignal]} {
+            lappend sinks $below
+          }
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    dict set kinds leaves $leaf_count
+    foreach iterm $sinks {
       set master [[$iterm getInst] getMaster]
       if {[$master isBlock]} {
         dict incr kinds macro

@@ -22,9 +22,6 @@ proc clock_level_arrival {pin scene} {
 proc clock_level_kind {cell} {
   set master [get_property $cell ref_name]
   set name [get_full_name $cell]
-  if {$name eq "clock_port"} {
-    return port
-  }
   if {[regexp {(^|/)clock_delay[0-9]*$} $name]} {
     return delay
   }

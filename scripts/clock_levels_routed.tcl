@@ -66,6 +66,12 @@ if {$spef eq ""} {
 read_spef $spef
 puts "database [file tail $database], parasitics [file tail $spef], corner $corner"
 
+# a designed trunk's nets must carry parasitics (flow/trunk.tcl)
+source flow/trunk.tcl
+if {[catch {trunk::check_parasitics $corner} message]} {
+  stop $message
+}
+
 foreach level_clock {clk pclk} {
   puts "clock $level_clock"
   report_clock_levels $corner

@@ -97,6 +97,12 @@ if {$estimate eq "global_route"} {
   set parasitics "parasitics estimated from placement"
 }
 
+# a designed trunk's nets must carry parasitics (flow/trunk.tcl)
+source flow/trunk.tcl
+if {[catch {trunk::check_parasitics $corner} message]} {
+  stop $message
+}
+
 # sinks
 # Register clock pins leave out the clock gates. Macro clock pins are added,
 # since the memories' Liberty has no sequential group.

@@ -25,7 +25,7 @@ CHECK_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 PICTURE_ODB ?= $(FLOW)/final.odb
 
-.PHONY: trunk-budget clock-picture clock-tree-check clock-levels worst-paths slvt-share outline-check power-ratio bump-map rc-correlation
+.PHONY: trunk-budget trunk-report clock-picture clock-tree-check clock-levels worst-paths slvt-share outline-check power-ratio bump-map rc-correlation
 
 # both corners run before the verdict
 clock-tree-check:
@@ -151,3 +151,11 @@ trunk-budget:
 	    BUDGET_DIR=$(abspath $(CHECKS))/trunk_budget || status=1; \
 	done; \
 	exit $$status
+
+# the designed trunk's nets against their plan: guides, and wires once routed
+TRUNK_ODB ?= $(FLOW)/final.odb
+TRUNK_JOG ?= 20
+trunk-report:
+	@mkdir -p $(CHECKS)
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/trunk_report.tcl RUN_LOG_NAME_STEM=trunk_report \
+	  TRUNK_ODB=$(abspath $(TRUNK_ODB)) TRUNK_JOG=$(TRUNK_JOG)
