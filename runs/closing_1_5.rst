@@ -291,3 +291,26 @@ Next attempt: a designed trunk. The project's own script places the root and the
 centre, or a spine along its long axis) and routes those few nets itself on M6 and M7 before global route, so that the router
 takes them as routed and neither their layers nor their lengths depend on its layer assignment; the builder then builds only
 below the trunk's taps, with the unit trees of release 1.4, and the tree is judged at global route against the targets above.
+
+Sixth attempt: a designed trunk
+===============================
+
+The sixth attempt (the next attempt that ``signoff/pending`` named) gives the trunk layers and lengths that the project
+decides: ``flow/trunk.tcl`` plans an H-tree from the die's centre on M6 and M7, the tree stage places and fixes its buffers,
+and the global-route stage replaces the router's routes of its nets by the planned runs. Its budget, written before any trial
+(commit 7126f5c), is in ``doc/physical_plan.rst`` ("Designed trunk: sixth attempt (budget)"): the copies' clock pins at 215.4
+ps at SS and 150.6 ps at FF on the planned runs, a mean of 325.2 ps at SS with release 1.4's levels below the copies, so that
+the 350 ps limit holds only if the latest sink stands at most 24.8 ps above the mean (release 1.4 routed: 58.6 ps). The budget
+leaves no margin at SS; the trials measure the spread.
+
+Global-route targets
+--------------------
+
+Written before the first global-route trial was read. In release 1.4 the mean at SS fell from 366.3 ps at global route to
+316.7 ps routed, and 44.2 ps of the 49.6 ps came from the trunk (port and trunk 251.2 to 207.0 ps), whose routes the router
+chose; below the copies it fell by 5.3 ps (copy 24.9 to 23.5, unit tree 60.6 to 57.8, register-gate copy 29.6 to 28.5 ps). With
+the designed trunk, the global-route estimate of the trunk is the plan at the layer RC that was fitted to the extraction, so
+the drift that remains applies to the router's part: the taps' nets to the leaves, the leaves' nets, the unit trees and the
+register-gate copies' nets. The targets at global route take only that drift: at SS the latest sink at most 355 ps and the skew
+at most 85 ps; at FF the latest sink at most 350 ps and the skew at most 85 ps. The release 1.4 skew drift (-17.9 ps at SS)
+is not counted, since it came with the trunk's reroute.

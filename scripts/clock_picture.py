@@ -5,7 +5,9 @@ Trunk wires (driver to buffer) in red, unit-gate copies as blue squares with
 their wires in blue, buffers of a unit gate's own tree in light blue,
 register-gate copies as green dots with thin green wires,
 delay chains in orange, the port buffer in black, macros as grey boxes.
-Wires are drawn from the driver's centre to the cell's, along x and then y."""
+Wires are drawn from the driver's centre to the cell's, along x and then y,
+except the routed wires of the port buffer and the trunk, which the table
+gives as path segments: M6 and M7 in dark red, lower layers in red."""
 import sys
 
 from layout_picture import write_png
@@ -52,10 +54,14 @@ def main(table_path, png_path):
 
     counts = {}
     cells = []
+    wires = []
     for row in rows[1:]:
         if len(row) != 7:
             sys.exit("clock_picture: unread line %r" % row)
         kind = row[0]
+        if kind == "wire":
+            wires.append(tuple(float(v) for v in row[2:6]) + (int(row[6]),))
+            continue
         if kind == "macro":
             x0, y0, x1, y1 = (int(float(v) * SCALE) for v in row[2:6])
             for px in range(x0, x1 + 1):
@@ -65,20 +71,26 @@ def main(table_path, png_path):
         if kind not in COLOURS:
             sys.exit("clock_picture: unknown kind %r" % kind)
         counts[kind] = counts.get(kind, 0) + 1
-        cells.append((kind, float(row[2]), float(row[3]), float(row[4]), float(row[5])))
+        cells.append((kind, float(row[2]), float(row[3]), float(row[4]), float(row[5]), row[6] == "1"))
     for kind in ("trunk", "unit"):
         if kind not in counts:
             sys.exit("clock_picture: no %s cells in %s" % (kind, table_path))
     for kind in ORDER:
-        for cell_kind, x, y, dx, dy in cells:
-            if cell_kind == kind:
+        for cell_kind, x, y, dx, dy, routed in cells:
+            if cell_kind == kind and not routed:
                 line(dx, dy, x, y, COLOURS[kind])
+    for x0, y0, x1, y1, layer in wires:
+        rgb = (140, 0, 0) if layer >= 6 else COLOURS["trunk"]
+        for px in range(int(x0 * SCALE), int(x1 * SCALE) + 1):
+            for py in range(int(y0 * SCALE), int(y1 * SCALE) + 1):
+                paint(px, py, rgb)
     for kind in ORDER:
-        for cell_kind, x, y, dx, dy in cells:
+        for cell_kind, x, y, dx, dy, routed in cells:
             if cell_kind == kind:
                 square(x, y, {"register": 1, "unit_tree": 1, "delay": 1, "unit": 3, "trunk": 3, "port": 4}[kind], COLOURS[kind])
     write_png(png_path, width, height, pixels)
-    print("clock picture: " + ", ".join("%d %s" % (counts[k], k) for k in ORDER if k in counts))
+    print("clock picture: " + ", ".join("%d %s" % (counts[k], k) for k in ORDER if k in counts)
+          + ", %d routed trunk wire segments" % len(wires))
 
 
 if __name__ == "__main__":

@@ -1,8 +1,11 @@
 # clock tree picture, part 1: the clock network of clk as a table
 # Every buffer, inverter and clock gate that clk reaches is written with its
 # kind, its centre and its driver's centre, in um; macros as boxes. Buffers
-# under a unit gate are its tree (unit_tree), the others the trunk. scripts/clock_picture.py
-# draws the table (make clock-picture).
+# under a unit gate are its tree (unit_tree), the others the trunk. On a
+# routed database the nets of the port buffer and the trunk are written as
+# their wires' path segments with their layers, and the cells on them are
+# marked so that no driver-to-cell line is drawn for them.
+# scripts/clock_picture.py draws the table (make clock-picture).
 source flow/load.tcl
 read_libraries
 read_db $::env(PICTURE_ODB)
@@ -33,12 +36,37 @@ if {$port eq "NULL"} {
   error "no clk port"
 }
 set box [$port getBBox]
-set queue [list [list [$port getNet] [expr {[$box xCenter] / $dbu}] [expr {[$box yCenter] / $dbu}] 0]]
+# the wires of a routed trunk net, one row a path segment, with its layer
+# in the last column: the picture draws them as routed
+proc write_wires {out net} {
+  set wire [$net getWire]
+  set count 0
+  foreach shape [$wire getShapes] {
+    if {[$shape isVia]} continue
+    set layer [[$shape getTechLayer] getName]
+    regsub {^M} $layer "" number
+    puts $out [format "wire\t%s\t%.3f\t%.3f\t%.3f\t%.3f\t%s" [$net getName] \
+      [expr {[$shape xMin] / $::dbu}] [expr {[$shape yMin] / $::dbu}] \
+      [expr {[$shape xMax] / $::dbu}] [expr {[$shape yMax] / $::dbu}] $number]
+    incr count
+  }
+  return $count
+}
+
+set queue [list [list [$port getNet] [expr {[$box xCenter] / $dbu}] [expr {[$box yCenter] / $dbu}] 0 port]]
 set counts {}
 set sinks 0
+set wire_rows 0
 while {[llength $queue]} {
-  lassign [lindex $queue end] net dx dy below_unit
+  lassign [lindex $queue end] net dx dy below_unit driver_kind
   set queue [lrange $queue 0 end-1]
+  # a routed net of the port buffer or the trunk is drawn as routed, and its
+  # cells are then drawn without the driver-to-cell line
+  set drawn 0
+  if {$driver_kind in {port trunk} && [$net getWire] ne "NULL"} {
+    incr wire_rows [write_wires $out $net]
+    set drawn 1
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
@@ -55,10 +83,10 @@ while {[llength $queue]} {
     }
     lassign [centre $inst] x y
     dict incr counts $kind
-    puts $out [format "%s\t%s\t%.2f\t%.2f\t%.2f\t%.2f\t%d" $kind [$inst getName] $x $y $dx $dy 0]
+    puts $out [format "%s\t%s\t%.2f\t%.2f\t%.2f\t%.2f\t%d" $kind [$inst getName] $x $y $dx $dy $drawn]
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend queue [list [$output getNet] $x $y [expr {$below_unit || $kind eq "unit"}]]
+        lappend queue [list [$output getNet] $x $y [expr {$below_unit || $kind eq "unit"}] $kind]
       }
     }
   }
@@ -73,4 +101,4 @@ close $out
 if {![dict exists $counts trunk] || ![dict exists $counts unit]} {
   error "clock picture: no trunk or no unit gates reached from clk ($counts)"
 }
-puts "clock picture table: $counts, $sinks register and macro clock pins"
+puts "clock picture table: $counts, $sinks register and macro clock pins, $wire_rows routed trunk wire segments"
