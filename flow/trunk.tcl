@@ -331,11 +331,12 @@ proc trunk::segments {net_name net_entry own_segments tile} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set net [$block findNet $net_name]
-  # the router's pin positions: its vias from M1
+  # the router's pin positions: its vias between M1 and M2, written either
+  # way round
   set pin_points {}
   foreach segment $own_segments {
     lassign $segment x1 y1 l1 x2 y2 l2
-    if {$l1 eq "M1" && $l2 eq "M2" && $x1 == $x2 && $y1 == $y2} {
+    if {[lsort [list $l1 $l2]] eq {M1 M2} && $x1 == $x2 && $y1 == $y2} {
       lappend pin_points [list $x1 $y1]
     }
   }
