@@ -398,11 +398,7 @@ proc trunk::segments {net_name net_entry own_segments tile} {
       lset runs $join [list M7 $x1 [expr {min($y1, $y2, $gy)}] $x1 [expr {max($y1, $y2, $gy)}]]
     }
   }
-  # the runs, and a via where an M6 run meets an M7 run
-  foreach run $runs {
-    lassign $run layer x1 y1 x2 y2
-    lappend out "$x1 $y1 $layer $x2 $y2 $layer"
-  }
+  # a via where an M6 run meets an M7 run
   for {set i 0} {$i < [llength $runs]} {incr i} {
     for {set j 0} {$j < [llength $runs]} {incr j} {
       lassign [lindex $runs $i] la ax1 ay1 ax2 ay2
@@ -411,6 +407,25 @@ proc trunk::segments {net_name net_entry own_segments tile} {
           && $ay1 >= min($by1, $by2) && $ay1 <= max($by1, $by2)} {
         lappend out "$bx1 $ay1 M6 $bx1 $ay1 M7"
       }
+    }
+  }
+  # the runs, cut at every point where a via lands on them: the estimate
+  # joins segments at their ends only, and a run left whole read as no wire
+  foreach run $runs {
+    lassign $run layer x1 y1 x2 y2
+    set cuts [list [list $x1 $y1] [list $x2 $y2]]
+    foreach line $out {
+      lassign $line vx vy va wx wy wb
+      if {$vx != $wx || $vy != $wy || $va eq $wb || $layer ni [list $va $wb]} continue
+      if {$vx >= min($x1, $x2) && $vx <= max($x1, $x2) && $vy >= min($y1, $y2) && $vy <= max($y1, $y2)} {
+        lappend cuts [list $vx $vy]
+      }
+    }
+    set cuts [lsort -unique -integer -index [expr {$layer eq "M6" ? 0 : 1}] $cuts]
+    for {set i 1} {$i < [llength $cuts]} {incr i} {
+      lassign [lindex $cuts [expr {$i - 1}]] ax ay
+      lassign [lindex $cuts $i] bx by
+      lappend out "$ax $ay $layer $bx $by $layer"
     }
   }
   return $out
