@@ -356,6 +356,19 @@ cell). The scan chains are stitched after global placement (``flow/scan_stitch.t
 tree exists; the trunk changes no gate net, so the chains' order is the one that stage gives, and a shift path between the
 regions of two taps crosses the trunk where its two halves are planned equal.
 
+Designed trunk: what the trials read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trials of the sixth attempt (``runs/closing_1_5.rst``, "Sixth attempt") built the plan above with ``CTS_TRUNK=1``. The
+builder's own trees on the taps' nets took a root buffer and two or three levels of their own (s6t1), so the flow puts a leaf
+buffer at each group of at most six sinks within 30 um of a tap (``CTS_TRUNK_LEAF_SINKS``, ``CTS_TRUNK_LEAF_SPAN``; 74 leaves)
+and the builder builds the unit trees and ``pclk`` only. On global-route trial s6g1's database, with the global-route estimate,
+the eight taps' inputs read 166.3 to 166.9 ps at SS, 13.8 ps behind the budget, which the pins' vias and jogs account for; the
+taps' nets to their leaves, which the router routes, read 58.6 ps on the mean against the model's 34.3 ps, and the copies'
+clock pins 259.9 ps on the mean against the budget's 215.4 ps. ``make clock-tree-check CTS_ESTIMATE=global_route`` read 324.6
+to 418.7 ps with 94.1 ps of skew at SS and 221.7 to 306.2 ps with 84.4 ps at FF, against targets of 355 ps and 85 ps: missed at
+SS. The flow keeps release 1.4's tree (``CTS_TRUNK = 0``); the designed trunk stays behind the option.
+
 Figures
 -------
 

@@ -114,6 +114,9 @@ export CTS_TRUNK_CELLS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_
 export CTS_TRUNK_LEAF_CELL = BUFx16f_ASAP7_75t_SL
 export CTS_TRUNK_LEAF_SINKS = 6
 export CTS_TRUNK_LEAF_SPAN = 30
+# With 1, each tap's net to its leaves is routed as a comb as well: an M6
+# spine at the tap's height and an M5 tooth to each leaf (flow/trunk.tcl).
+export CTS_TRUNK_TAP_COMB ?= 0
 export CTS_DIRECT_SINKS = 16
 export CTS_DIRECT_SPAN = 24
 export CTS_UNIT_SINKS = 24

@@ -322,6 +322,26 @@ proc trunk::nets_in_block {} {
   return [dict get [plan_for_block] nets]
 }
 
+# With CTS_TRUNK_TAP_COMB, each tap's net to its leaves is routed as a comb
+# too: an M6 spine at the tap's height, as long as its pins need, and an M5
+# tooth from the spine to each pin. Its length follows the leaves' places,
+# so the plan gives it no length of its own.
+proc trunk::comb_nets_in_block {} {
+  set block [ord::get_db_block]
+  if {[$block findInst clock_trunk_0_0] eq "NULL" || ![info exists ::env(CTS_TRUNK_TAP_COMB)] || !$::env(CTS_TRUNK_TAP_COMB)} {
+    return {}
+  }
+  set combs [dict create]
+  dict for {name node} [dict get [plan_for_block] nodes] {
+    set net [dict get $node output_net]
+    if {![string match clock_tap_net_* $net]} continue
+    set x [dict get $node x]
+    set y [dict get $node y]
+    dict set combs $net [dict create runs [list [list M6 $x $y $x $y]] driver $name loads {}]
+  }
+  return $combs
+}
+
 # global-route stage: the planned runs as the router's segments. Each pin's
 # gcell is the one the router gave it (the via from M1 in its own route of
 # the net). A pin on a horizontal run joins it by a via stack to M5, an M5
@@ -435,7 +455,7 @@ proc trunk::segments {net_name net_entry own_segments tile} {
 # write the router's segments, swap the trunk's, and read them back. The
 # router checks on reading that each net is connected and covers its pins.
 proc trunk::route {folder} {
-  set nets [nets_in_block]
+  set nets [dict merge [nets_in_block] [comb_nets_in_block]]
   if {[dict size $nets] == 0} {
     puts "trunk: no designed trunk in this database"
     return
@@ -556,9 +576,10 @@ proc trunk::report_placement {} {
 
 # Every trunk net must carry parasitics in the session: a trunk net read as
 # a wire of no length would make the trunk look fast. The wire capacitance
-# must be at least half of the planned runs' length at 0.15 fF/um.
+# must be at least half of the planned runs' length at 0.15 fF/um, and a
+# comb's above zero.
 proc trunk::check_parasitics {corner} {
-  set nets [nets_in_block]
+  set nets [dict merge [nets_in_block] [comb_nets_in_block]]
   if {[dict size $nets] == 0} {
     return
   }
@@ -570,7 +591,8 @@ proc trunk::check_parasitics {corner} {
       incr failed
       continue
     }
-    set floor [expr {0.5 * [run_length $entry] * 0.15}]
+    # a comb's length follows its pins: any wire at all
+    set floor [expr {max(0.001, 0.5 * [run_length $entry] * 0.15)}]
     if {$cap < $floor} {
       puts [format "trunk: %s has %.3f fF of wire, under %.3f fF for its %.1f um" $name $cap $floor [run_length $entry]]
       incr failed

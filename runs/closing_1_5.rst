@@ -314,3 +314,108 @@ the drift that remains applies to the router's part: the taps' nets to the leave
 register-gate copies' nets. The targets at global route take only that drift: at SS the latest sink at most 355 ps and the skew
 at most 85 ps; at FF the latest sink at most 350 ps and the skew at most 85 ps. The release 1.4 skew drift (-17.9 ps at SS)
 is not counted, since it came with the trunk's reroute.
+
+Trials at the tree stage
+------------------------
+
+Each ran ``flow/cts.tcl`` with ``CTS_TRUNK=1`` from release 1.4's ``detail_place.odb`` at four threads, and ``make
+clock-tree-check`` on its ``cts.odb`` (placement estimate: every clock wire on M5 at its Steiner length). Each trial's log is
+kept under its own name. Delay cells are the matched chains and the balancing walk's.
+
+======  ===========================================================  ====================  ====================  ======  ======
+trial   structure                                                    ``clk`` at SS (ps)    ``clk`` at FF (ps)    mean    delay
+                                                                     arrival, skew         arrival, skew         SS      cells
+======  ===========================================================  ====================  ====================  ======  ======
+1.4     the builder's trunk (release 1.4's database)                 295.2-352.8, 57.7     205.2-250.1, 44.9     323.6   356
+s6t1    three levels, eight taps; the builder's trees on the taps'   375.2-435.1, 59.9     lost (a)              405.6   619
+        nets
+s6t1c   three levels; a leaf buffer for each group of at most 6      345.9-400.2, 54.3     245.9-287.3, 41.3     370.5   282
+        sinks within 30 um of a tap (74 leaves); the committed
+        settings, and global-route trial s6g1's tree
+s6t2    s6t1c with groups of 8 within 45 um (48 leaves)              300.7-396.7, 96.0     216.6-281.6, 65.1     366.9   193
+s6t3    two levels, four taps, groups of 8 within 45 um (46 leaves)  282.5-390.8, 108.3    208.8-282.0, 73.3     358.6   337
+======  ===========================================================  ====================  ====================  ======  ======
+
+(a) the next trial overwrote the database while the fast corner's check read it; its slow corner's figures stand.
+
+In s6t1 the builder gave each tap's net a root buffer of its own (``clkbuf_0_clock_tap_net_*``, a ``BUFx24`` a few um from the
+tap) and two or three levels by the number of sinks, so the regions reached their copies at different depths and the
+balancing walk padded the shallow ones with 558 delay cells to a target of 434.0 ps. With a leaf buffer for each group of
+sinks (s6t1c), every sink stands the same number of cells from the port; the builder then builds only the unit trees and
+``pclk``. The trunk's buffers are balanced: on s6g1's tree-stage database the eight taps' inputs read 195.4 to
+196.1 ps at SS (probe session, placement estimate), the root's 83.8 ps, the first level's 138.3 to 138.7 ps and the second's
+168.7 to 169.2 ps. Against the budget's tree-stage column (67.7, 118.9, 149.0, 175.8 ps) each level reads about 16 to 20 ps
+more, most of it on the port's net (83.8 against 67.7 ps), where the placement estimate puts the whole 146 um wire into one
+segment; the budget's ladder has 2 um sections. The copies read 275.5 ps on the mean against the budget's 238.9 ps: the
+taps' nets to seven to twelve leaves over their regions take 34 to 55 ps, where the budget's model of four leaves at 29 um
+took 34 ps.
+
+At the tree stage no trial came near release 1.4's tree (mean 323.6 ps): the designed trunk has one cell more from the port to
+the copies (port buffer, root, two levels, tap, leaf) and runs of 57.7 um where the builder's first level stood 35 um from its
+root. The attempt is judged at global route, where the trunk's estimate is its plan on M6 and M7.
+
+Probe and global-route trial s6g1
+---------------------------------
+
+s6g1 ran ``flow/cts.tcl``, ``flow/cts_repair.tcl`` and ``flow/global_route.tcl`` with ``CTS_TRUNK=1`` from release 1.4's
+``detail_place.odb`` at the committed ten threads, in a clone of its own (commit b48f5e7 for the global-route stage). It is also
+the probe database of the attempt: the probe's steps were read on it, at global route and after detailed routing, before its
+figures were judged. Two global-route starts stopped on the way:
+
+- The first (commit 97cddbd) stopped in ``trunk::route``: the router writes the via from a pin as ``M2`` to ``M1`` as often as
+  ``M1`` to ``M2``, and the script read only the second (fixed in be73ef3).
+- The second stopped on the stage's own trunk check after the first estimate: all eight trunk nets read 0.000 fF of wire. The
+  planned runs were whole segments with the pins' vias landing in their middle, and the estimate joins segments at their ends
+  only. This is the check seen to fail on a real bad input; each run is now cut where a via lands on it (b48f5e7).
+
+The third start ran through: the stage took 16 min 40 s, and its closing rounds closed in the first (setup +41.2 ps, hold +20.0
+ps at FF, no pin over the slew target, no gcell over capacity; release 1.4's clean run needed five rounds).
+
+Probe, global route. ``make trunk-report`` on s6g1's ``global_route.odb``, which lists each trunk net's saved guides by layer:
+every net's guides follow its plan on M6 and M7 (planned M6 113.3 and M7 33.1 um for the port's net, guides M6 117.4 and M7 34.2
+um; each run's guide is a gcell of 0.57 um longer at both ends), with one gcell a layer for each pin's vias on M1 to M5 and the
+M5 or M6 jogs (1.1 to 5.1 um). The planned runs replaced the router's own routes: the router had given the port's net a staircase
+on M2 to M5 from (2.6, 91.5) to (114.3, 57.9) um (``trunk_router.seg``). The guides lasted through the repair rounds, since no
+trunk net is touched by them (dont_touch). With the global-route estimate, the stage's check and ``make clock-tree-check``
+found parasitics on all eight nets at both corners. A session that removes one trunk net's guides cannot estimate at all
+(``EST-0005``), so a database without a trunk net's guides stops the check rather than reading a wire of no length.
+
+Arrivals at SS on s6g1's ``global_route.odb`` (probe session, the global-route estimate), against the budget:
+
+===================================  ===============  ===============  ===============
+input of                             budget (ps)      s6g1 (ps)        difference
+===================================  ===============  ===============  ===============
+port buffer                          4.0              5.2              +1.2
+root                                 54.6             59.5             +4.9
+first level (2)                      99.2             108.1-108.4      +9.0
+second level (4)                     127.3            139.0-139.5      +12.0
+taps (8)                             152.8            166.3-166.9      +13.8
+leaves (74; 4 a tap in the model)    187.1            202.1-332.1,     +38.1
+                                                      mean 225.2
+unit-gate copies (156)               215.4            225.5-367.5,     +44.5
+                                                      mean 259.9
+===================================  ===============  ===============  ===============
+
+The trunk holds its plan: the eight taps stand within 0.6 ps of each other and 13.8 ps behind the budget, which the pins' vias and
+jogs (not in the budget's ladder) account for level by level. The router's part below the taps does not: the taps' nets to
+seven to twelve leaves each take 58.6 ps on the mean against the model's 34.3 ps, and the leaves' nets to the copies 34.7 ps
+against 28.3 ps. The latest leaves and copies carry the balancing walk's chains.
+
+``make clock-tree-check CTS_ESTIMATE=global_route`` on s6g1's ``global_route.odb``:
+
+=====================  =============================  =============================  =============================
+figure                 target at global route         s6g1                           release 1.4, global route
+=====================  =============================  =============================  =============================
+``clk`` at SS          355 ps, skew 85 ps             324.6-418.7 ps, skew 94.1      332.2-437.9 ps, skew 105.6
+``clk`` at FF          350 ps, skew 85 ps             221.7-306.2 ps, skew 84.4      236.0-322.4 ps, skew 86.4
+=====================  =============================  =============================  =============================
+
+The stage log's levels at SS (main path kind): mean 355.9 ps, latest 418.7 ps (62.8 ps above the mean), port 5.2, trunk 237.2
+(port buffer to the copies), unit-gate copy 23.6, unit tree 60.2, register-gate copy 29.7 ps, against release 1.4's global route
+(mean 366.3, trunk 246.0 with its port 5.2, copy 24.9, unit tree 60.6, register copy 29.6 ps). The latest sinks are lane 0's
+divider registers (``divisor_one``, ``divisor_three``, ``remainder``) and slot 0's bank clocks; the earliest, lane 0's slot 2
+``share_low`` registers. s6g1 misses both targets at SS, by 63.7 ps and 9.1 ps, and meets them at FF. By the attempt's rule it
+is not taken through detailed routing as a trial, and no clean run follows.
+
+Hold after the tree: the tree repair inserted 9,858 and then 396 hold buffers (release 1.4's clean run: 9,761, 406 and 1), and
+global route 583 (release 1.4: 412, 1, 15, 2 and 3 over its rounds).

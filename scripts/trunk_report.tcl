@@ -102,6 +102,15 @@ dict for {name entry} $nets {
     incr failed
   }
 }
+# the taps' combs (CTS_TRUNK_TAP_COMB), listed without a verdict: their
+# length follows their leaves
+dict for {name entry} [trunk::comb_nets_in_block] {
+  set net [$block findNet $name]
+  puts [format "%-22s %-28s guides: %s" $name "comb" [format_lengths [guide_lengths $net]]]
+  if {[$net getWire] ne "NULL"} {
+    puts [format "%-22s %-28s wires:  %s" "" "" [format_lengths [wire_lengths $net]]]
+  }
+}
 if {!$routed} {
   puts "trunk report: [dict size $nets] trunk nets, not routed; guides listed"
 } elseif {$failed} {
