@@ -283,3 +283,7 @@ the flow or the RTL, and the run that covers it. "Closing run" is the clean buil
      - The fast corner's worst hold read +16.0 ps in some sessions and +20.0 ps in others on trial t12's global-route database (release 1.4), and the sign-off's worst hold (+16.7 ps, port path ``scan_in[4]`` to ``u_reducer/held_sum[243]``) stood 1.8 ps under the ECO plan's.
      - Cause read on release 1.4's global-route database: the SDC's port delays count from a reference clock pin that ``at_mean_arrival`` picks when the SDC is read, over the corners loaded and the parasitics then in place; read at load with both corners, port paths got 3.9 ps more hold at FF than a one-corner session. The global-route stage and the ECO plan read the SDC again on their parasitics (``read_port_constraints``, ``runs/closing_1_5.rst``).
      - probe sessions on release 1.4's ``global_route.odb``: after the second read, one-corner and two-corner sessions agree within 0.23 ps on port paths; trial g1 ran with the fix; no clean run yet. A second cause, on internal paths such as t12's ``distance_x[3]``, is not fixed: with both corners loaded the fast scene takes the SS library's arc set for ``XOR2``, ``XNOR2`` and ``HAxp5`` and loses the FF library's unconditional arcs (``STA-1111``), so g1's worst hold at FF read +17.42 ps alone and +22.23 ps with both corners; listed as a weakness (judge hold at FF in a one-corner session); open
+   * - C10
+     - The fifth attempt's trunk, estimated on M5 at its Steiner length at the tree stage, was given M4 and M5 with detours by the global router and routed to 231.0 ps against 202.6 ps in release 1.4 (``runs/closing_1_5.rst``).
+     - Sixth attempt: a designed trunk (``flow/trunk.tcl``, ``CTS_TRUNK = 1``), an H-tree from the die's centre with three levels and eight taps whose eight nets run as planned on M6 and M7 (the global-route stage replaces the router's routes by the planned runs, and the detailed router follows their guides), a leaf buffer for each group of at most six sinks within 30 um of a tap, release 1.4's unit trees; with ``CTS_TRUNK_TAP_COMB = 1`` each tap's net to its leaves is an M6 spine with M5 teeth as well. Budget before any trial (``make trunk-budget``): mean 325.2 ps at SS, so the 350 ps limit needs a spread of at most 24.8 ps above the mean. Missed at global route, so the flow keeps release 1.4's tree with the options in place.
+     - global-route trials (``make clock-tree-check CTS_ESTIMATE=global_route``): s6g1 324.6 to 418.7 ps, skew 94.1 ps at SS, 306.2 ps and 84.4 ps at FF; s6g2 (combs) 325.0 to 388.2 ps, skew 63.2 ps at SS, 264.8 ps and 45.8 ps at FF, against 355/85 ps; the trunk's taps within 0.6 ps of each other and 13.8 ps behind the budget; the probe through detailed routing (s6g2) did not end in this work, so no routed figure; no clean run; open

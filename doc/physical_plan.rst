@@ -367,7 +367,11 @@ the eight taps' inputs read 166.3 to 166.9 ps at SS, 13.8 ps behind the budget, 
 taps' nets to their leaves, which the router routes, read 58.6 ps on the mean against the model's 34.3 ps, and the copies'
 clock pins 259.9 ps on the mean against the budget's 215.4 ps. ``make clock-tree-check CTS_ESTIMATE=global_route`` read 324.6
 to 418.7 ps with 94.1 ps of skew at SS and 221.7 to 306.2 ps with 84.4 ps at FF, against targets of 355 ps and 85 ps: missed at
-SS. The flow keeps release 1.4's tree (``CTS_TRUNK = 0``); the designed trunk stays behind the option.
+SS. The latest sink took 82.3 ps on its tap's net, which the router had routed with detours, so trial s6g2 routed the taps'
+nets to their leaves as combs as well (``CTS_TRUNK_TAP_COMB = 1``: an M6 spine at the tap's height and an M5 tooth to each
+leaf). It read 325.0 to 388.2 ps with 63.2 ps of skew at SS and 218.9 to 264.8 ps with 45.8 ps at FF: the skew met, the
+insertion missed by 33.2 ps, with the main path kind's mean at 351.7 ps. Its detailed route, run as the attempt's probe, had not ended when this work stopped, so no routed figure of the designed trunk exists. The flow keeps release 1.4's tree
+(``CTS_TRUNK = 0``); the designed trunk and the combs stay behind their options.
 
 Figures
 -------

@@ -1,13 +1,14 @@
-===============================================
-Release 1.5 work: the fifth clock attempt
-===============================================
+==========================================================
+Release 1.5 work: the fifth and sixth clock attempts
+==========================================================
 
 Release 1.4's clean run (commit 8040cf4) printed ``SIGNOFF PASS`` under ``signoff run --release`` and missed one target of the
 specification, the clock insertion delay and skew at SS (``make clock-tree-check``: 375.3 ps and 87.7 ps against 350 ps and 80
-ps; 268.9 ps and 69.3 ps at FF, met). The work for release 1.5 was the fifth attempt at that target. It missed, so there is no
-clean run and no release 1.5; release 1.4 stays the latest release. Its structure differs from the four
-attempts in ``signoff/pending``: the unit-gate copies drive their sinks without the builder's tree below them, so a register sees
-seven cells from the pin instead of nine.
+ps; 268.9 ps and 69.3 ps at FF, met). The work for release 1.5 was the fifth attempt at that target and then the sixth, a
+designed trunk (below, "Sixth attempt: a designed trunk"). Both missed, so there is no clean run and no release 1.5; release
+1.4 stays the latest release. The fifth attempt's structure differs from the four attempts in ``signoff/pending``: the
+unit-gate copies drive their sinks without the builder's tree below them, so a register sees seven cells from the pin instead
+of nine.
 
 What limits the tree (release 1.4, routed, SS)
 ==============================================
@@ -419,3 +420,83 @@ is not taken through detailed routing as a trial, and no clean run follows.
 
 Hold after the tree: the tree repair inserted 9,858 and then 396 hold buffers (release 1.4's clean run: 9,761, 406 and 1), and
 global route 583 (release 1.4: 412, 1, 15, 2 and 3 over its rounds).
+
+The latest sink of s6g1, ``g_lane[0].u_lane/divisor_one[127]``, reaches its tap at 166.6 ps and its leaf at 248.9 ps: 82.3 ps
+on the tap's net, which the router routed (probe session, global-route estimate; the earliest, ``g_slot[2]``'s ``share_low[18]``,
+took 37.6 ps from its tap to its leaf). Below the copy its unit tree has three levels where the earliest sink's has two. The
+router's detours, which the fifth attempt met on the trunk, now sit one level down, on the taps' nets.
+
+Global-route trial s6g2: the taps' nets as combs
+------------------------------------------------
+
+s6g2 routes each tap's net to its leaves as a comb as well (``CTS_TRUNK_TAP_COMB=1``, commit ecc635e): an M6 spine at the tap's
+height, as long as its pins need, and an M5 tooth from the spine to each pin, put in by ``trunk::route`` with the trunk's runs.
+The option changes the global-route stage only, so s6g2 ran that stage from s6g1's ``cts_repair.odb`` (the same tree), at four
+threads, in a clone of its own: 20 min 28 s, closed in the first round (setup +42.4 ps, hold +20.0 ps at FF, 118 hold buffers
+against s6g1's 583).
+
+``make trunk-report`` on s6g2's ``global_route.odb``: the eight trunk nets' guides as in s6g1; seven of the eight combs kept
+their M6 spine and M5 teeth (spines 39.3 to 58.1 um, teeth 95.2 to 193.2 um of M5 guides); ``clock_tap_net_6`` has guides on M4
+and M5 only, since the repair rounds moved its cells and the router routed it again (the taps' nets are not dont_touch). With
+the global-route estimate at SS the taps' inputs read as in s6g1 (166.3 to 166.9 ps), the leaves 204.4 to 332.6 ps (mean 221.6
+ps, s6g1 225.2 ps) and the copies 227.9 to 339.6 ps (mean 252.9 ps, s6g1 259.9 ps).
+
+=====================  =============================  =============================  =============================
+figure                 target at global route         s6g2                           s6g1
+=====================  =============================  =============================  =============================
+``clk`` at SS          355 ps, skew 85 ps             325.0-388.2 ps, skew 63.2      324.6-418.7 ps, skew 94.1
+``clk`` at FF          350 ps, skew 85 ps             218.9-264.8 ps, skew 45.8      221.7-306.2 ps, skew 84.4
+=====================  =============================  =============================  =============================
+
+The stage log's levels at SS: main path kind mean 351.7 ps, latest 378.1 ps (26.4 ps above the mean), port 5.2, trunk 233.2,
+copy 23.5, unit tree 60.2, register-gate copy 29.7 ps. The latest sinks are lane 0's slot-1 bank clocks (``rclk`` 388.2 ps,
+``wclk`` 387.6 ps), behind a slot gate's copy, its unit tree and the bank's memory gate (18 such sinks, mean 374.5 ps), then
+the dividers' registers at 378.1 ps. s6g2 meets the skew target at SS and both targets at FF, and misses the insertion target
+at SS by 33.2 ps: the mean of 351.7 ps already stands at the limit. It is the best global-route figure of any attempt
+(release 1.4: 437.9 ps and 105.6 ps).
+
+s6g2 through detailed routing (probe)
+-------------------------------------
+
+The probe's routed steps need a routed database with the designed trunk. s6g1's detailed route was started first and stopped
+after 28 minutes, in its first pass, when s6g2's global route read better; s6g2's ``global_route.odb`` then went through
+``flow/detail_route.tcl`` at ten threads from 09:32 UTC, as the probe's database and not as a judged trial, since s6g2 missed
+its global-route target. The router's markers after each pass: 57,093, 21,549 and 19,943 after the third (release 1.4's clean
+run: 38,724, 9,857 and 9,004; trial g1: 37,365, 9,361 and 8,577). Of the 19,943 markers in the report after the second
+optimization pass, 10 touch a net of the trunk, a comb or a leaf (two on the port's net, one each on two taps' combs, six on
+leaves' nets); the rest are end-of-line keep-out (9,023), shorts (4,497), spacing and cut spacing on M2 to M4, most of them in the
+centroid table and at the supply rails. The router's extra work is not on the trunk's nets.
+
+Probe: what was shown and what was not
+--------------------------------------
+
+================================================================  =========================================================
+probe step                                                        read
+================================================================  =========================================================
+the trunk's nets after the script (tree stage)                    placed and fixed as planned, each buffer's output pin
+                                                                  within 0.15 um of its planned place (stage log); no route
+after global route                                                guides as planned on M6 and M7 (``make trunk-report``,
+                                                                  s6g1 and s6g2), kept through the repair rounds
+after detailed route and in ``final.odb``                         not read: s6g2's detailed route had not ended (7,532
+                                                                  markers after its fifth pass, at 11:20 UTC)
+parasitics from the global-route estimate                         on all eight nets at SS and FF (stage check and
+                                                                  ``make clock-tree-check``); the stage's check stopped a
+                                                                  start whose runs read 0 fF
+parasitics from the sign-off's extraction                         not read (no routed database)
+trunk delay from extraction against the budget                    not read; against the global-route estimate, the taps
+                                                                  stand 13.8 ps behind the budget
+================================================================  =========================================================
+
+Outcome of the sixth attempt
+----------------------------
+
+No trial met its global-route target at SS, so by the attempt's rule no trial was judged routed and no clean run was made;
+release 1.4 (``v1.4``) stays the latest release and its routed figure (375.3 ps and 87.7 ps at SS) stays the best. The designed
+trunk did what it was planned to do: its eight nets ran as planned at global route, its taps arrived within 0.6 ps of each
+other, and with the taps' combs (s6g2) the skew at global route fell to 63.2 ps at SS and 45.8 ps at FF, the lowest of any
+attempt. The insertion target is out of its reach: from the pin to the copies it has six cells, the copies' mean arrival stood
+at 252.9 ps at global route, and the 110 ps below the copies put the mean sink at 351.7 ps, at the limit before any spread.
+The budget had said as much before the first trial (a mean of 325.2 ps on the model, leaving 24.8 ps for the spread); the
+trials added the pins' vias and jogs (13.8 ps at the taps) and the leaves' nets, which the router still routes. The sixth
+attempt was the last one planned; the next step, not taken, would remove a clock-gating level in the RTL. The flow on main
+keeps release 1.4's tree, with the designed trunk and the combs behind ``CTS_TRUNK`` and ``CTS_TRUNK_TAP_COMB``.

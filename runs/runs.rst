@@ -59,6 +59,10 @@ closing 1.1, stopped       detailed route      not read  not read  not read   0 
 1.5 trial g1               clock-tree repair   +43.5     0         +18.8      n/a       n/a        15,929      closing_1_5.rst
 1.5 trial g1               global route        +41.4     0         +17.4      0         n/a        16,196      closing_1_5.rst
 1.5 trial g1               detailed route      +45.2     not read  +8.7       0         0          16,196      closing_1_5.rst
+1.5 trial s6g1             clock tree          -47.2     -948      -35.1      n/a       n/a        15,049      closing_1_5.rst
+1.5 trial s6g1             clock-tree repair   +37.6     0         +18.1      n/a       n/a        16,222      closing_1_5.rst
+1.5 trial s6g1             global route        +41.2     0         +20.0      0         n/a        16,397      closing_1_5.rst
+1.5 trial s6g2             global route        +42.4     0         +20.0      0         n/a        16,349      closing_1_5.rst
 =========================  ==================  ========  ========  =========  ========  =========  ==========  ===================
 
 Areas include the macros. Slack is at the slow corner (setup) and the fast corner (hold) with ideal clocks up to detailed placement,
@@ -69,7 +73,8 @@ the stopped ECO row gives the router's count after its first pass, and the stopp
 8th pass. The release 1.4 global-route rows are read with the project's per-layer RC (``flow/route_rc.tcl``), hold in a session
 with the fast libraries alone, and their overflow is the router's count of gcells over capacity left in the saved database.
 The release 1.5 trial g1's global-route row is read the same way; its clock-tree and clock-tree repair rows are the stage logs'
-(both corners in one session).
+(both corners in one session). Every row of the sixth attempt's trials s6g1 and s6g2 is its stage log's (both corners in one
+session, the project's per-layer RC at global route); s6g2's global route ran from s6g1's clock-tree repair database.
 
 The release 1.1 clean run is ``/usr/bin/time -v make signoff`` at commit 29cd0b9, started at 21:38 UTC on 2026-12-24 in a fresh
 clone with ``build/`` linked to an empty folder, at the committed thread count (``NUM_CORES = 8``, ``SIGNOFF_CORES = 4``). It ended

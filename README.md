@@ -38,6 +38,13 @@ constraints again at global route and in the ECO plan, so that hold on port path
 as in a one-corner session (`runs/closing_1_5.rst`); no clean run has used that change yet, so the figures below are release
 1.4's.
 
+A sixth attempt, the last one planned at this target, gave the trunk layers and lengths that the project decides: an H-tree from
+the die's centre on M6 and M7 whose eight nets the global-route stage routes as planned (`flow/trunk.tcl`, behind
+`CTS_TRUNK`, off on main). Its budget, written before any trial (`make trunk-budget`), put the mean at 325.2 ps at SS, within
+24.8 ps of the limit. The trunk held its plan, but the best global-route trial, s6g2, read 325.0 to 388.2 ps with 63.2 ps of skew
+at SS against targets of 355 ps and 85 ps (met at FF), so no clean run was made; the probe of the trunk through detailed routing did not finish in this work. Release 1.4 stays the latest
+release and its figures below stand (`runs/closing_1_5.rst`, "Sixth attempt").
+
 | target | limit | measured | run |
 |---|---|---|---|
 | region interval, back to back | 480 cycles | 407 cycles | clean run, bench `test=workload` |
@@ -103,10 +110,14 @@ The own checks cover what `signoff` does not measure:
 | `make slot-gate-check` | `scripts/slot_gate_check.sh` | every bench run with structural assertions on the sharing slot gates, in Verilator (with `make bench`) |
 | `make clock-levels` | `scripts/clock_levels_routed.tcl` | reports `clk` and `pclk` insertion by level on the routed database at SS and FF, against the budget in `doc/physical_plan.rst` (a report without a verdict; it fails on a missing or unrouted database) |
 | `make worst-paths` | `scripts/worst_paths.tcl` | reports the worst setup path at SS and hold path at FF in each mode on the views' parasitics (a report without a verdict; it fails on a missing file or an empty report) |
+| `make trunk-budget` | `scripts/trunk_budget.tcl` | times the designed trunk's plan (`flow/trunk.tcl`) from the layer RC and the libraries at SS and FF, without a database (a report without a verdict; it fails on a missing cell, layer or arrival) |
+| `make trunk-report` | `scripts/trunk_report.tcl` | the designed trunk's nets in a database against their plan: guides by layer, and on a routed database fails when a net's M6 and M7 wire is not within 10% of its planned length or more than `TRUNK_JOG` um of it lies below M6 |
 | `make rc-correlation` | `scripts/rc_correlation.tcl`, `scripts/rc_correlation.py` | reports the global-route estimate against the sign-off's extraction by layer (R and C per micron, net capacitance and pin slew ratios) and fits the project's per-layer values, which `RC_WRITE=1` writes to `flow/route_rc.tcl` (a report without a verdict; it fails on a missing file or an unread line) |
 
 `make clock-picture` draws the tree of `clk` over the die (`scripts/clock_picture.tcl`, `scripts/clock_picture.py`: trunk,
-unit-gate copies, their trees, delay chains and register gates; it fails on a table without its die line or trunk cells).
+unit-gate copies, their trees, delay chains and register gates, and on a routed database the port buffer's and the trunk's nets
+as their wires; it fails on a table without its die line or trunk cells). `make clock-tree-check` and `make clock-levels` also
+fail when a designed trunk's net carries no parasitics.
 `make bump-map` writes the bump map and `signoff/clu.bumps.toml` (`scripts/bump_map.tcl`), and `scripts/drop_map.py` draws the
 ir check's drop map. Each own check was seen to fail on a bad input.
 
