@@ -609,3 +609,21 @@ proc sta::capture_report_net {name corner} {
   report_net -digits 3 -scene $corner $name
   return [sta::redirect_string_end]
 }
+
+# the path segments of a routed net's wire, vias left out: {layer xMin yMin
+# xMax yMax} in database units
+proc trunk::wire_shapes {wire} {
+  set shapes {}
+  set itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set pshape [odb::new_dbWirePathShape]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $pshape]} {
+      set shape [odb::dbWirePathShape_shape_get $pshape]
+      if {[$shape isVia]} continue
+      lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $shapes
+}

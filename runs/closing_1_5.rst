@@ -500,3 +500,14 @@ The budget had said as much before the first trial (a mean of 325.2 ps on the mo
 trials added the pins' vias and jogs (13.8 ps at the taps) and the leaves' nets, which the router still routes. The sixth
 attempt was the last one planned; the next step, not taken, would remove a clock-gating level in the RTL. The flow on main
 keeps release 1.4's tree, with the designed trunk and the combs behind ``CTS_TRUNK`` and ``CTS_TRUNK_TAP_COMB``.
+
+Pictures
+--------
+
+``make clock-picture`` now draws the routed nets of the port buffer and the trunk from their wires' path segments (M6 and M7 in
+dark red, lower layers in red) rather than as driver-to-cell lines; its first version called a method that the database's Tcl
+interface does not have on a routed database and stopped, and ``trunk::wire_shapes`` reads the wires through the path
+iterator instead. ``runs/clock_tree_1_4.png`` is drawn again with it from release 1.4's final database (1,406 routed trunk wire
+segments: the builder's trunk on M2 to M7), and ``runs/clock_tree_s6g2.png`` from s6g2's ``global_route.odb``, where the trunk
+is not yet routed and is drawn from driver to cell: the port's net from the west edge to the root, the H-tree's three levels,
+and the 74 leaves (red) around the eight taps. Both PNGs are generated files.

@@ -7,6 +7,7 @@
 # marked so that no driver-to-cell line is drawn for them.
 # scripts/clock_picture.py draws the table (make clock-picture).
 source flow/load.tcl
+source flow/trunk.tcl
 read_libraries
 read_db $::env(PICTURE_ODB)
 set block [ord::get_db_block]
@@ -39,15 +40,12 @@ set box [$port getBBox]
 # the wires of a routed trunk net, one row a path segment, with its layer
 # in the last column: the picture draws them as routed
 proc write_wires {out net} {
-  set wire [$net getWire]
   set count 0
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    set layer [[$shape getTechLayer] getName]
+  foreach shape [trunk::wire_shapes [$net getWire]] {
+    lassign $shape layer x1 y1 x2 y2
     regsub {^M} $layer "" number
     puts $out [format "wire\t%s\t%.3f\t%.3f\t%.3f\t%.3f\t%s" [$net getName] \
-      [expr {[$shape xMin] / $::dbu}] [expr {[$shape yMin] / $::dbu}] \
-      [expr {[$shape xMax] / $::dbu}] [expr {[$shape yMax] / $::dbu}] $number]
+      [expr {$x1 / $::dbu}] [expr {$y1 / $::dbu}] [expr {$x2 / $::dbu}] [expr {$y2 / $::dbu}] $number]
     incr count
   }
   return $count

@@ -38,11 +38,10 @@ proc wire_lengths {net} {
   if {$wire eq "NULL"} {
     return $lengths
   }
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    set layer [[$shape getTechLayer] getName]
-    set dx [expr {[$shape xMax] - [$shape xMin]}]
-    set dy [expr {[$shape yMax] - [$shape yMin]}]
+  foreach shape [trunk::wire_shapes $wire] {
+    lassign $shape layer x1 y1 x2 y2
+    set dx [expr {$x2 - $x1}]
+    set dy [expr {$y2 - $y1}]
     dict set lengths $layer [expr {([dict exists $lengths $layer] ? [dict get $lengths $layer] : 0) \
       + max($dx, $dy) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
   }
