@@ -511,3 +511,14 @@ iterator instead. ``runs/clock_tree_1_4.png`` is drawn again with it from releas
 segments: the builder's trunk on M2 to M7), and ``runs/clock_tree_s6g2.png`` from s6g2's ``global_route.odb``, where the trunk
 is not yet routed and is drawn from driver to cell: the port's net from the west edge to the root, the H-tree's three levels,
 and the 74 leaves (red) around the eight taps. Both PNGs are generated files.
+
+New checks and their failures
+-----------------------------
+
+- The stage's trunk check (``trunk::check_parasitics``, also in ``make clock-tree-check`` and ``make clock-levels``) stopped
+  s6g1's second global-route start, whose planned runs read 0.000 fF on all eight trunk nets (above).
+- ``make trunk-budget`` stopped on a plan with a cell that no library holds (``CTS_TRUNK_CELLS=BUFx99_ASAP7_75t_SL``:
+  ``ORD-2013``, exit 2).
+- ``make trunk-report`` stopped on release 1.4's final database, which has no designed trunk (``FAIL ... has no designed
+  trunk``, exit 2). Its routed part, which compares each trunk net's wires with its plan, has not run on a routed database with
+  the designed trunk, since none was made in this work.
