@@ -461,8 +461,10 @@ s6g2 through detailed routing (probe)
 The probe's routed steps need a routed database with the designed trunk. s6g1's detailed route was started first and stopped
 after 28 minutes, in its first pass, when s6g2's global route read better; s6g2's ``global_route.odb`` then went through
 ``flow/detail_route.tcl`` at ten threads from 09:32 UTC, as the probe's database and not as a judged trial, since s6g2 missed
-its global-route target. The router's markers after each pass: 57,093, 21,549 and 19,943 after the third (release 1.4's clean
-run: 38,724, 9,857 and 9,004; trial g1: 37,365, 9,361 and 8,577). Of the 19,943 markers in the report after the second
+its global-route target. The router's markers after each pass: 57,093, 21,549, 19,943, 9,819, 7,532 and 6,759 (release 1.4's
+clean run: 38,724, 9,857, 9,004, 1,404, 613 and 390, and no marker after its 15th pass; trial g1: 37,365, 9,361, 8,577, 1,087,
+380 and 238). At that pace the route would not have ended before this work had to stop, so it was stopped at 11:38 UTC, 2 h 5
+min in, during its seventh pass; no routed database of the designed trunk exists. Of the 19,943 markers in the report after the second
 optimization pass, 10 touch a net of the trunk, a comb or a leaf (two on the port's net, one each on two taps' combs, six on
 leaves' nets); the rest are end-of-line keep-out (9,023), shorts (4,497), spacing and cut spacing on M2 to M4, most of them in the
 centroid table and at the supply rails. The router's extra work is not on the trunk's nets.
@@ -477,8 +479,8 @@ the trunk's nets after the script (tree stage)                    placed and fix
                                                                   within 0.15 um of its planned place (stage log); no route
 after global route                                                guides as planned on M6 and M7 (``make trunk-report``,
                                                                   s6g1 and s6g2), kept through the repair rounds
-after detailed route and in ``final.odb``                         not read: s6g2's detailed route had not ended (7,532
-                                                                  markers after its fifth pass, at 11:20 UTC)
+after detailed route and in ``final.odb``                         not read: s6g2's detailed route was stopped unfinished
+                                                                  (6,759 markers after its sixth pass, at 11:38 UTC)
 parasitics from the global-route estimate                         on all eight nets at SS and FF (stage check and
                                                                   ``make clock-tree-check``); the stage's check stopped a
                                                                   start whose runs read 0 fF
