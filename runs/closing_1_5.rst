@@ -464,7 +464,11 @@ after 28 minutes, in its first pass, when s6g2's global route read better; s6g2'
 its global-route target. The router's markers after each pass: 57,093, 21,549, 19,943, 9,819, 7,532 and 6,759 (release 1.4's
 clean run: 38,724, 9,857, 9,004, 1,404, 613 and 390, and no marker after its 15th pass; trial g1: 37,365, 9,361, 8,577, 1,087,
 380 and 238). At that pace the route would not have ended before this work had to stop, so it was stopped at 11:38 UTC, 2 h 5
-min in, during its seventh pass; no routed database of the designed trunk exists. Of the 19,943 markers in the report after the second
+min in, during its seventh pass; no routed database of the designed trunk exists. Within the first pass the two designed-trunk
+databases read alike: s6g1's route, stopped in that pass, and s6g2's had 49,869 and 47,756 markers at its end, against 28,492
+for release 1.4's clean run. The cause was not read. One candidate, not tested: ``grt::read_segments`` builds the router's nets
+again, and if its usage map no longer holds the other nets' routes, the incremental rounds that follow would reroute their
+nets onto a map that understates the congestion. Of the 19,943 markers in the report after the second
 optimization pass, 10 touch a net of the trunk, a comb or a leaf (two on the port's net, one each on two taps' combs, six on
 leaves' nets); the rest are end-of-line keep-out (9,023), shorts (4,497), spacing and cut spacing on M2 to M4, most of them in the
 centroid table and at the supply rails. The router's extra work is not on the trunk's nets.
