@@ -528,3 +528,11 @@ New checks and their failures
 - ``make trunk-report`` stopped on release 1.4's final database, which has no designed trunk (``FAIL ... has no designed
   trunk``, exit 2). Its routed part, which compares each trunk net's wires with its plan, has not run on a routed database with
   the designed trunk, since none was made in this work.
+
+Main's default flow after the attempt
+-------------------------------------
+
+With ``CTS_TRUNK = 0`` (main's setting), ``flow/cts.tcl`` at commit c45502c, run again from release 1.4's ``detail_place.odb``
+at four threads, gave release 1.4's tree: 356 delay cells, and ``make clock-tree-check`` read 352.8 ps with 57.7 ps of skew at
+SS and 250.1 ps with 44.9 ps at FF (placement estimate), release 1.4's own tree-stage figures. The global-route stage's trunk
+steps do nothing on a database without the designed trunk; that stage was not run again on main's default flow in this work.
