@@ -25,7 +25,7 @@ CHECK_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 PICTURE_ODB ?= $(FLOW)/final.odb
 
-.PHONY: trunk-budget trunk-report clock-picture clock-tree-check clock-levels worst-paths slvt-share outline-check power-ratio bump-map rc-correlation
+.PHONY: cell-roles power-split synth-chains hold-drift hold-headroom trunk-budget trunk-report clock-picture clock-tree-check clock-levels worst-paths slvt-share outline-check power-ratio bump-map rc-correlation
 
 # both corners run before the verdict
 clock-tree-check:
@@ -159,3 +159,62 @@ trunk-report:
 	@mkdir -p $(CHECKS)
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/trunk_report.tcl RUN_LOG_NAME_STEM=trunk_report \
 	  TRUNK_ODB=$(abspath $(TRUNK_ODB)) TRUNK_JOG=$(TRUNK_JOG)
+
+# buffers and delay cells by what they serve: hold paths at FF and setup
+# slack at SS on the sign-off's parasitics, power at TT on make power-ratio's
+# full-load activity and parasitics (run make power-ratio first)
+ROLES_ODB ?= $(FLOW)/final.odb
+ROLES_SIGNOFF ?= build/signoff
+ROLES_DIR := $(CHECKS)/roles
+ROLES_RUN = $(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/cell_roles.tcl ROLES_ODB=$(abspath $(ROLES_ODB)) \
+  ROLES_FLOW=$(abspath $(FLOW)) ROLES_DIR=$(abspath $(ROLES_DIR)) ROLES_ACTIVITY=$(abspath $(POWER_DIR))
+cell-roles:
+	@mkdir -p $(ROLES_DIR)
+	$(ROLES_RUN) CORNERS=fast ROLES_STEP=hold RUN_LOG_NAME_STEM=cell_roles_hold \
+	  ROLES_SPEF=$(abspath $(ROLES_SIGNOFF))/parasitics/FF.spef
+	$(ROLES_RUN) CORNERS=slow ROLES_STEP=setup RUN_LOG_NAME_STEM=cell_roles_setup \
+	  ROLES_SPEF=$(abspath $(ROLES_SIGNOFF))/parasitics/SS.spef
+	$(ROLES_RUN) CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' ROLES_STEP=power \
+	  RUN_LOG_NAME_STEM=cell_roles_power ROLES_SPEF=$(abspath $(POWER_DIR))/clu.spef
+
+# power by kind of cell, on power-ratio's parasitics and dump
+SPLIT_TEST ?= workload
+power-split:
+	$(CHECK_RUN) CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	  RUN_SCRIPT=$(CURDIR)/scripts/power_split.tcl RUN_LOG_NAME_STEM=power_split_$(SPLIT_TEST) \
+	  SPLIT_ODB=$(abspath $(POWER_ODB)) SPLIT_DIR=$(abspath $(POWER_DIR)) SPLIT_TEST=$(SPLIT_TEST)
+
+# synthesis buffer structures, and what later databases keep of them
+CHAINS_ODBS ?= $(FLOW)/synth.odb $(FLOW)/repair.odb $(FLOW)/final.odb
+synth-chains:
+	@mkdir -p $(CHECKS)/chains
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/synth_chains.tcl RUN_LOG_NAME_STEM=synth_chains \
+	  'CHAINS_ODBS=$(abspath $(CHAINS_ODBS))' CHAINS_DIR=$(abspath $(CHECKS))/chains
+
+# hold drift from an estimate to the routed block, one corner a session
+HOLD_DIR := $(CHECKS)/hold
+HOLD_CORNER ?= fast
+HOLD_ESTIMATE_ODB ?= $(FLOW)/global_route.odb
+HOLD_ESTIMATE ?= global_route
+HOLD_ROUTED_ODB ?= $(FLOW)/detail_route.odb
+HOLD_ROUTED_SPEF ?= $(FLOW)/eco_plan.spef
+HOLD_WINDOW ?= 50
+HOLD_RUN = $(CHECK_RUN) CORNERS=$(HOLD_CORNER) 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+hold-drift:
+	@mkdir -p $(HOLD_DIR)
+	$(HOLD_RUN) RUN_SCRIPT=$(CURDIR)/scripts/hold_drift.tcl RUN_LOG_NAME_STEM=hold_drift_estimate_$(HOLD_CORNER) \
+	  DRIFT_STEP=endpoints DRIFT_ODB=$(abspath $(HOLD_ESTIMATE_ODB)) DRIFT_PARASITICS=$(HOLD_ESTIMATE) \
+	  DRIFT_OUT=$(abspath $(HOLD_DIR))/estimate_$(HOLD_CORNER)
+	$(HOLD_RUN) RUN_SCRIPT=$(CURDIR)/scripts/hold_drift.tcl RUN_LOG_NAME_STEM=hold_drift_routed_$(HOLD_CORNER) \
+	  DRIFT_STEP=endpoints DRIFT_ODB=$(abspath $(HOLD_ROUTED_ODB)) DRIFT_PARASITICS=$(abspath $(HOLD_ROUTED_SPEF)) \
+	  DRIFT_OUT=$(abspath $(HOLD_DIR))/routed_$(HOLD_CORNER)
+	$(HOLD_RUN) RUN_SCRIPT=$(CURDIR)/scripts/hold_drift.tcl RUN_LOG_NAME_STEM=hold_drift_$(HOLD_CORNER) \
+	  DRIFT_STEP=compare DRIFT_WINDOW=$(HOLD_WINDOW) \
+	  DRIFT_ESTIMATE=$(abspath $(HOLD_DIR))/estimate_$(HOLD_CORNER) DRIFT_ROUTED=$(abspath $(HOLD_DIR))/routed_$(HOLD_CORNER)
+
+# endpoints that need the hold cells: the cells removed on the global-route
+# database
+hold-headroom:
+	@mkdir -p $(HOLD_DIR)
+	$(HOLD_RUN) RUN_SCRIPT=$(CURDIR)/scripts/hold_headroom.tcl RUN_LOG_NAME_STEM=hold_headroom_$(HOLD_CORNER) \
+	  HEADROOM_ODB=$(abspath $(HOLD_ESTIMATE_ODB)) HEADROOM_OUT=$(abspath $(HOLD_DIR))/headroom_$(HOLD_CORNER).tsv

@@ -113,6 +113,11 @@ The own checks cover what `signoff` does not measure:
 | `make trunk-budget` | `scripts/trunk_budget.tcl` | times the designed trunk's plan (`flow/trunk.tcl`) from the layer RC and the libraries at SS and FF, without a database (a report without a verdict; it fails on a missing cell, layer or arrival) |
 | `make trunk-report` | `scripts/trunk_report.tcl` | the designed trunk's nets in a database against their plan: guides by layer, and on a routed database fails when a net's M6 and M7 wire is not within 10% of its planned length or more than `TRUNK_JOG` um of it lies below M6 |
 | `make rc-correlation` | `scripts/rc_correlation.tcl`, `scripts/rc_correlation.py` | reports the global-route estimate against the sign-off's extraction by layer (R and C per micron, net capacitance and pin slew ratios) and fits the project's per-layer values, which `RC_WRITE=1` writes to `flow/route_rc.tcl` (a report without a verdict; it fails on a missing file or an unread line) |
+| `make cell-roles` | `scripts/cell_roles.tcl` | reports every buffer and delay cell outside the clock network by what it serves (scan-shift hop, functional hold by clock pair, port path, synthesis chain, design or setup repair), with area, the setup slack at SS of the hold cells and full-load power on `make power-ratio`'s activity (a report without a verdict; it fails on a missing file, an empty class or a cell left unclassed) |
+| `make synth-chains` | `scripts/synth_chains.tcl` | reports synthesis's buffer structures (chains, trees, depth, loads per buffer, the nets behind them) and what later databases keep of them (a report without a verdict; it fails on a missing database) |
+| `make power-split` | `scripts/power_split.tcl` | splits full-load standard-cell power into clock network, registers, memory input nets, logic, buffers and delay cells, and leakage by threshold (a report without a verdict; it fails on a missing file and when the parts miss the total by over 0.1%) |
+| `make hold-drift` | `scripts/hold_drift.tcl` | reads hold per endpoint on an estimate and on the routed block, one corner a session, and reports the drift between them by endpoint kind (a report without a verdict; it fails on a missing file, an unread line or an empty table) |
+| `make hold-headroom` | `scripts/hold_headroom.tcl` | removes the hold cells from a global-route database and counts the endpoints under 0 ps and under the hold margin at FF without them (a report without a verdict; it fails on a missing database or a removal that misses a cell) |
 
 `make clock-picture` draws the tree of `clk` over the die (`scripts/clock_picture.tcl`, `scripts/clock_picture.py`: trunk,
 unit-gate copies, their trees, delay chains and register gates, and on a routed database the port buffer's and the trunk's nets
