@@ -762,6 +762,84 @@ database. The setup miss at SS is four endpoints of the centroid table from ``u_
 endpoints at FF, the worst of them into the centroid table, and the worst at SS is ``scan_in[4]`` into the reducer. None of the 15
 worst setup paths at SS passes through a macro, and every path that does is an estimate.
 
+Area and power
+==============
+
+Release 1.4 placed 94,717 cells with 13,524.4 um2 of cell area, 2,357.2 um2 of it in 9,108 buffers and 10,847 delay cells, and
+drew 24.361 mW of standard-cell power at full load at TT. The causes are read in ``runs/closing_1_5.rst`` ("Area and power
+recovery: the reading"). Two groups carry most of the area that does not serve the clock: synthesis's buffer chains (5,301
+cells, 428.3 um2, 1.085 mW) and hold cells (10,916, 1,155 um2, 0.511 mW), nine tenths of which pad endpoints that meet hold
+without them at the SDC's own uncertainty.
+
+Recovery plan
+-------------
+
+============================  ==================================================================================================
+cause                         change
+============================  ==================================================================================================
+ABC's ``buffer -c`` chains    the placement stage removes synthesis's buffers before placing, and the repair stage builds each
+                              high-fanout net's tree again by location (``repair_design``, then setup repair)
+hold margin of habit          each hold margin from the drift that release 1.4's databases measure ("Hold margin", below), once
+                              the flow reads hold at FF as the sign-off does
+SLVT cells with slack         the ECO plan moves logic cells whose outputs keep ample setup slack at SS from SLVT to LVT, in
+                              passes from 400 ps down to 150 ps, each undone if it costs worst setup or hold slack
+============================  ==================================================================================================
+
+The hold cells stay where the resizer puts them. Of the 10,916, 52 lie on paths within 100 ps of the setup limit and none within
+50 ps, so their position costs setup on few paths; the one at ``older_hit``'s output pads the bank's write data, and with the
+chain gone its paths are judged afresh. The scan order stays as it is: it already follows the register-gate nets and location,
+and the crossings that pad hops come from the tree stage's gate copies, which split a gate's registers after stitching.
+
+Targets
+-------
+
+The targets are set before the first trial, from the reading's figures.
+
+Hold cells. Without its hold cells, release 1.4's global-route database has 1,786 endpoints under 10 ps at FF and 5,057 under
+16 ps, so about 3,970 under a margin of 14 ps, against 9,933 under 20 ps. The 14 ps is the 99.9th percentile of release
+1.4's hold drift at FF from global route to the routed block (13.2 ps, ``runs/closing_1_5.rst``) rounded up; it is set in the
+flow once the flow reads hold at FF as the sign-off does (``doc/design_review.rst``, T8). At release 1.4's 1.10 cells an endpoint
+that is 4,360 cells, about 445 um2. Global route's own rounds add cells after each reroute (618 of release 1.4's functional
+hold cells), so the target allows 6,000 hold cells.
+
+Buffers and delay cells. Removing synthesis's 5,324 buffers takes 427.6 um2 away, and the trees built again in their place are
+taken at about a third to a half of that, 150 to 250 um2. With the hold cells at 445 um2 the sum is 2,357.2 - 427.6 + 250 -
+(1,155 - 445) = 1,470 um2 at most; the target is 1,600 um2, stricter than a cut of a quarter (1,770 um2).
+
+Power. The cells removed carry 4.4% of full-load power (synthesis's buffers, 1.063 mW) and 1.3% (three fifths of the hold
+cells' 0.511 mW). The trees that replace the chains switch the same nets with fewer, better-placed buffers, taken at 40% of the
+chains' power (1.7%). The net share of the removed cells is 3.9%, so full-load power must be at most 24.361 x (1 - 0.039) = 23.41
+mW. Threshold recovery comes on top of that: leakage is 0.386 mW at TT, 89% of it in SLVT cells.
+
+Quarter load. The same cells carry 0.303 mW (synthesis's buffers) and 0.135 mW (hold cells) of the 10.322 mW quarter-load power
+(``make power-split SPLIT_TEST=quarter``), since they switch with the data. The removal then takes 0.182 mW and 0.081 mW off
+quarter load, against 0.638 mW and 0.307 mW off full load, so the ratio rises from 42.4% to (10.322 - 0.263) / (24.361 - 0.945)
+= 43.0%, under the limit of 45%. Idle load, 1.899 mW, loses almost nothing, so its ratio rises from 7.8% to about 8.1%.
+
+SLVT share. Of synthesis's buffers, 4,461 are SLVT, and the hold cells are RVT. With the chains' trees all taken as SLVT (2,000
+cells) the share is (20,960 - 4,461 + 2,000) / (94,717 - 5,324 - 6,560 + 2,000) = 21.8% before the ECO's threshold passes,
+which lower it.
+
+=============================================  ====================  =========================================================
+figure                                         release 1.4           target of the clean run
+=============================================  ====================  =========================================================
+hold cells                                     10,916                at most 6,000
+buffers and delay cells                        2,357.2 um2           at most 1,600 um2
+cell area                                      13,524.4 um2          below 13,524.4 um2 by at least the cut in buffers and
+                                                                     delay cells
+full-load standard-cell power, TT              24.361 mW             at most 23.41 mW
+quarter-load power, share of full load         42.4%                 at most 45% (predicted 43.0%)
+idle power, share of full load                 7.8%                  at most 15% (predicted 8.1%)
+setup at SS, func                              +54.2 ps              at least +54.2 ps, no 13-deep chain on the worst paths
+setup at SS, scan                              +766.6 ps             met
+SLVT share of cells                            22.1%                 at most 22.1%
+hold at SS, TT, FF, both modes                 +33.9, +24.3, +16.7   met
+=============================================  ====================  =========================================================
+
+Everything else release 1.4 met stays a target: slew and capacitance, IR drop, routing, DRC and LVS, the nine scan chains, the
+outputs after reset, the outline and die area, port-register skew and the clock-pin slew. The clock tree is release 1.4's, so
+its insertion and skew at SS stay the open row of ``signoff/pending``.
+
 Scan
 ====
 
