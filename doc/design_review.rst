@@ -281,8 +281,8 @@ the flow or the RTL, and the run that covers it. "Closing run" is the clean buil
      - tree-stage trials t1 to t4 (``make clock-tree-check``, placement estimate): 273.3 to 320.7 ps at SS, skew 47.4 ps (release 1.4's tree 295.2 to 352.8 ps, 57.7 ps); global-route trial g1 (``make clock-tree-check CTS_ESTIMATE=global_route``): 331.7 to 441.9 ps, skew 110.3 ps at SS and 96.5 ps at FF, against 390/90 and 350/80 ps, missed, and clock-pin slew 86.2 ps at TT; g1 through detailed routing as a trial (extracted): 278.5 to 391.0 ps, skew 112.5 ps at SS and 93.9 ps at FF, missed; no clean run; open
    * - T8
      - The fast corner's worst hold read +16.0 ps in some sessions and +20.0 ps in others on trial t12's global-route database (release 1.4), and the sign-off's worst hold (+16.7 ps, port path ``scan_in[4]`` to ``u_reducer/held_sum[243]``) stood 1.8 ps under the ECO plan's.
-     - Cause read on release 1.4's global-route database: the SDC's port delays count from a reference clock pin that ``at_mean_arrival`` picks when the SDC is read, over the corners loaded and the parasitics then in place; read at load with both corners, port paths got 3.9 ps more hold at FF than a one-corner session. The global-route stage and the ECO plan read the SDC again on their parasitics (``read_port_constraints``, ``runs/closing_1_5.rst``).
-     - probe sessions on release 1.4's ``global_route.odb``: after the second read, one-corner and two-corner sessions agree within 0.23 ps on port paths; trial g1 ran with the fix; no clean run yet. A second cause, on internal paths such as t12's ``distance_x[3]``, is not fixed: with both corners loaded the fast scene takes the SS library's arc set for ``XOR2``, ``XNOR2`` and ``HAxp5`` and loses the FF library's unconditional arcs (``STA-1111``), so g1's worst hold at FF read +17.42 ps alone and +22.23 ps with both corners; listed as a weakness (judge hold at FF in a one-corner session); open
+     - Cause read on release 1.4's global-route database: the SDC's port delays count from a reference clock pin that ``at_mean_arrival`` picks when the SDC is read, over the corners loaded and the parasitics then in place; read at load with both corners, port paths got 3.9 ps more hold at FF than a one-corner session. The global-route stage and the ECO plan read the SDC again on their parasitics (``read_port_constraints``, ``runs/closing_1_5.rst``). A second cause, on internal paths: with SS read first the fast scene took the SS library's arc set for ``XOR2``, ``XNOR2`` and ``HAxp5`` and lost the FF library's unconditional arcs (``STA-1111``). The tree repair, global route and the ECO plan read that FF library first (``FAST_LINK_LIB_FILES``), and the tree repair reads the SDC again as well.
+     - probe sessions on release 1.4's ``global_route.odb``: after the second read, one-corner and two-corner sessions agree within 0.23 ps on port paths; trial g1 ran with the fix; no clean run yet. On internal paths such as t12's ``distance_x[3]``, g1's worst hold at FF read +17.42 ps alone and +22.23 ps with both corners. With the FF library first, release 1.4's ``final.odb`` on the sign-off's SPEF reads hold at FF within 0.40 ps of a one-corner session on all 17,080 endpoints under 60 ps (5.78 ps before), and setup at SS as before; a tree-repair trial from release 1.4's ``cts.odb`` ended at 19.6 ps in its own session and 19.58 ps with the fast corner alone (``runs/closing_1_5.rst``); the ECO plan on release 1.4's ``detail_route.odb`` read 9.9 ps and 209 endpoints under 20 ps, as a one-corner session did; global route not yet run with it; no clean run yet; open
    * - C10
      - The fifth attempt's trunk, estimated on M5 at its Steiner length at the tree stage, was given M4 and M5 with detours by the global router and routed to 231.0 ps against 202.6 ps in release 1.4 (``runs/closing_1_5.rst``).
      - Sixth attempt: a designed trunk (``flow/trunk.tcl``, ``CTS_TRUNK = 1``), an H-tree from the die's centre with three levels and eight taps whose eight nets run as planned on M6 and M7 (the global-route stage replaces the router's routes by the planned runs, and the detailed router follows their guides), a leaf buffer for each group of at most six sinks within 30 um of a tap, release 1.4's unit trees; with ``CTS_TRUNK_TAP_COMB = 1`` each tap's net to its leaves is an M6 spine with M5 teeth as well. Budget before any trial (``make trunk-budget``): mean 325.2 ps at SS, so the 350 ps limit needs a spread of at most 24.8 ps above the mean. Missed at global route, so the flow keeps release 1.4's tree with the options in place.

@@ -26,6 +26,9 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The stages that repair or judge hold read this one first, so that the fast
+# corner keeps its XOR2, XNOR2 and HAxp5 arcs (flow/load.tcl).
+export FAST_LINK_LIB_FILES = $(filter %_SIMPLE_RVT_FF_nldm_211120.lib.gz,$(FAST_LIB_FILES))
 
 # threshold voltages
 # LVT comes first, since the first flavour gives the flops, ties and clock

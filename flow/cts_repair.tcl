@@ -2,8 +2,9 @@
 # the tree is built.
 set ::clock_tree_built 1
 source flow/load.tcl
-load_stage build/flow/cts.odb
+load_stage build/flow/cts.odb 1
 estimate_parasitics -placement
+read_port_constraints
 
 # test-enable fanout
 # The gate copies join the scan_en tree's nets, whose buffers were sized on

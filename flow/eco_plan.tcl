@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/load.tcl
-load_stage build/flow/detail_route.odb
+load_stage build/flow/detail_route.odb 1
 
 set block [ord::get_db_block]
 

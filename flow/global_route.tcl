@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/load.tcl
-load_stage build/flow/cts_repair.odb
+load_stage build/flow/cts_repair.odb 1
 # the global-route estimate's own per-layer RC
 source flow/route_rc.tcl
 

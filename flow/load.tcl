@@ -1,8 +1,33 @@
-proc read_libraries {} {
+# fast link libraries
+# A cell's arcs come from the first library read that holds it, and an arc set
+# that only a later corner's library has is dropped (STA-1111). The stages that
+# repair or judge hold read the FF library of RVT simple gates first, because
+# its XOR2, XNOR2 and HAxp5 cells have unconditional arcs that the SS library
+# lacks, and without them hold at FF read up to 5.8 ps better than with the
+# fast corner alone. Every other cell keeps its SS link cell, since
+# repair_design sized and buffered differently with all FF libraries first
+# (runs/closing_1_5.rst).
+proc read_libraries {{fast_link 0}} {
   source $::env(PLATFORM_TCL)
   define_corners {*}$::env(CORNERS)
+  set first {}
+  if {$fast_link} {
+    set first $::env(FAST_LINK_LIB_FILES)
+    if {"fast" ni $::env(CORNERS) || ![llength $first]} {
+      puts "FAIL read_libraries: no fast corner or no FAST_LINK_LIB_FILES to read first"
+      exit 1
+    }
+    foreach library $first {
+      if {$library ni $::env(FAST_LIB_FILES)} {
+        puts "FAIL read_libraries: $library is not one of FAST_LIB_FILES"
+        exit 1
+      }
+      read_liberty -corner fast $library
+    }
+  }
   foreach corner $::env(CORNERS) {
     foreach library $::env([string toupper $corner]_LIB_FILES) {
+      if {$corner eq "fast" && $library in $first} continue
       read_liberty -corner $corner $library
     }
   }
@@ -10,8 +35,8 @@ proc read_libraries {} {
 
 # A trial reads and writes its own folder, named by STAGE_INPUT and
 # STAGE_SAVE_DIR, and leaves the flow's databases alone.
-proc load_stage {database} {
-  read_libraries
+proc load_stage {database {fast_link 0}} {
+  read_libraries $fast_link
   if {[info exists ::env(STAGE_INPUT)] && $::env(STAGE_INPUT) ne ""} {
     set database $::env(STAGE_INPUT)
   }

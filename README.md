@@ -34,9 +34,10 @@ After release 1.4, a fifth attempt at the clock target (unit-gate copies driving
 them) met its budget at the tree stage (273.3 to 320.7 ps at SS, skew 47.4 ps) but missed its global-route target in trial g1
 (441.9 ps and 110.3 ps at SS against 390 ps and 90 ps), and the trial taken through detailed routing read 391.0 ps and 112.5 ps
 at SS, so no clean run was made and release 1.4 stays the latest release (`runs/closing_1_5.rst`). The flow on main keeps release 1.4's tree; its new options are off. Main also reads the port
-constraints again at global route and in the ECO plan, so that hold on port paths is judged from the same reference clock pin
-as in a one-corner session (`runs/closing_1_5.rst`); no clean run has used that change yet, so the figures below are release
-1.4's.
+constraints again at the tree repair, at global route and in the ECO plan, so that hold on port paths is judged from the same
+reference clock pin as in a one-corner session, and those stages read the FF library of RVT simple gates first, so that the
+fast corner keeps the `XOR2`, `XNOR2` and `HAxp5` arcs that the SS library lacks (`runs/closing_1_5.rst`); no clean run has
+used these changes yet, so the figures below are release 1.4's.
 
 A sixth attempt, the last one planned at this target, gave the trunk layers and lengths that the project decides: an H-tree from
 the die's centre on M6 and M7 whose eight nets the global-route stage routes as planned (`flow/trunk.tcl`, behind
