@@ -584,15 +584,16 @@ check   stages                                  margin     ``flow/config.mk``   
 setup   repair after placement, clock-tree      40 ps      ``SETUP_SLACK_MARGIN``          placement, then global-route
         repair, global route                                                               estimates
 setup   ECO                                     5 ps       ``ECO_SETUP_MARGIN``            extracted
-hold    clock-tree repair                       20 ps      ``HOLD_SLACK_MARGIN``           placement estimates
-hold    global route                            20 ps      ``ROUTE_HOLD_MARGIN``           global-route estimates
+hold    clock-tree repair                       14 ps      ``HOLD_SLACK_MARGIN``           placement estimates
+hold    global route                            14 ps      ``ROUTE_HOLD_MARGIN``           global-route estimates
+hold    ECO                                     2 ps       ``ECO_HOLD_TARGET``             extracted
 slew    clock-tree repair, global route         27%        ``REPAIR_SLEW_MARGIN``          placement, then global-route
                                                                                            estimates
 cap     clock-tree repair, global route         20%        ``REPAIR_CAP_MARGIN``           as above
 wire    clock-tree repair, global route         100 um     ``REPAIR_MAX_WIRE_LENGTH``      Steiner estimate
 slew    end of global route                     235 ps     ``ROUTE_SLEW_TARGET``           global-route estimates with
                                                                                            ``flow/route_rc.tcl``
-hold    end of global route                     16 ps      ``ROUTE_HOLD_FLOOR``            global-route estimates
+hold    end of global route                     9 ps       ``ROUTE_HOLD_FLOOR``            global-route estimates
 ======  ======================================  =========  ==============================  ==================================
 
 The first pass repaired setup to zero margin, and its routed block read 34 ps less setup slack than at global route. The 40 ps
@@ -604,14 +605,31 @@ it.
 Hold margin
 ~~~~~~~~~~~
 
-The hold margin at global route is the worst drift of hold slack at FF from global route to the routed block in release 1.2's
-clean run (commit c71879c), read on its ``global_route.odb`` with global-route parasitics and on its ``detail_route.odb`` with
-the ECO plan's extraction, before the ECO's swaps, each in a session with the fast libraries alone. Of the 6,352 endpoints under
-30 ps at FF routed, the worst lost 15.5 ps from global route to routing (``g_lane[0].u_lane/g_slot[1].u_share/seed[96]``, 34.8
-to 19.3 ps), the 327 memory inputs among them at most 14.4 ps (``g_tower[1].g_parity[1].u_ram`` write data, 29.9 to 15.4 ps),
-and the mean was 0.9 ps. The margin of 20 ps covers the worst with 4.5 ps to spare, so an endpoint that leaves global route at
-its margin stays above zero once routed. The clock-tree repair keeps the same margin, so that global route's own hold pass has
-little left to do.
+Each hold margin covers the drift of hold slack at FF from the estimate on which it is repaired to the routed block, read on
+release 1.4's clean run (commit 8040cf4) with ``make hold-drift``: each database in a session with the fast libraries alone,
+as the sign-off times one corner at a time, with the cells identical on both sides, over the 8,217 endpoints under 50 ps
+routed (``runs/closing_1_5.rst``, "Hold drift").
+
+==================================  ==========================================  ======  ======  =====  =====  ======
+margin                              estimate, against                           worst   p99.9   p99    mean   set to
+==================================  ==========================================  ======  ======  =====  =====  ======
+``ROUTE_HOLD_MARGIN``               global route, routed (ECO plan's            22.47   13.18   8.42   0.63   14 ps
+                                    extraction)
+``ROUTE_HOLD_FLOOR``                as above                                    22.47   13.18   8.42   0.63   9 ps
+``HOLD_SLACK_MARGIN``               placement, routed (same cells)              42.13   33.03   19.29  0.43   14 ps
+``ECO_HOLD_TARGET``                 ECO plan's extraction, sign-off's           1.31    n/a     n/a    -0.32  2 ps
+==================================  ==========================================  ======  ======  =====  =====  ======
+
+Global route repairs to the 99.9th percentile of its drift, 13.2 ps, rounded up: an endpoint that leaves global route at its
+margin stays above zero once routed unless it is one of the eight in 8,217 that drift further. Its closing rounds stop once
+hold at FF is at or above the 99th percentile, 8.4 ps, rounded up. The worst drift, 22.5 ps on ``u_control/reduce_active/SI``,
+was mostly its data net, which the estimate loaded with 61% more capacitance than the extraction; the few endpoints that
+drift that far are left to the ECO plan, whose threshold swaps on extracted parasitics raised release 1.4's routed hold from
++9.9 ps to +18.5 ps. The ECO plan works to the largest difference between its extraction and the sign-off's (1.31 ps) and
+the residue of its two-corner session against one corner (0.40 ps, T8), 1.7 ps rounded up. The placement estimate drifts
+mostly in clock skew and widely both ways, but its mean is 0.4 ps, so the tree repair works to global route's margin and
+global route corrects both tails. Release 1.2's margin of 20 ps rested on one worst endpoint (15.5 ps, mean 0.9 ps) and
+padded 9,933 endpoints of release 1.4 at FF, 730 of which need a cell at the SDC's own uncertainty.
 
 Each stage repairs setup, then hold, then setup again. The last setup pass keeps the hold buffers (``-skip_buffer_removal``
 and ``-skip_size_down``), since in release 1.2 it removed buffers that the hold pass had just placed and global route ended at
@@ -622,7 +640,7 @@ rounds, each a setup pass that keeps the hold buffers, the setup-keeping hold pa
 also repairs the round's own hold buffers and resized drivers, followed by the round's incremental route. With the design
 repair first, release 1.3's rounds rerouted nets after their last slew repair and ended global route with pins over 0.32 ns.
 The rounds stop once the rerouted block has no pin over the slew target (``ROUTE_SLEW_TARGET``, below), hold at FF at or
-above 16 ps (``ROUTE_HOLD_FLOOR``, the 15.5 ps worst drift rounded up) and setup met, or after ten rounds
+above 9 ps (``ROUTE_HOLD_FLOOR``) and setup met, or after ten rounds
 (``ROUTE_CLOSING_ROUNDS``), when the stage prints that it is not closed. Each stage prints its worst setup and hold and the
 count of endpoints under the hold margin at its end, and global route after each round.
 

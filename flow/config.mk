@@ -69,12 +69,11 @@ export PLACE_DENSITY = 0.62
 # stage works on extracted parasitics and keeps a little.
 export SETUP_SLACK_MARGIN = 40
 export ECO_SETUP_MARGIN = 5
-# Hold before routing keeps 20 ps, after the tree and again at global route
-# on its own parasitics: in release 1.2's clean run, hold at FF of the
-# endpoints under 30 ps lost at most 15.5 ps from global route to the routed
-# block, and the memory inputs at most 14.4 ps (doc/physical_plan.rst).
-export HOLD_SLACK_MARGIN = 20
-export ROUTE_HOLD_MARGIN = 20
+# Hold margins cover the drift of hold at FF from each estimate to the
+# routed block, read on release 1.4's clean run (doc/physical_plan.rst).
+export HOLD_SLACK_MARGIN = 14
+export ROUTE_HOLD_MARGIN = 14
+export ECO_HOLD_TARGET = 2
 # Slew and capacitance repair keep a margin in percent of the limit, and
 # long nets get repeaters (doc/physical_plan.rst).
 export REPAIR_SLEW_MARGIN = 27
@@ -89,7 +88,7 @@ export REPAIR_MAX_WIRE_LENGTH = 100
 # database closed (trial t13); ten leaves three rounds more.
 export ROUTE_CLOSING_ROUNDS = 10
 export ROUTE_SLEW_TARGET = 235
-export ROUTE_HOLD_FLOOR = 16
+export ROUTE_HOLD_FLOOR = 9
 
 # clock tree
 # Register gates are cloned to small groups that each copy drives directly,

@@ -178,10 +178,8 @@ proc swap_for_hold {guard target passes} {
   return $swapped
 }
 
-# Hold is taken to 20 ps in this stage's extraction, since the first pass's
-# sign-off read hold 17 ps worse than it, and no swap leaves less than 25 ps
-# of setup slack.
-set hold_target 20
+# No swap leaves less than 25 ps of setup slack.
+set hold_target $::env(ECO_HOLD_TARGET)
 set setup_guard 25
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
