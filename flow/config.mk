@@ -69,6 +69,10 @@ export PLACE_DENSITY = 0.62
 # stage works on extracted parasitics and keeps a little.
 export SETUP_SLACK_MARGIN = 40
 export ECO_SETUP_MARGIN = 5
+# The ECO plan's threshold passes move logic cells whose outputs keep more
+# setup slack than each guard, in ps, from SLVT to LVT.
+export ECO_POWER_GUARDS = 400 300 200 150
+export ECO_SLEW_LIMIT = 320
 # Hold margins cover the drift of hold at FF from each estimate to the
 # routed block, read on release 1.4's clean run (doc/physical_plan.rst).
 export HOLD_SLACK_MARGIN = 14

@@ -263,6 +263,71 @@ proc swap_for_setup {guard target passes} {
 if {[sta::worst_slack_cmd max] < 0} {
   swap_for_setup 25 $::env(ECO_SETUP_MARGIN) 6
 }
+
+# threshold recovery
+# Logic cells with ample setup slack move from SLVT to LVT, the same
+# footprint, which cuts their leakage and slows them, so hold only gains.
+# Each pass takes the SLVT cells whose outputs keep more setup slack than the
+# pass's guard, on the timing that the last pass left, and is undone if the
+# worst setup or hold slack falls by more than a picosecond or more pins go
+# over the slew limit, since a slower flavour also drives less. Flops, clock
+# gates and the clock network keep their flavour.
+proc swap_for_power {guards} {
+  set db [ord::get_db]
+  set clock_network [clock_cells]
+  set swapped 0
+  foreach guard $guards {
+    set setup_before [sta::worst_slack_cmd max]
+    set hold_before [sta::worst_slack_cmd min]
+    set slew_before [count_slew_over $::env(ECO_SLEW_LIMIT)]
+    set chosen {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![string match *_SL $master]} continue
+      if {[regexp {^(ICG|S?DFF|SDF|DHL|DLL|TIE)} $master] || [dict exists $clock_network [$inst getName]]} continue
+      set least INF
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} continue
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && ($least eq "INF" || $slack < $least)} {
+          set least $slack
+        }
+      }
+      # get_property gives slack in the SDC's unit, ps
+      if {$least ne "INF" && $least > $guard} {
+        lappend chosen $inst
+      }
+    }
+    set pass_swaps {}
+    foreach inst $chosen {
+      set master [$db findMaster [regsub {_SL$} [[$inst getMaster] getName] {_L}]]
+      if {$master ne "NULL"} {
+        lappend pass_swaps [list $inst [$inst getMaster]]
+        $inst swapMaster $master
+      }
+    }
+    set setup_after [sta::worst_slack_cmd max]
+    set hold_after [sta::worst_slack_cmd min]
+    set slew_after [count_slew_over $::env(ECO_SLEW_LIMIT)]
+    puts [format "power pass over %d ps: %d cells swapped, worst setup %.1f to %.1f ps, worst hold %.1f to %.1f ps, pins over %s ps of slew %d to %d" \
+      $guard [llength $pass_swaps] [expr {$setup_before * 1e12}] [expr {$setup_after * 1e12}] \
+      [expr {$hold_before * 1e12}] [expr {$hold_after * 1e12}] $::env(ECO_SLEW_LIMIT) $slew_before $slew_after]
+    if {$setup_after < $setup_before - 1e-12 || $hold_after < $hold_before - 1e-12 || $slew_after > $slew_before} {
+      foreach swap $pass_swaps {
+        lassign $swap inst master
+        $inst swapMaster $master
+      }
+      puts "power passes end: the pass over $guard ps cost slack or slew and is undone"
+      break
+    }
+    incr swapped [llength $pass_swaps]
+  }
+  puts "power passes: $swapped cells from SLVT to LVT"
+  return $swapped
+}
+swap_for_power $::env(ECO_POWER_GUARDS)
 report_checks -path_delay min -scenes fast -digits 1 -format full_clock_expanded
 report_stage
 
