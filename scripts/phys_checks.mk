@@ -25,7 +25,7 @@ CHECK_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 PICTURE_ODB ?= $(FLOW)/final.odb
 
-.PHONY: cell-roles power-split synth-chains hold-drift hold-headroom trunk-budget trunk-report clock-picture clock-tree-check clock-levels worst-paths slvt-share outline-check power-ratio bump-map rc-correlation
+.PHONY: estimate-spef cell-kinds cell-roles power-split synth-chains hold-drift hold-headroom trunk-budget trunk-report clock-picture clock-tree-check clock-levels worst-paths slvt-share outline-check power-ratio bump-map rc-correlation
 
 # both corners run before the verdict
 clock-tree-check:
@@ -39,6 +39,21 @@ clock-tree-check:
 
 slvt-share:
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/slvt_share.tcl RUN_LOG_NAME_STEM=slvt_share \
+	  CHECK_ODB=$(abspath $(CHECK_ODB))
+
+# a stage's estimate as a SPEF at TT, for make power-ratio before routing
+ESTIMATE_ODB ?= $(FLOW)/global_route.odb
+ESTIMATE ?= global_route
+ESTIMATE_SPEF ?= $(CHECKS)/estimate.spef
+estimate-spef:
+	@mkdir -p $(dir $(ESTIMATE_SPEF))
+	$(CHECK_RUN) CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	  RUN_SCRIPT=$(CURDIR)/scripts/estimate_spef.tcl RUN_LOG_NAME_STEM=estimate_spef \
+	  ESTIMATE_ODB=$(abspath $(ESTIMATE_ODB)) ESTIMATE=$(ESTIMATE) ESTIMATE_SPEF=$(abspath $(ESTIMATE_SPEF))
+
+# cells and area by kind and by threshold (a report)
+cell-kinds:
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/cell_kinds.tcl RUN_LOG_NAME_STEM=cell_kinds \
 	  CHECK_ODB=$(abspath $(CHECK_ODB))
 
 outline-check:

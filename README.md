@@ -83,12 +83,15 @@ regenerates `tests/cases/` from the reference model.
 
 `make final` runs synthesis (`flow/synth.tcl`) and the own stages in order, each from the database of the one before:
 floorplan, grid, taps, scan flops, global placement, scan stitching, repair, detailed placement, clock tree, clock-tree repair,
-global route, detailed route, ECO and final, and streams the GDS with the platform's layer map. The ECO stage plans its
-threshold swaps on extracted parasitics in a session of its own (`flow/eco_plan.tcl`) and applies them to the routed database as
-loaded (`flow/eco.tcl`), since extraction drops the router's patches. Global route estimates parasitics with the project's
+global route, detailed route, ECO and final, and streams the GDS with the platform's layer map. Global placement first removes
+synthesis's buffer chains, so that the repair stage buffers high-fanout nets by location. The ECO stage plans its threshold
+swaps on extracted parasitics in a session of its own (`flow/eco_plan.tcl`): slower flavours where hold is short, and SLVT to
+LVT where setup slack is ample. It applies them to the routed database as loaded (`flow/eco.tcl`), since extraction drops the
+router's patches. Hold is repaired to margins sized from the measured drift of hold at FF (`doc/physical_plan.rst`), and the
+stages that repair hold read the FF library of the simple gates first, so that the fast corner keeps every arc. Global route estimates parasitics with the project's
 per-layer RC (`flow/route_rc.tcl`, fitted to the sign-off's extraction by `make rc-correlation`) and repeats closing rounds of
 setup, hold and design repair, each with its own incremental route, until no pin is over 235 ps of slew at SS, hold at FF is at
-or above 16 ps and setup is met (`doc/physical_plan.rst`). Settings are in
+or above 9 ps and setup is met (`doc/physical_plan.rst`). Settings are in
 `flow/config.mk`, by stage. A stage reruns when the content of its inputs changes, not their dates, and `build/` may be a link to
 a cache folder.
 
@@ -114,6 +117,8 @@ The own checks cover what `signoff` does not measure:
 | `make trunk-budget` | `scripts/trunk_budget.tcl` | times the designed trunk's plan (`flow/trunk.tcl`) from the layer RC and the libraries at SS and FF, without a database (a report without a verdict; it fails on a missing cell, layer or arrival) |
 | `make trunk-report` | `scripts/trunk_report.tcl` | the designed trunk's nets in a database against their plan: guides by layer, and on a routed database fails when a net's M6 and M7 wire is not within 10% of its planned length or more than `TRUNK_JOG` um of it lies below M6 |
 | `make rc-correlation` | `scripts/rc_correlation.tcl`, `scripts/rc_correlation.py` | reports the global-route estimate against the sign-off's extraction by layer (R and C per micron, net capacitance and pin slew ratios) and fits the project's per-layer values, which `RC_WRITE=1` writes to `flow/route_rc.tcl` (a report without a verdict; it fails on a missing file or an unread line) |
+| `make cell-kinds` | `scripts/cell_kinds.tcl` | reports cells and area by kind (buffers, delay cells, inverters, clock gates, registers, ties, logic) and by threshold, and the buffers and delay cells of the clock network (a report without a verdict; it fails on a missing database or a master without a threshold flavour) |
+| `make estimate-spef` | `scripts/estimate_spef.tcl` | writes a database's placement or global-route estimate as a SPEF at TT, for `make power-ratio POWER_SPEF=...` before routing (it fails on a missing database or an empty file) |
 | `make cell-roles` | `scripts/cell_roles.tcl` | reports every buffer and delay cell outside the clock network by what it serves (scan-shift hop, functional hold by clock pair, port path, synthesis chain, design or setup repair), with area, the setup slack at SS of the hold cells and full-load power on `make power-ratio`'s activity (a report without a verdict; it fails on a missing file, an empty class or a cell left unclassed) |
 | `make synth-chains` | `scripts/synth_chains.tcl` | reports synthesis's buffer structures (chains, trees, depth, loads per buffer, the nets behind them) and what later databases keep of them (a report without a verdict; it fails on a missing database) |
 | `make power-split` | `scripts/power_split.tcl` | splits full-load standard-cell power into clock network, registers, memory input nets, logic, buffers and delay cells, and leakage by threshold (a report without a verdict; it fails on a missing file and when the parts miss the total by over 0.1%) |
