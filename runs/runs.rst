@@ -63,6 +63,9 @@ closing 1.1, stopped       detailed route      not read  not read  not read   0 
 1.5 trial s6g1             clock-tree repair   +37.6     0         +18.1      n/a       n/a        16,222      closing_1_5.rst
 1.5 trial s6g1             global route        +41.2     0         +20.0      0         n/a        16,397      closing_1_5.rst
 1.5 trial s6g2             global route        +42.4     0         +20.0      0         n/a        16,349      closing_1_5.rst
+1.5 recovery trial t1      clock-tree repair   +41.2     0         +13.5      n/a       n/a        15,462      closing_1_5.rst
+1.5 recovery trial t1      global route        +40.0     0         +14.0      0         n/a        15,560      closing_1_5.rst
+1.5 clean run              global route        +40.0     0         +14.0      0         n/a        15,560      closing_1_5.rst
 =========================  ==================  ========  ========  =========  ========  =========  ==========  ===================
 
 Areas include the macros. Slack is at the slow corner (setup) and the fast corner (hold) with ideal clocks up to detailed placement,
