@@ -509,9 +509,10 @@ puts [format "standard-cell power of %s at full load: %.3f mW (%.3f mW in all, %
   [file tail $database] [expr {$standard * 1e3}] [expr {$total * 1e3}] [expr {$macro * 1e3}] $annotated $table]
 
 # every class that the flow makes must hold cells, and every cell a class
+# Synthesis's chains may be gone, since the placement stage removes them.
 set failures {}
 foreach expected {"clock network" "test-enable tree" "scan-shift hop" "port path" "functional hold, same register gate"
-    "functional hold, same unit gate" "synthesis fanout chain" "setup repair"} {
+    "functional hold, same unit gate" "setup repair"} {
   if {![dict exists $rows $expected]} {
     lappend failures "no cell in class '$expected'"
   }
