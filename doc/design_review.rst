@@ -282,8 +282,12 @@ the flow or the RTL, and the run that covers it. "Closing run" is the clean buil
    * - T8
      - The fast corner's worst hold read +16.0 ps in some sessions and +20.0 ps in others on trial t12's global-route database (release 1.4), and the sign-off's worst hold (+16.7 ps, port path ``scan_in[4]`` to ``u_reducer/held_sum[243]``) stood 1.8 ps under the ECO plan's.
      - Cause read on release 1.4's global-route database: the SDC's port delays count from a reference clock pin that ``at_mean_arrival`` picks when the SDC is read, over the corners loaded and the parasitics then in place; read at load with both corners, port paths got 3.9 ps more hold at FF than a one-corner session. The global-route stage and the ECO plan read the SDC again on their parasitics (``read_port_constraints``, ``runs/closing_1_5.rst``). A second cause, on internal paths: with SS read first the fast scene took the SS library's arc set for ``XOR2``, ``XNOR2`` and ``HAxp5`` and lost the FF library's unconditional arcs (``STA-1111``). The tree repair, global route and the ECO plan read that FF library first (``FAST_LINK_LIB_FILES``), and the tree repair reads the SDC again as well.
-     - probe sessions on release 1.4's ``global_route.odb``: after the second read, one-corner and two-corner sessions agree within 0.23 ps on port paths; trial g1 ran with the fix; no clean run yet. On internal paths such as t12's ``distance_x[3]``, g1's worst hold at FF read +17.42 ps alone and +22.23 ps with both corners. With the FF library first, release 1.4's ``final.odb`` on the sign-off's SPEF reads hold at FF within 0.40 ps of a one-corner session on all 17,080 endpoints under 60 ps (5.78 ps before), and setup at SS as before; a tree-repair trial from release 1.4's ``cts.odb`` ended at 19.6 ps in its own session and 19.58 ps with the fast corner alone (``runs/closing_1_5.rst``); the ECO plan on release 1.4's ``detail_route.odb`` read 9.9 ps and 209 endpoints under 20 ps, as a one-corner session did; global route not yet run with it; no clean run yet; open
+     - probe sessions on release 1.4's ``global_route.odb``: after the second read, one-corner and two-corner sessions agree within 0.23 ps on port paths; trial g1 ran with the fix; no clean run yet. On internal paths such as t12's ``distance_x[3]``, g1's worst hold at FF read +17.42 ps alone and +22.23 ps with both corners. With the FF library first, release 1.4's ``final.odb`` on the sign-off's SPEF reads hold at FF within 0.40 ps of a one-corner session on all 17,080 endpoints under 60 ps (5.78 ps before), and setup at SS as before; a tree-repair trial from release 1.4's ``cts.odb`` ended at 19.6 ps in its own session and 19.58 ps with the fast corner alone (``runs/closing_1_5.rst``); the ECO plan on release 1.4's ``detail_route.odb`` read 9.9 ps and 209 endpoints under 20 ps, as a one-corner session did; release 1.5 clean run (commit dbf7958): global route's stage line read +14.0 ps at FF and a session with the fast corner alone +14.01 ps on the same database; routed, the ECO plan read +5.8 ps and the sign-off +5.8 ps at FF (``slack``), met (``runs/closing_1_5.rst``)
    * - C10
      - The fifth attempt's trunk, estimated on M5 at its Steiner length at the tree stage, was given M4 and M5 with detours by the global router and routed to 231.0 ps against 202.6 ps in release 1.4 (``runs/closing_1_5.rst``).
      - Sixth attempt: a designed trunk (``flow/trunk.tcl``, ``CTS_TRUNK = 1``), an H-tree from the die's centre with three levels and eight taps whose eight nets run as planned on M6 and M7 (the global-route stage replaces the router's routes by the planned runs, and the detailed router follows their guides), a leaf buffer for each group of at most six sinks within 30 um of a tap, release 1.4's unit trees; with ``CTS_TRUNK_TAP_COMB = 1`` each tap's net to its leaves is an M6 spine with M5 teeth as well. Budget before any trial (``make trunk-budget``): mean 325.2 ps at SS, so the 350 ps limit needs a spread of at most 24.8 ps above the mean. Missed at global route, so the flow keeps release 1.4's tree with the options in place.
      - global-route trials (``make clock-tree-check CTS_ESTIMATE=global_route``): s6g1 324.6 to 418.7 ps, skew 94.1 ps at SS, 306.2 ps and 84.4 ps at FF; s6g2 (combs) 325.0 to 388.2 ps, skew 63.2 ps at SS, 264.8 ps and 45.8 ps at FF, against 355/85 ps; the trunk's taps within 0.6 ps of each other and 13.8 ps behind the budget; the probe through detailed routing (s6g2) did not end in this work, so no routed figure; no clean run; open
+   * - A1
+     - Release 1.4 carried 9,108 buffers and 10,847 delay cells, 2,357.2 um2 of its 13,524.4 um2: synthesis's buffer chains (5,301 cells, 428.3 um2, 1.085 mW of 24.361 mW at full load, a 13-deep ``BUFx2`` chain of 0.55 ns on the worst setup path) and 10,916 hold cells (1,155 um2), of which only 730 endpoints need a cell at the SDC's own uncertainty against 9,933 under the 20 ps margin (``runs/closing_1_5.rst``, the reading).
+     - Synthesis's buffers removed before placement, the repair stage buffering by location; hold margins from release 1.4's measured drift after the T8 fix (14 ps, closing rounds to 9 ps, the ECO plan to 2 ps); the ECO plan moves logic cells with ample setup slack from SLVT to LVT (``doc/physical_plan.rst``, "Area and power").
+     - trial t1 and the release 1.5 clean run at global route: 1,434.4 um2 of buffers and delay cells, 84,153 cells; release 1.5 clean run (commit dbf7958), routed and signed off: 1,434.4 um2 (target 1,600 um2) and 4,561 hold cells, met; cell area 12,595.6 um2, met; SLVT 7.8%, met; full load 23.501 mW against 23.41 mW, missed (the chains' nets switch at their drivers); setup at SS +6.4 ps against +54.2 ps, missed (``process_parity``'s repeaters and three hold buffers at its driver, 103 ps of drift from global route); hold +5.8 ps at FF, met; open on the two missed targets

@@ -92,16 +92,16 @@ reach no register, and ``pready`` and ``pslverr`` are driven from the APB inputs
 hold rows with values agree with the Liberty's hold constraints within 0.05 ps at both corners. The top level adds its own OCV
 derate and hold uncertainty to every figure.
 
-The closing run's tables give these ranges, each taken over the ports of a row, with the smaller of an output's two values and the
-larger of an input's:
+The release 1.5 clean run's tables give these ranges, each taken over the ports of a row that have a value, with the smaller of
+an output's two values and the larger of an input's:
 
 ============================================  ================  ================
 rows                                          SS (ps)           FF (ps)
 ============================================  ================  ================
-early, ``cluster_valid``                      476.3             296.8
-early, every output with a register path      187.4 to 661.8    105.4 to 390.4
-through, ``prdata``, ``pready``, ``pslverr``  69.9 to 107.1     38.7 to 60.1
-hold, every input with a register path        -60.8 to 259.5    -24.7 to 186.4
+early, ``cluster_valid``                      508.2             319.8
+early, every output with a register path      170.4 to 618.8    99.2 to 386.8
+through, ``prdata``                           80.0 to 140.9     42.8 to 76.5
+hold, every input with a register path        -128.3 to 194.5   -49.5 to 155.0
 ============================================  ================  ================
 
 Port constraints
@@ -116,14 +116,14 @@ uncertainty, case analysis and the port delays are kept. Internal exceptions, de
 =======  ==================  ===================
 corner   ``clk`` (ps)        ``pclk`` (ps)
 =======  ==================  ===================
-SS       288.8               69.4
-TT       232.3               54.6
-FF       203.4               47.2
+SS       288.5               69.0
+TT       232.6               54.4
+FF       204.1               47.1
 =======  ==================  ===================
 
-These insertions are those of the closing run's port SDCs (``runs/closing.rst``). The first pass's routed database gave 396.5,
-324.0 and 286.8 ps for ``clk``. The spread of the arrivals around this mean is 240.2 to 371.3 ps at SS and 165.5 to 260.1 ps at
-FF (``make clock-tree-check``, closing run), so a top-level tree balanced to the mean sees up to 83 ps of the block's own skew at
+These insertions are those of the release 1.5 clean run's port SDCs (``runs/closing_1_5.rst``); release 1.4's were 286.7 ps and
+68.6 ps at SS. The spread of the arrivals of ``clk`` is 291.8 to 361.7 ps at SS and 202.4 to 248.2 ps at FF (``make
+clock-tree-check``, release 1.5 clean run), so a top-level tree balanced to the mean sees up to 73 ps of the block's own skew at
 SS.
 
 View check

@@ -858,6 +858,12 @@ Everything else release 1.4 met stays a target: slew and capacitance, IR drop, r
 outputs after reset, the outline and die area, port-register skew and the clock-pin slew. The clock tree is release 1.4's, so
 its insertion and skew at SS stay the open row of ``signoff/pending``.
 
+The release 1.5 clean run (commit dbf7958) met the area targets (1,434.4 um2 of buffers and delay cells, 4,561 hold cells,
+12,595.6 um2 of cells), the SLVT share (7.8%), quarter and idle load (41.1%, 7.0%), hold and every check that release 1.4 met.
+It missed two: full-load power, 23.501 mW against 23.41 mW, since the chains' nets still switch at their drivers, and setup at
+SS, +6.4 ps against +54.2 ps, on the ``process_parity`` net's repeaters and three hold buffers at its driver
+(``runs/closing_1_5.rst``, "Release 1.5 clean run").
+
 Scan
 ====
 

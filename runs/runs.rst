@@ -66,6 +66,9 @@ closing 1.1, stopped       detailed route      not read  not read  not read   0 
 1.5 recovery trial t1      clock-tree repair   +41.2     0         +13.5      n/a       n/a        15,462      closing_1_5.rst
 1.5 recovery trial t1      global route        +40.0     0         +14.0      0         n/a        15,560      closing_1_5.rst
 1.5 clean run              global route        +40.0     0         +14.0      0         n/a        15,560      closing_1_5.rst
+1.5 clean run              detailed route      -24.6     not read  +5.8       0         0          15,560      closing_1_5.rst
+1.5 clean run              ECO, threshold      +6.4      0         +5.8       n/a       n/a        15,560      closing_1_5.rst
+1.5 clean run, extracted   sign-off            +6.4      0         +5.8       0         0          15,560      closing_1_5.rst
 =========================  ==================  ========  ========  =========  ========  =========  ==========  ===================
 
 Areas include the macros. Slack is at the slow corner (setup) and the fast corner (hold) with ideal clocks up to detailed placement,
@@ -111,3 +114,12 @@ while the views and the sign-off ran. Its build folder did not survive, so the r
 through without a stop and ended at 00:58 UTC on 2026-12-26 after 4 h 3 min, with a peak resident memory of 34.1 GB; its
 global route and detailed route printed the same lines as the first start's. The run table's 1.4 clean-run rows and every
 routed and sign-off figure in ``closing_1_4.rst`` come from the second start.
+
+The release 1.5 clean run is ``/usr/bin/time -v make signoff SIGNOFF_ARGS=--record`` at commit dbf7958, started at 13:07 UTC
+on 2026-12-26 in main's checkout with ``build/`` linked to an emptied folder, at the committed thread count (``NUM_CORES = 10``,
+``SIGNOFF_CORES = 8``). It ran through without a stop and ended at 16:30 UTC after 3 h 22 min, with a peak resident memory of
+32.7 GB (``closing_1_5.rst``). It was started while trial t1, the same flow at six threads in a clone of its own, was in global
+route, to be stopped if its own global route missed the targets; both reached global route with the same figures and cells.
+The commits after dbf7958 up to the release records change records, documents and report scripts only, none of them a stage
+input. The detailed-route row's figures are the ECO plan's, on its extraction of ``detail_route.odb`` before its swaps.
+

@@ -7,16 +7,16 @@ clu,bench_latency_cycles,434
 clu,bench_quarter_end_ns,14079.5
 clu,bench_quarter_start_ns,879.475
 clu,bench_region_interval_cycles,407
-clu,cell_area_um2,13524.4
+clu,cell_area_um2,12595.6
 clu,core_area_um2,26186.6
 clu,die_area_um2,26932.6
 clu,excepted_endpoints,248
 clu,exceptions,10
-clu,hold_slack_ns,0.016721
+clu,hold_slack_ns,0.005762
 clu,max_delays_ns,1.25
 clu,period_ns,1.25
-clu,power_mw,66.5339
-clu,setup_slack_ns,0.054196
+clu,power_mw,65.6867
+clu,setup_slack_ns,0.006425
 clu,synth_cells,78259
-clu,timed_endpoints,51026
-clu,wire_length_um,592162
+clu,timed_endpoints,50862
+clu,wire_length_um,498485

@@ -9,42 +9,37 @@ The specification is `doc/specification.rst`, the ports and registers are in `do
 `doc/physical_plan.rst`, the notes for the chip's top level are `doc/integration.rst`, and the review of the plan and the closure
 findings are in `doc/design_review.rst`.
 
-![routed layout of the release 1.4 clean run, cells coloured by unit](runs/routed.png)
+![routed layout of the release 1.5 clean run, cells coloured by unit](runs/routed.png)
 
 ## Status
 
-Release 1.4 (tag `v1.4`) is the latest release, built by one clean `make signoff` at commit `8040cf4`
-(`runs/closing_1_4.rst`); every figure below comes from that run unless its row names another. The clean run took 4 h 3 min
-wall time from an empty `build/` on ten flow threads and eight sign-off threads, with a peak resident memory of 34.1 GB;
-detailed routing ended with no marker after its 15th pass. An earlier start of the same run ended with its machine during
-the sign-off and its build folder was lost, so the run was started again from synthesis (`runs/runs.rst`). At the tagged
-commit, `signoff run signoff/clu.toml --release` on that build printed `SIGNOFF PASS` (30 checks passed, 4 not applicable;
-`runs/release.rst`): the block is signed off by the project's sign-off. Two of the project's own rows stay open beside it, below.
+Release 1.5 (tag `v1.5`) is the latest release, built by one clean `make signoff` at commit `dbf7958`
+(`runs/closing_1_5.rst`); every figure below comes from that run unless its row names another. The clean run took 3 h 22 min
+wall time from an empty `build/` on ten flow threads and eight sign-off threads, with a peak resident memory of 32.7 GB;
+detailed routing ended with no marker after its 11th pass. At the tagged commit, `signoff run signoff/clu.toml --release` on
+that build printed `SIGNOFF PASS` (`runs/release.rst`): the block is signed off by the project's sign-off. Two of the
+project's own rows stay open beside it, below, and two targets of the area and power recovery are missed.
 
-Closed in release 1.4: slew at every corner (no pin over 0.32 ns; worst 0.272 ns at SS, from 11 pins up to
-0.365 ns in release 1.3), closed before detailed routing on a global-route estimate fitted to the sign-off's extraction. Closed
-before it: setup and hold at every corner in both modes, the clock-pin slew at TT, port-register skew, routing, quarter-load and
-idle power, IR drop, DRC and LVS, the scan chains and the outputs after reset. Open, each with its routed figure, cause and
-attempts in `signoff/pending`: clock insertion and skew at SS (375.3 ps and 87.7 ps against 350 ps and 80 ps, from
-`make clock-tree-check`, which the `signoff` command does not judge), and the Liberty views' missing early arcs (a `tool:` row;
-the early tables stand in). Paths through the memories, and the power and IR figures, are estimates, since the memories have a
-typical view only.
+Release 1.5 is the area and power recovery of release 1.4. Synthesis's buffer chains are removed before placement and the
+repair stage buffers high-fanout nets by location, hold is repaired to margins sized from measured drift once the flow reads
+hold at FF as the sign-off does (T8 in `doc/design_review.rst`), and the ECO plan moves logic cells with ample setup slack
+from SLVT to LVT. Against release 1.4: 84,153 cells and 12,595.6 um2 (94,717 and 13,524.4 um2), buffers and delay cells
+1,434.4 um2 (2,357.2 um2; target 1,600 um2), 4,561 hold cells (10,916), SLVT 7.8% of cells (22.1%), and wire length 498 mm
+(592 mm). Missed, with figure and cause in `runs/closing_1_5.rst`: full-load power is 23.501 mW against a target of 23.41 mW
+(24.361 mW in release 1.4), since the chains' nets still switch, now at their drivers; and setup at SS is +6.4 ps against a
+target of +54.2 ps (met at sign-off), since the worst path, from `u_control/process_parity` (677 loads) through the repair's
+repeaters and three hold buffers at its driver, drifted 103 ps from global route to routing.
 
-After release 1.4, a fifth attempt at the clock target (unit-gate copies driving their sinks without the builder's tree under
-them) met its budget at the tree stage (273.3 to 320.7 ps at SS, skew 47.4 ps) but missed its global-route target in trial g1
-(441.9 ps and 110.3 ps at SS against 390 ps and 90 ps), and the trial taken through detailed routing read 391.0 ps and 112.5 ps
-at SS, so no clean run was made and release 1.4 stays the latest release (`runs/closing_1_5.rst`). The flow on main keeps release 1.4's tree; its new options are off. Main also reads the port
-constraints again at the tree repair, at global route and in the ECO plan, so that hold on port paths is judged from the same
-reference clock pin as in a one-corner session, and those stages read the FF library of RVT simple gates first, so that the
-fast corner keeps the `XOR2`, `XNOR2` and `HAxp5` arcs that the SS library lacks (`runs/closing_1_5.rst`); no clean run has
-used these changes yet, so the figures below are release 1.4's.
+Closed: setup and hold at every corner in both modes, slew and capacitance at every corner, the clock-pin slew at TT,
+port-register skew, routing, quarter-load and idle power, IR drop, DRC and LVS, the scan chains and the outputs after reset.
+Open, each with its routed figure, cause and attempts in `signoff/pending`: clock insertion at SS (361.7 ps against 350 ps,
+with 69.9 ps of skew against 80 ps, from `make clock-tree-check`, which the `signoff` command does not judge; the best routed
+figure of any run), and the Liberty views' missing early arcs (a `tool:` row; the early tables stand in). Paths through the
+memories, and the power and IR figures, are estimates, since the memories have a typical view only.
 
-A sixth attempt, the last one planned at this target, gave the trunk layers and lengths that the project decides: an H-tree from
-the die's centre on M6 and M7 whose eight nets the global-route stage routes as planned (`flow/trunk.tcl`, behind
-`CTS_TRUNK`, off on main). Its budget, written before any trial (`make trunk-budget`), put the mean at 325.2 ps at SS, within
-24.8 ps of the limit. The trunk held its plan, but the best global-route trial, s6g2, read 325.0 to 388.2 ps with 63.2 ps of skew
-at SS against targets of 355 ps and 85 ps (met at FF), so no clean run was made; the probe of the trunk through detailed routing did not finish in this work. Release 1.4 stays the latest
-release and its figures below stand (`runs/closing_1_5.rst`, "Sixth attempt").
+Before the recovery, a fifth and a sixth attempt at the clock target (unit-gate copies driving their sinks directly; a designed
+H-tree trunk on M6 and M7, `flow/trunk.tcl` behind `CTS_TRUNK`, off on main) missed their global-route targets, so neither was
+taken to a clean run (`runs/closing_1_5.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -53,20 +48,20 @@ release and its figures below stand (`runs/closing_1_5.rst`, "Sixth attempt").
 | line and branch coverage | 90% | 99.36%, 99.03% | clean run |
 | mutants caught, all / control | 85% / 70% | 100% / 95% | clean run |
 | cells, synthesized (planned about 50,000, corrected at trial synthesis) | 150,000 | 78,259 | clean run (`size`) |
-| cells as placed | 100,000 | 94,717 | clean run (`placement`) |
+| cells as placed | 100,000 | 84,153 | clean run (`make cell-kinds`) |
 | die area | 27,200 um2 | 26,932.6 um2 | clean run (`placement`) |
-| SLVT share of cells | 32% | 22.1% | `make slvt-share`, clean run |
-| outline aspect, utilization | 2:1 at 54% starting | die 1.980, core 1.998; 63.0% routed | `make outline-check`, clean run |
-| setup slack, SS | 0 ps | +54.2 ps func, +766.6 ps scan | clean run (`slack`) |
-| hold slack, all corners | 0 ps | +33.9 ps SS, +24.3 ps TT, +16.7 ps FF, both modes | clean run (`slack`) |
-| clock insertion and skew, SS | 350 ps, 80 ps | 375.3 ps, 87.7 ps (missed; best of four attempts 378.9 ps, 82.9 ps in release 1.2) | `make clock-tree-check`, clean run |
-| clock insertion and skew, FF | 350 ps, 80 ps | 268.9 ps, 69.3 ps | `make clock-tree-check`, clean run |
-| clock-pin slew at TT | 60 ps | 43.3 ps | clean run (`clocks`) |
-| port-register skew | 62.5 ps | 19.0 ps | clean run (`clocks`) |
-| slew, capacitance, port buffers | Liberty, SDC | no pin over; worst slew 0.272 ns at SS, 0.215 ns at TT, 0.201 ns at FF; worst load 11.5 fF of 23.0 fF | clean run (`electrical`) |
-| idle power, share of full load | 15% | 7.8% | `make power-ratio`, clean run |
-| quarter-load power, share of full load | 45% | 42.4% | `make power-ratio`, clean run |
-| static IR drop at full-load power | 2.4% | 1.27% | clean run (`ir`) |
+| SLVT share of cells | 32% | 7.8% | `make slvt-share`, clean run |
+| outline aspect, utilization | 2:1 at 54% starting | die 1.980, core 1.998; 59.4% routed | `make outline-check`, clean run |
+| setup slack, SS | 0 ps | +6.4 ps func, +986.1 ps scan | clean run (`slack`) |
+| hold slack, all corners | 0 ps | +21.7 ps SS, +16.6 ps TT, +5.8 ps FF, both modes | clean run (`slack`) |
+| clock insertion and skew, SS | 350 ps, 80 ps | 361.7 ps (missed), 69.9 ps (met); release 1.4 375.3 ps, 87.7 ps | `make clock-tree-check`, clean run |
+| clock insertion and skew, FF | 350 ps, 80 ps | 248.2 ps, 45.8 ps | `make clock-tree-check`, clean run |
+| clock-pin slew at TT | 60 ps | 32.5 ps | clean run (`clocks`) |
+| port-register skew | 62.5 ps | 28.7 ps | clean run (`clocks`) |
+| slew, capacitance, port buffers | Liberty, SDC | no pin over; worst slew 0.303 ns at SS, 0.218 ns at TT, 0.232 ns at FF; worst load 16.3 fF of 23.0 fF | clean run (`electrical`) |
+| idle power, share of full load | 15% | 7.0% of 23.501 mW | `make power-ratio`, clean run |
+| quarter-load power, share of full load | 45% | 41.1% | `make power-ratio`, clean run |
+| static IR drop at full-load power | 2.4% | 1.30% | clean run (`ir`) |
 | DRC, LVS | no marker | none (the sign-off's DRC deck ran on 58 of the die's 288 windows, as it chooses) | clean run (`drc`, `lvs`) |
 | routing | no marker | none on the final or the detailed-route database | clean run (`routing`) |
 | scan chains shifted | 9 of 9 | 9 of 9 | `make scan-shift`, clean run |
@@ -96,8 +91,8 @@ or above 9 ps and setup is met (`doc/physical_plan.rst`). Settings are in
 a cache folder.
 
 `make signoff` builds the hand-off views (`make views`), runs `signoff run signoff/clu.toml` on the final database and then every
-own check below, and fails at the end if any of them failed. From an empty `build/` it took 4 h 3 min on ten flow threads and eight sign-off
-threads in the release 1.4 clean run, 46 min of it in global route and 2 h 2 min in detailed routing, with a peak of 34.1 GB.
+own check below, and fails at the end if any of them failed. From an empty `build/` it took 3 h 22 min on ten flow threads and eight sign-off
+threads in the release 1.5 clean run, 15 min of it in global route and 1 h 46 min in detailed routing, with a peak of 32.7 GB.
 
 The own checks cover what `signoff` does not measure:
 
