@@ -1,4 +1,67 @@
 ===========
+Release 1.5
+===========
+
+Release 1.5 is the database and views of the release 1.5 clean run (``runs/closing_1_5.rst``), the area and power recovery of
+release 1.4. It is signed off: ``signoff run signoff/clu.toml --release`` printed ``SIGNOFF PASS``.
+
+The build is one ``/usr/bin/time -v make signoff SIGNOFF_ARGS=--record`` at commit ``dbf7958`` in main's checkout with an
+emptied ``build/`` (started 13:07 UTC on 2026-12-26, ended 16:30 UTC, 3 h 22 min, peak 32.7 GB, 10 flow and 8 sign-off
+threads), which ran through without a stop. Its views and ``runs/signoff.csv`` were committed, and ``signoff run
+signoff/clu.toml --release --out build/signoff-release -j 8`` was run on that build at commit ``4a83ab6``, which is tagged
+``v1.5``. No stage input differs between ``dbf7958`` and ``4a83ab6``. ``make view-check`` on the committed views against the
+same build, at ``4a83ab6``, passed at SS, TT and FF.
+
+Against release 1.4: 84,153 cells and 12,595.6 um2 (94,717 and 13,524.4 um2), 1,434.4 um2 of buffers and delay cells
+(2,357.2 um2), SLVT 7.8% (22.1%), full-load power 23.501 mW (24.361 mW), setup at SS +6.4 ps (+54.2 ps) and hold at FF +5.8 ps
+(+16.7 ps). The recovery's targets missed are full-load power (23.41 mW) and setup at SS (+54.2 ps), with their causes in
+``runs/closing_1_5.rst``.
+
+Open, as the project's own rows in ``signoff/pending``, which are not checks of the command:
+
+- clock insertion 361.7 ps at SS against 350 ps (``make clock-tree-check``; skew 69.9 ps against 80 ps, met; the best routed
+  figure of any run),
+- the Liberty views' missing early arcs (a ``tool:`` row; the early tables stand in).
+
+``signoff run signoff/clu.toml --release`` (20 min) printed::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 45 s
+   PASS  size         2 of 2 items passed, 54 s
+   PASS  design       14 of 14 items passed, 60 s
+   PASS  structure    7 of 7 items passed, 68 s
+   PASS  grid         7 of 7 items passed, 77 s
+   PASS  parasitics   3 of 3 items passed, 245 s
+   PASS  electrical   13 of 13 items passed, 246 s
+   PASS  slack        36 of 36 items passed, 261 s
+   PASS  corners      11 of 11 items passed, 265 s
+   PASS  crossings    6 of 6 items passed, 280 s
+   PASS  bench        15 of 15 items passed, 295 s
+   PASS  equiv        6 of 6 items passed, 297 s
+   PASS  coverage     3 of 3 items passed, 302 s
+   PASS  lvs          7 of 7 items passed, 348 s
+   PASS  macros       11 of 11 items passed, 416 s
+   PASS  exceptions   3 of 3 items passed, 512 s
+   PASS  clocks       16 of 16 items passed, 513 s
+   PASS  constrained  19 of 19 items passed, 513 s
+   PASS  sdc          23 of 23 items passed, 513 s
+   PASS  power        4 of 4 items passed, 828 s
+   PASS  routing      6 of 6 items passed, 909 s
+   PASS  rtl          7 of 7 items passed, 1053 s
+   PASS  ir           2 of 2 items passed, 1056 s
+   PASS  gatesim      22 of 22 items passed, 1065 s
+   PASS  drc          3 of 3 items passed, 1072 s
+   PASS  mutants      2 of 2 items passed, 1168 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS clu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+===========
 Release 1.4
 ===========
 
