@@ -25,7 +25,7 @@ CHECK_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 PICTURE_ODB ?= $(FLOW)/final.odb
 
-.PHONY: estimate-spef cell-kinds cell-roles power-split synth-chains hold-drift hold-headroom trunk-budget trunk-report clock-picture clock-tree-check clock-levels worst-paths slvt-share outline-check power-ratio bump-map rc-correlation
+.PHONY: estimate-spef cell-kinds cell-roles power-split synth-chains hold-drift hold-headroom trunk-budget trunk-report clock-picture clock-tree-check clock-levels worst-paths slvt-share outline-check power-ratio bump-map rc-correlation fanout-nets hold-near-critical tree-delay-cells balance-replay setup-drift
 
 # both corners run before the verdict
 clock-tree-check:
@@ -123,6 +123,7 @@ RC_FINAL_ODB ?= $(FLOW)/final.odb
 RC_SIGNOFF ?= build/signoff
 RC_RUN_NAME ?= this build
 RC_WRITE ?= 0
+RC_KINDS ?= 0
 RC_DIR := $(CHECKS)/rc
 PLATFORM_RC ?= $(FLOW_HOME)/platforms/asap7/setRC.tcl
 RC_TCL = $(CHECK_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/rc_correlation.tcl
@@ -137,7 +138,7 @@ rc-correlation:
 	python3 scripts/rc_correlation.py --def $(RC_SIGNOFF)/layout/final.def \
 	  --ext $(firstword $(wildcard $(RC_SIGNOFF)/parasitics/*.spef)) --ext-slew $(RC_DIR)/extracted.slew \
 	  --platform $(RC_DIR)/platform --own $(RC_DIR)/own --platform-rc $(PLATFORM_RC) \
-	  --run "$(RC_RUN_NAME)" $(if $(filter 1,$(RC_WRITE)),--write-rc flow/route_rc.tcl) > $(RC_DIR)/table.rst
+	  --run "$(RC_RUN_NAME)" $(if $(filter 1,$(RC_KINDS)),--kinds) $(if $(filter 1,$(RC_WRITE)),--write-rc flow/route_rc.tcl) > $(RC_DIR)/table.rst
 	@cat $(RC_DIR)/table.rst
 
 # picture of the clock tree of clk over the die (build/checks-phys/clock_tree.png)
@@ -233,3 +234,81 @@ hold-headroom:
 	@mkdir -p $(HOLD_DIR)
 	$(HOLD_RUN) RUN_SCRIPT=$(CURDIR)/scripts/hold_headroom.tcl RUN_LOG_NAME_STEM=hold_headroom_$(HOLD_CORNER) \
 	  HEADROOM_ODB=$(abspath $(HOLD_ESTIMATE_ODB)) HEADROOM_OUT=$(abspath $(HOLD_DIR))/headroom_$(HOLD_CORNER).tsv
+
+# setup drift from the global-route estimate to the routed block at SS, one
+# corner a session; where the routed worst path of an endpoint near the limit
+# is another, the routed session also reads the estimate's worst path through
+# its own pins, so that both reads time one path
+SETUP_DIR := $(CHECKS)/setup
+SETUP_CORNER ?= slow
+SETUP_ESTIMATE_ODB ?= $(FLOW)/global_route.odb
+SETUP_ROUTED_ODB ?= $(FLOW)/detail_route.odb
+SETUP_ROUTED_SPEF ?= $(FLOW)/eco_plan.spef
+SETUP_WINDOW ?= 150
+SETUP_DETAIL ?= 400
+SETUP_RUN = $(CHECK_RUN) CORNERS=$(SETUP_CORNER) RUN_SCRIPT=$(CURDIR)/scripts/setup_drift.tcl \
+  DRIFT_DETAIL=$(SETUP_DETAIL) DRIFT_WINDOW=$(SETUP_WINDOW)
+setup-drift:
+	@mkdir -p $(SETUP_DIR)
+	$(SETUP_RUN) RUN_LOG_NAME_STEM=setup_drift_estimate_$(SETUP_CORNER) DRIFT_STEP=endpoints \
+	  DRIFT_ODB=$(abspath $(SETUP_ESTIMATE_ODB)) DRIFT_PARASITICS=global_route DRIFT_PAIRS= \
+	  DRIFT_OUT=$(abspath $(SETUP_DIR))/estimate_$(SETUP_CORNER)
+	$(SETUP_RUN) RUN_LOG_NAME_STEM=setup_drift_routed_$(SETUP_CORNER) DRIFT_STEP=endpoints \
+	  DRIFT_ODB=$(abspath $(SETUP_ROUTED_ODB)) DRIFT_PARASITICS=$(abspath $(SETUP_ROUTED_SPEF)) \
+	  DRIFT_PAIRS=$(abspath $(SETUP_DIR))/estimate_$(SETUP_CORNER) DRIFT_OUT=$(abspath $(SETUP_DIR))/routed_$(SETUP_CORNER)
+	$(SETUP_RUN) RUN_LOG_NAME_STEM=setup_drift_$(SETUP_CORNER) DRIFT_STEP=compare \
+	  DRIFT_ESTIMATE=$(abspath $(SETUP_DIR))/estimate_$(SETUP_CORNER) DRIFT_ROUTED=$(abspath $(SETUP_DIR))/routed_$(SETUP_CORNER)
+
+# high-fanout signal nets and their repeater trees: loads by unit and setup
+# slack at SS on the sign-off's parasitics, the repeaters' power at TT on
+# make power-ratio's full-load activity and parasitics
+FANOUT_ODB ?= $(FLOW)/final.odb
+FANOUT_SIGNOFF ?= build/signoff
+FANOUT_ACTIVITY ?= $(POWER_DIR)
+FANOUT_DIR := $(CHECKS)/fanout
+FANOUT_RUN = $(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/fanout_nets.tcl \
+  FANOUT_ODB=$(abspath $(FANOUT_ODB)) FANOUT_DIR=$(abspath $(FANOUT_DIR))
+fanout-nets:
+	@mkdir -p $(FANOUT_DIR)
+	$(FANOUT_RUN) CORNERS=slow FANOUT_STEP=trees RUN_LOG_NAME_STEM=fanout_trees \
+	  FANOUT_SPEF=$(abspath $(FANOUT_SIGNOFF))/parasitics/SS.spef
+	$(FANOUT_RUN) CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' FANOUT_STEP=power \
+	  RUN_LOG_NAME_STEM=fanout_power FANOUT_SPEF=$(abspath $(FANOUT_ACTIVITY))/clu.spef \
+	  FANOUT_ACTIVITY=$(abspath $(FANOUT_ACTIVITY))
+
+# hold cells on setup paths near the limit at SS: routed on the sign-off's
+# parasitics, with their setup slack on the global-route estimate beside it
+NEAR_ESTIMATE_ODB ?= $(FLOW)/global_route.odb
+NEAR_ROUTED_ODB ?= $(FLOW)/final.odb
+NEAR_SPEF ?= build/signoff/parasitics/SS.spef
+NEAR_WINDOW ?= 100
+NEAR_WIDE_LOADS ?= 64
+NEAR_FIRST_DRIVER ?= u_control/process_parity*
+NEAR_DIR := $(CHECKS)/hold
+NEAR_RUN = $(CHECK_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/hold_near_critical.tcl NEAR_DIR=$(abspath $(NEAR_DIR))
+hold-near-critical:
+	@mkdir -p $(NEAR_DIR)
+	$(NEAR_RUN) NEAR_STEP=global_route NEAR_ODB=$(abspath $(NEAR_ESTIMATE_ODB)) RUN_LOG_NAME_STEM=hold_near_critical_global_route
+	$(NEAR_RUN) NEAR_STEP=routed NEAR_ODB=$(abspath $(NEAR_ROUTED_ODB)) NEAR_SPEF=$(abspath $(NEAR_SPEF)) \
+	  NEAR_WINDOW=$(NEAR_WINDOW) NEAR_WIDE_LOADS=$(NEAR_WIDE_LOADS) 'NEAR_FIRST_DRIVER=$(NEAR_FIRST_DRIVER)' \
+	  RUN_LOG_NAME_STEM=hold_near_critical
+
+# balancing delay cells of a tree database, chain by chain, with the branch
+# and the sinks' latest arrival with and without the chain
+DELAY_ODB ?= $(FLOW)/cts.odb
+DELAY_NAME ?= cts
+tree-delay-cells:
+	@mkdir -p $(CHECKS)/delay
+	$(CHECK_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/tree_delay_cells.tcl \
+	  RUN_LOG_NAME_STEM=tree_delay_cells_$(DELAY_NAME) DELAY_ODB=$(abspath $(DELAY_ODB)) \
+	  DELAY_OUT=$(abspath $(CHECKS))/delay/$(DELAY_NAME).tsv
+
+# the balancing walk replayed on tree-delay-cells' sink table, with the
+# stage's settings or others given in REPLAY_ARGS
+REPLAY_CELL_DELAY ?= 23.4
+REPLAY_ARGS ?=
+flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+balance-replay:
+	python3 scripts/balance_replay.py $(CHECKS)/delay/$(DELAY_NAME).sinks.tsv \
+	  --window $(call flow_setting,CTS_BALANCE_WINDOW) --step $(call flow_setting,CTS_DELAY_STEP) \
+	  --percentile $(call flow_setting,CTS_BALANCE_PERCENTILE) --cell-delay $(REPLAY_CELL_DELAY) $(REPLAY_ARGS)

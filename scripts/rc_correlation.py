@@ -93,6 +93,61 @@ def read_def(path):
     return nets
 
 
+REPEATER = re.compile(r'^(load_slew|wire|max_length|max_cap|fanout|split|rebuffer)[0-9]+$')
+
+
+def read_def_kinds(path):
+    """Kind of each net: clock, repeated (a repair repeater drives it or is
+    one of its loads) or other."""
+    masters = {}
+    kinds = {}
+    with open(path) as f:
+        section = None
+        text = None
+        name = None
+        for line in f:
+            s = line.strip()
+            if s.startswith('COMPONENTS '):
+                section = 'components'
+                continue
+            if s.startswith('NETS '):
+                section = 'nets'
+                continue
+            if s.startswith('END COMPONENTS') or s.startswith('END NETS'):
+                section = None
+                continue
+            if section == 'components' and s.startswith('- '):
+                fields = s.split()
+                masters[norm(fields[1])] = fields[2]
+            elif section == 'nets':
+                if s.startswith('- '):
+                    text = s
+                    name = None
+                elif text is not None:
+                    text += ' ' + s
+                if text is not None and (s.endswith(';') or s.startswith('+') or s.startswith('NEW')):
+                    head = text.split(' + ')[0]
+                    name = norm(head.split()[1])
+                    kinds[name] = 'other'
+                    for inst, _ in re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', head):
+                        inst = norm(inst)
+                        if inst == 'PIN':
+                            continue
+                        master = masters.get(inst)
+                        if master is None:
+                            fail('net %s: no component %s' % (name, inst))
+                        if re.match(r'(BUF|INV)', master) and REPEATER.match(inst.split('/')[-1]):
+                            kinds[name] = 'repeated'
+                    if '+ USE CLOCK' in text:
+                        kinds[name] = 'clock'
+                    text = None
+                if name is not None and '+ USE CLOCK' in s:
+                    kinds[name] = 'clock'
+    if not masters or not kinds:
+        fail('no components or nets in ' + path)
+    return kinds
+
+
 def read_spef(path):
     """Total capacitance (fF) and the sum of resistances (ohm) of each net."""
     nets = {}
@@ -200,6 +255,8 @@ def main():
     ap.add_argument('--own')
     ap.add_argument('--write-rc')
     ap.add_argument('--run', default='this run')
+    ap.add_argument('--kinds', action='store_true',
+                    help='add a table by net kind: repair repeaters\' nets, clock nets, others')
     args = ap.parse_args()
 
     plat_rc = read_platform_rc(args.platform_rc)
@@ -313,6 +370,9 @@ def main():
     print('Worst routed/estimated slew ratio %.3f (%s estimate): slew target at global route %d ps.'
           % (worst, 'own' if groups['all']['slew_o'] else 'platform', target))
 
+    if args.kinds:
+        print_kinds(read_def_kinds(getattr(args, 'def')), rows, pins, ext_slew, est_slew, own_slew)
+
     if args.write_rc:
         with open(args.write_rc, 'w') as f:
             f.write('# Per-layer resistance and capacitance for the global-route estimate,\n'
@@ -327,6 +387,47 @@ def main():
             for c, v in own_via.items():
                 f.write('set_layer_rc -via %s -resistance %.3e\n' % (c, v / 1e3))
         print('wrote ' + args.write_rc)
+
+
+def print_kinds(kinds, rows, pins, ext_slew, est_slew, own_slew):
+    """Extracted against estimated R, C and slew by the layer that carries
+    most of each net, for each net kind; the own estimate where it was read."""
+    slew = own_slew if own_slew is not None else est_slew
+    estimate = 'own' if own_slew is not None else 'est'
+    groups = collections.defaultdict(lambda: collections.defaultdict(list))
+    for row in rows:
+        kind = kinds.get(row['net'])
+        if kind is None:
+            fail('no kind for net ' + row['net'])
+        if row[estimate] is None:
+            continue
+        for key in ((kind, row['dom']), (kind, 'all')):
+            bucket = groups[key]
+            bucket['len'].append(row['length'])
+            bucket['cap'].append(row['ext']['c'] / row[estimate]['c'])
+            if row[estimate]['r'] > 0:
+                bucket['res'].append(row['ext']['r'] / row[estimate]['r'])
+            for pin in pins[row['net']]:
+                routed = ext_slew[pin][1]
+                if routed <= HIGH_SLEW or pin not in slew or slew[pin][1] <= 0:
+                    continue
+                bucket['slew'].append(routed / slew[pin][1])
+    print()
+    print('.. table: extracted/estimated (%s RC) net R, C and routed/estimated pin slew (pins over %g ps routed), '
+          'median and worst, by net kind and main layer' % ('own' if estimate == 'own' else 'platform', HIGH_SLEW))
+    print()
+    print('=========  =====  =====  =======  ============  ============  =====  ============')
+    print('kind       layer  nets   len um   R ratio       C ratio       pins   slew ratio')
+    print('=========  =====  =====  =======  ============  ============  =====  ============')
+    for kind in ('repeated', 'other', 'clock'):
+        for layer in LAYERS + ['all']:
+            b = groups.get((kind, layer))
+            if not b:
+                continue
+            print('%-9s  %-5s  %5d  %7.1f  %5s / %4s  %5s / %4s  %5d  %5s / %4s'
+                  % ((kind, layer, len(b['cap']), statistics.median(b['len'])) + stats(b['res']) + stats(b['cap'])
+                     + (len(b['slew']),) + stats(b['slew'])))
+    print('=========  =====  =====  =======  ============  ============  =====  ============')
 
 
 if __name__ == '__main__':

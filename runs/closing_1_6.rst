@@ -1,0 +1,225 @@
+=====================================================================
+Release 1.6 work: setup margin at its causes, full-load power
+=====================================================================
+
+Release 1.5's clean run (commit dbf7958) printed ``SIGNOFF PASS`` under ``signoff run --release`` and missed two targets of
+its plan: setup at SS in mode ``func`` (+6.4 ps against +54.2 ps) and full-load standard-cell power at TT (23.501 mW against
+23.41 mW). The reading below was made on that run's databases before any trial of this release.
+
+The reading
+===========
+
+Each figure is from release 1.5's build (``global_route.odb``, ``detail_route.odb`` with the ECO plan's extraction, or
+``final.odb`` with the sign-off's ``SS.spef``), read in one-corner sessions by the scripts named in each part.
+
+Setup drift
+-----------
+
+``make setup-drift`` (``scripts/setup_drift.tcl``) reads setup at SS per endpoint on ``global_route.odb`` with the stage's own
+estimate (``flow/route_rc.tcl``) and on ``detail_route.odb`` with ``eco_plan.spef``, the same cells on both sides. Worst setup
+reads +40.0 ps and -24.6 ps, as the stage and the ECO plan printed. The window is every endpoint under 150 ps on either read,
+550 endpoints. Where the routed worst path differs (231 endpoints), the routed session also times the estimate's own path pin
+for pin, so the parts compare one path. A part is slack gained, routed minus estimate, so a loss is negative. A repeated net is
+one whose driver or a load is a repair repeater (``load_slew``, ``wire``, ``rebuffer`` and the other names of
+``repair_design``, 2,338 cells on this block).
+
+=====================================  =======  =======  =======  =======  =======  =======
+drift (ps, routed minus estimate)      mean     median   p90      p99      p99.9    worst
+=====================================  =======  =======  =======  =======  =======  =======
+endpoint slack, own worst paths        -8.0     +17.3    -82.1    -102.2   -109.6   -109.6
+same path, total                       -3.6     +21.8    -78.6    -97.5    -109.6   -109.6
+launch clock arrival                   +46.3    +55.0    +26.1    +26.1    +26.1    +26.1
+capture clock arrival                  -51.2    -51.0    -55.9    -58.9    -61.3    -61.3
+cell delay                             +16.2    +23.8    -14.9    -23.1    -26.7    -26.7
+wire, repeated nets                    -11.9    -3.3     -38.7    -51.4    -56.2    -56.2
+wire, clock nets                       0.0      0.0      0.0      0.0      0.0      0.0
+wire, other nets                       0.0      +0.4     -3.4     -12.8    -19.9    -19.9
+setup time and CRPR                    -3.0     -3.8     -5.3     -7.2     -15.1    -15.1
+=====================================  =======  =======  =======  =======  =======  =======
+
+With 550 endpoints the 99.9th percentile is the worst one. Routed clocks arrive 51 to 56 ps earlier than the estimate at both
+launch and capture, and the two cancel, except on the port-register branch (``delaybuf_0_`` to ``clkbuf_regs_0_``), which
+arrives only 26.1 ps earlier. No clock net lies on a data path.
+
+The tail is one launch. ``u_control/process_parity`` starts 193 of the 550 endpoints and every one of the 12 that are negative
+routed (estimate +78.2 to +105.1 ps):
+
+=====================================  ====================  ====================
+part, mean / p99 (ps)                  ``process_parity``    every other
+                                       cone (193)            startpoint (357)
+=====================================  ====================  ====================
+total                                  -59.7 / -104.4        +26.7 / -30.0
+launch clock                           +26.1 / +26.1         +57.3 / +54.0
+capture clock                          -48.7 / -52.9         -52.6 / -59.0
+cells                                  -5.5 / -25.1          +27.9 / -12.6
+wire, repeated nets                    -30.9 / -55.3         -1.6 / -15.9
+wire, other nets                       -0.2 / -16.9          +0.1 / -6.7
+endpoint slack, p99.9                  -109.6                -51.6
+=====================================  ====================  ====================
+
+The cone loses about 26 ps of skew, because ``process_parity`` ends scan chain 1 and a chain's tail is a port register, clocked
+from the port-register branch, while every capture is on the main tree. It loses about 31 ps more in the wire of its repeater
+tree, which crosses the die to the sharing units. Outside the cone the 99th and 99.9th percentiles are 42.4 ps and 51.6 ps
+(``u_output/room``).
+
+The worst path, ``process_parity`` to ``g_lane[1].u_lane/g_slot[1].u_share/centroid_x[2]``, reads +78.2 ps estimated and
+-24.6 ps routed. On the estimate's own path (-20.0 ps routed): launch +26.1 ps, capture -52.6 ps (skew -26.5 ps), cells -18.0
+ps, repeated wire -54.1 ps, other wire +0.7 ps. ``load_slew1424``'s stage reads 79.9 ps and 108.9 ps, of which 20.6 ps is wire on
+``net8456`` (``wire8457``, 80 loads) and 8.5 ps its slower input slew. The three hold buffers at the driver read the same on both
+sides: they cost slack but do not drift.
+
+The nets whose wire the estimate reads most optimistic are the cone's own: eight repeated nets of ``process_parity``'s tree and of
+the centroid table, and seven of the centroid table's select nets (19 to 40 loads).
+
+=======================================  ========  ==============  =======  ===================================  ==========
+net                                      kind      wire est /      loads    routed layers (um)                   global
+                                                   routed (ps)                                                   route (um)
+=======================================  ========  ==============  =======  ===================================  ==========
+``net8456`` (``wire8457``)               repeated  42.9 / 69.2     80       M2 38.3, M3 41.4, M4 7.6, M6 1.8     123.7
+``u_centroid_table/_02701_``             other     20.0 / 37.1     26       M2 25.5, M3 29.0, M4 17.7, M5 2.7    88.9
+``u_centroid_table/_03439_``             other     36.9 / 54.0     24       M3 25.8, M4 26.7, M5 77.2, M6 42.1   197.2
+``g_lane[1]..u_share/net1369``           repeated  40.6 / 54.0     42       M2 31.8, M3 28.1, M4 12.0            96.9
+``u_centroid_table/net3720``             repeated  34.0 / 46.9     32       M2 33.4, M3 25.1, M4 15.4            93.5
+``net8447`` (``wire8448``)               repeated  49.5 / 61.1     46       M2 25.8, M3 53.5, M4 20.3, M5 4.8    134.0
+=======================================  ========  ==============  =======  ===================================  ==========
+
+``make rc-correlation RC_KINDS=1`` splits the estimate against the extraction by the same net kinds, on the 2,786 signal
+nets of over 40 um routed:
+
+=========  =====  =============  =============  =====  =============
+kind       nets   R, extracted   C, extracted   pins   slew, routed
+                  / estimate     / estimate     >200   / estimate
+=========  =====  =============  =============  =====  =============
+repeated   1,257  0.96 / 1.40    1.00 / 1.46    51     1.42 / 1.54
+other      1,529  0.92 / 1.57    0.92 / 1.42    2,355  1.08 / 1.48
+=========  =====  =============  =============  =====  =============
+
+(median / worst). The project's layer RC reads repeated nets' capacitance right in the median, and no layer of them stands out
+(C 0.90 to 1.12 by main layer). The cause of E6, the platform's layer RC, is therefore not what the cone loses: its nets are
+few, long and wide (``net8456`` runs 123.7 um of global route to 80 loads across the die), and they lose where the detailed
+route's path to the far loads is longer than the estimate's tree. The estimate is left as it is, and the nets are shortened at
+their driver instead.
+
+Nets of high fanout
+-------------------
+
+``make fanout-nets`` (``scripts/fanout_nets.tcl``) walks every signal driver's repeater tree (through ``BUF``, ``INV`` and
+``HB`` cells) on ``final.odb``, with setup at SS on the sign-off's parasitics and the repeaters' power at TT on
+``make power-ratio``'s full-load activity. It lists a driver whose own net has over 64 loads or whose tree holds over 8
+repeaters. No driver has more than six loads on its own net, so every one is listed for its tree, and the only nets of over 64
+loads (80, 67, 65 and 65) are repeaters in ``process_parity``'s tree.
+
+================================  =========================  ======  =========  ============  ========  ====================
+driver                            RTL signal                 loads   repeaters  area (um2),   setup SS  copies by unit
+                                                                                power (uW)    (ps)
+================================  =========================  ======  =========  ============  ========  ====================
+``u_control/process_parity``      ``process_parity``         811     37         8.49, 1.19    +6.4      yes
+``u_control/_207_``               ``table_load``             326     26         3.11, 0.42    +53.7     no, combinational
+``g_lane[1].u_lane/energy[278]``  ``energy[19][8]``          73      10         1.14, 5.99    +100.8    yes, not needed
+``u_reducer/_4797_``              ``bank_read``              10      13         2.51, 0.40    +114.2    no, combinational
+``g_lane[0].u_lane/energy[278]``  ``energy[19][8]``          70      11         1.08, 5.53    +168.0    yes, not needed
+``u_reducer/_4498_``              ``held == 0``              169     9          2.83, 0.01    +631.5    no, combinational
+``u_control/core_rst_n``          ``core_rst_n``             365     20         4.97, 0.03    +126.5    yes, not needed
+``scan_en`` (port)                ``scan_en``                13,086  975        171.35, 0.46  case 0    no, a port
+================================  =========================  ======  =========  ============  ========  ====================
+
+``process_parity``'s 811 loads (the release 1.5 record's 677 stopped at inverters):
+
+=====================  =====  ====================================================================================
+unit                   loads  RTL expression
+=====================  =====  ====================================================================================
+``u_event_record``     540    ``process_row`` and ``process_col`` (256 each), ``process_sharpness`` (16),
+                              ``process_count`` (12), a NAND2 and an OA21 a bit
+top                    256    ``lane_tower_word[lane] = tower_read_data[lane][process_parity]``, 128 a lane, an AND2
+                              and an AO21 a bit
+top                    4      the tower memories' read enables (``reading``)
+``u_control``          7      ``take``, the event-state update, the toggle, ``result_parity``, ``record_parity``
+lanes, reducer         3      ``pass_parity``, ``read_parity``
+port                   1      ``scan_out[1]``
+=====================  =====  ====================================================================================
+
+The register toggles once a region, so its tree costs timing and almost no power. The centroid table is not a consumer: the
+worst path reaches it through the seed field of the tower word. The energy registers and the core reset could be copied but
+keep over 100 ps of setup. ``table_load``, ``bank_read`` and the ``held`` decode are combinational.
+
+Hold cells near critical paths
+------------------------------
+
+``make hold-near-critical`` (``scripts/hold_near_critical.tcl``) reads the setup slack through every hold cell's output at SS,
+routed and at global route. 17 of the 4,561 hold cells carry a path within 100 ps of the setup limit, all present at global
+route. A cell is at a driver if a logic gate is among the loads of its buffer chain, and on the branch if every load is an
+endpoint.
+
+=======================================================  ==========================  ========  =====  =======  =======
+endpoint of the worst path through the cells             hold cells                  position  cost   global   routed
+                                                                                               (ps)   route    (ps)
+=======================================================  ==========================  ========  =====  =======  =======
+``g_lane[1]..g_slot[1].u_share/centroid_x[5]``           hold5708, hold8746,         driver    77.5   78.2     6.4
+                                                         hold9110 (1,429 endpoints)
+``g_lane[0]..g_slot[2]..u_bank/u_macro/wdata_in[61]``    four HB4 cells              driver    464.0  41.1     69.1
+``g_lane[0]..g_slot[1]..u_bank/u_macro/wdata_in[19]``    hold4724, hold5126          both      162.2  47.3     69.5
+``g_lane[0]..g_slot[2]..u_bank/u_macro/wdata_in[19]``    hold4558, hold4497          both      73.6   100.9    75.9
+``g_lane[1]..g_slot[2].u_share/younger_sum[16]``         hold4377, hold4760          driver    215.4  64.1     93.5
+four more ``wdata_in`` paths                             one cell each               branch    35-44  51-207   84-97
+=======================================================  ==========================  ========  =====  =======  =======
+
+The resizer's hold repair (``RepairHold.cc``, whose messages and ``repair_timing`` body match the installed build) takes the
+worst hold path of each endpoint and walks its drivers from the startpoint. At each driver it moves the loads whose own hold
+slack is under the margin behind one new cell, placed between the driver and the next pin, so the launching register's output
+comes first. Before inserting, it requires the moved loads' best setup slack less ``-setup_margin`` to exceed the cell's delay;
+after inserting, it undoes the cell if the design's worst setup slack fell below ``-setup_margin``. A refused driver sends the
+walk on to the next driver towards the endpoint. ``-allow_setup_violations`` skips both checks. The flow's first hold pass in
+the tree repair and in global route used it, and no pass gave ``-setup_margin``, so the launching register was always taken
+first. At global route the ``process_parity`` path read 78.2 ps, above the buffers' 22 to 31 ps.
+
+A session on ``global_route.odb`` with ``repair_timing -hold -hold_margin 20 -setup_margin 100`` (nothing saved) refused
+``process_parity``'s output and its three hold cells and placed the cell behind ``u_control/_202_``, where the path has 958 ps.
+Seven drivers were refused in all. Of the hold cells ahead of a logic gate with over 64 loads behind it, eight in all, only
+``process_parity``'s three lie within 100 ps.
+
+Tree delay cells
+----------------
+
+``make tree-delay-cells`` (``scripts/tree_delay_cells.tcl``) lists each balancing chain with its branch. Release 1.5's tree stage
+placed 599 ``clock_delay`` cells against 356 in release 1.4. The record of 500 against 279 counted top-level names only, since
+99 and 77 cells sit inside unit hierarchies, and ``make power-ratio`` charges those to their units (the 0.168 mW is of the
+top-level cells alone; all of them come to about 0.18 mW, scaled by the mean cell). The balancing walk took 541 cells against
+293, the matched chains 58 against 63.
+
+The walk's target is the 99th percentile of the sinks' latest arrival at SS. It rose 9.0 ps, from 349.2 to 358.2 ps. The earliest
+sink did not move (222.1 and 221.1 ps) and the mean moved +2.5 ps. Every sink at or above the target in release 1.5 is a register
+of ``g_lane[0].u_lane/g_slot[2].u_share`` behind one slot-gate copy (``u_cell_clone5``, 209 registers under a three-level tree) on
+the east trunk leaf ``clkbuf_leaf_20_clk``, which the clock reaches 3 to 20 ps after the other leaves. The 99th percentile of
+11,558 sinks is the 116th latest, so that one group sets the target. In release 1.4 the same registers were spread over nine
+copies and peaked at 332.4 ps.
+
+``scripts/balance_replay.py`` runs the walk again on each tree's sink table; it gives 537 cells against the stage's 541.
+
+=====================================  ==========  ======  ========================
+setting, on release 1.5's tree         target      cells   sinks (ps), skew
+=====================================  ==========  ======  ========================
+as built (99th percentile)             358.2       537     303.3-360.9, 57.5
+``CTS_BALANCE_PERCENTILE = 97``        349.1       352     303.3-360.9, 57.5
+``CTS_BALANCE_WINDOW = 55``            358.2       378     303.2-360.9, 57.7
+``CTS_DELAY_STEP = 34``                358.2       329     279.9-360.9, 80.9
+=====================================  ==========  ======  ========================
+
+Neither end of the spread is set by the target: the latest sink is copy 5's group and the earliest a tower memory pin. The 97th
+percentile falls just under copies 5 and 7, which hold 3.0% of the sinks, so it is as exposed to one group as the 99th was. The
+replay leaves out the load that a chain takes off its driver (9 ps on release 1.4's earliest sink).
+
+Checks of the new scripts
+-------------------------
+
+Each new script was run once on a bad input and printed its failure: ``make setup-drift`` on a missing database (``FAIL no
+database``) and on a table with an unread slack (``FAIL unread endpoint line``); ``make fanout-nets`` on a missing database
+(``FAIL no file``); ``make hold-near-critical`` on a missing database and on a table with an unread line; ``make
+tree-delay-cells`` on a missing database and on a database without delay cells; ``balance_replay.py`` on a non-numeric arrival
+and on a missing table.
+
+Not read
+--------
+
+Setup drift was read at SS in mode ``func`` only, on the ECO plan's extraction, not on the sign-off's. The clock arrivals were
+not split into cell and wire. Which hold pass placed each near-critical hold cell was not traced. No tree stage was run with a
+changed setting, and the replay's figures are at the tree stage's estimate.
