@@ -581,8 +581,9 @@ Each repair works to a margin above zero slack and below the electrical limits.
 ======  ======================================  =========  ==============================  ==================================
 check   stages                                  margin     ``flow/config.mk``              parasitics
 ======  ======================================  =========  ==============================  ==================================
-setup   repair after placement, clock-tree      40 ps      ``SETUP_SLACK_MARGIN``          placement, then global-route
-        repair, global route                                                               estimates
+setup   repair after placement, clock-tree      100 ps     ``SETUP_SLACK_MARGIN``          placement, then global-route
+        repair, global route, first hold pass                                              estimates
+setup   end of global route                     97 ps      ``ROUTE_SETUP_FLOOR``           global-route estimates
 setup   ECO                                     5 ps       ``ECO_SETUP_MARGIN``            extracted
 hold    clock-tree repair                       14 ps      ``HOLD_SLACK_MARGIN``           placement estimates
 hold    global route                            14 ps      ``ROUTE_HOLD_MARGIN``           global-route estimates
@@ -596,11 +597,42 @@ slew    end of global route                     235 ps     ``ROUTE_SLEW_TARGET``
 hold    end of global route                     9 ps       ``ROUTE_HOLD_FLOOR``            global-route estimates
 ======  ======================================  =========  ==============================  ==================================
 
-The first pass repaired setup to zero margin, and its routed block read 34 ps less setup slack than at global route. The 40 ps
-covers that loss. The ECO stage extracts the routed block, reads the parasitics into both corners and repairs only if either check
+The setup margin is derived below ("Setup margin"). The ECO stage extracts the routed block, reads the parasitics into both corners and repairs only if either check
 misses. It needs only a small margin, since it works on extracted parasitics. Hold repair may use the platform's delay cells
 ``HB1xp67`` to ``HB4xp67``, which its don't-use list otherwise bars. They are freed for each hold repair and barred again after
 it.
+
+Setup margin
+~~~~~~~~~~~~
+
+The setup margin covers the target at SS in mode ``func`` (+54.2 ps, release 1.4's routed figure) and the drift of setup
+slack from the global-route estimate to the routed block, read on release 1.5's clean run (commit dbf7958) with ``make
+setup-drift`` over the 550 endpoints under 150 ps on either side (``runs/closing_1_6.rst``, "Setup drift"). Until release 1.5
+it was 40 ps, the loss of the first pass.
+
+=============================================  ========  ========  ========
+drift, routed minus estimate (ps)              p90       p99       p99.9
+=============================================  ========  ========  ========
+every endpoint                                 -82.1     -102.2    -109.6
+every startpoint but ``process_parity``        +3.7      -42.4     -51.6
+=============================================  ========  ========  ========
+
+The tail is ``process_parity``'s cone, whose two causes are removed at their source: its register is copied by consuming unit
+in the RTL (``runs/rtl_freeze.rst``), so that no copy's tree crosses the die, and its loads leave the port-register branch that
+launched them 26 ps off the estimate. Global route therefore repairs setup to the target plus the 99th percentile of the drift
+outside that cone, 54.2 + 42.4 = 96.6 ps, rounded up to 100 ps (``SETUP_SLACK_MARGIN``); an endpoint that leaves global route
+at the margin keeps the target once routed unless it drifts further than 99 in 100, and keeps positive slack up to the 99.9th
+percentile (51.6 ps). On release 1.5's tables, every endpoint raised to 100 ps at global route with its own drift gives 58.9 ps
+at worst outside the cone, against 33.5 ps at 55 ps and 47.5 ps at 80 ps. The closing rounds end once setup at SS is at or above
+96.6 ps rounded up, 97 ps (``ROUTE_SETUP_FLOOR``). The placement and tree stages repair to the same margin, since global route
+read release 1.5's tree-repair database 56 ps worse and repairs best from a block already close to it.
+
+The hold repair walks each short path from its launching register towards the endpoint and puts its cell at the first driver
+whose moved loads keep ``-setup_margin``, so a pass without one took the launching register first, in front of every load of
+the net (``process_parity``'s three hold buffers). Each hold repair now runs a first pass at the setup margin, which refuses any
+point that would leave a path under 100 ps at the stage's estimate and moves on towards the endpoint, and then the stage's
+own pass, which mends the endpoints that no point of their path could take at that margin, such as the memory inputs whose
+paths read 41 to 64 ps at global route after their cells.
 
 Hold margin
 ~~~~~~~~~~~
@@ -863,6 +895,52 @@ The release 1.5 clean run (commit dbf7958) met the area targets (1,434.4 um2 of 
 It missed two: full-load power, 23.501 mW against 23.41 mW, since the chains' nets still switch at their drivers, and setup at
 SS, +6.4 ps against +54.2 ps, on the ``process_parity`` net's repeaters and three hold buffers at its driver
 (``runs/closing_1_5.rst``, "Release 1.5 clean run").
+
+Release 1.6 targets
+-------------------
+
+These targets are set before the first trial of release 1.6, from the reading of release 1.5's databases
+(``runs/closing_1_6.rst``, "The reading").
+
+Setup. Release 1.5's worst path lost 77.5 ps in the three hold buffers at ``process_parity``'s output and 103 ps of drift from
+global route to routing, 26 ps of it skew and 54 ps the wire of the register's repeaters. With twelve copies of the register, none
+over 64 loads, and the hold cells kept off paths under the setup margin, the path's hold buffers and most of its repeated wire
+go. The setup margin of 100 ps ("Setup margin") predicts 58.9 ps at worst outside the cone on release 1.5's drift. The target is
+the plan's own, +54.2 ps at SS in mode ``func``, and setup met in mode ``scan``.
+
+Hold cells near critical paths. No hold cell may sit at the driver of a net with over 64 loads on a path within 100 ps of the
+setup limit at SS, routed (``make hold-near-critical``). Release 1.5 had three.
+
+Power. The tree stage's balancing target at the 97th percentile takes the replayed chain cells from 537 to 352 on release 1.5's
+tree, 185 cells at 0.83 uW, 0.15 mW at full load. ``process_parity``'s tree drew 1.2 uW, so the copies change power by almost
+nothing. Full load is then 23.501 - 0.15 = 23.35 mW before the setup margin's repairs, which may add at most 0.06 mW to meet
+the target of 23.41 mW. The balancing chains sit mostly behind the unit gates, so they switch about half as often at quarter
+load: the quarter-load share is predicted at (9.659 - 0.075) / 23.35 = 41.0% and idle at 1.645 / 23.35 = 7.0%, against 41.1% and
+7.0%.
+
+Area. The twelve copies add twelve scan flops and their toggles, about 6 um2. The chain cells removed take 16 um2 (185
+``BUFx2``). The limit is release 1.5's 12,595.6 um2 plus the copies' area as synthesized.
+
+=============================================  ====================  =========================================================
+figure                                         release 1.5           target of the clean run
+=============================================  ====================  =========================================================
+setup at SS, func                              +6.4 ps               at least +54.2 ps
+setup at SS, scan                              +986.1 ps             met
+hold cell at the driver of a net of over 64    3                     none
+loads on a path within 100 ps, SS, routed
+full-load standard-cell power, TT              23.501 mW             at most 23.41 mW
+quarter-load power, share of full load         41.1%                 at most 45% (predicted 41.0%)
+idle power, share of full load                 7.0%                  at most 15% (predicted 7.0%)
+buffers and delay cells                        1,434.4 um2           at most 1,600 um2
+hold cells                                     4,561                 at most 6,000
+cell area                                      12,595.6 um2          at most 12,595.6 um2 plus the copies' area
+SLVT share of cells                            7.8%                  at most 22.1%
+hold at SS, TT, FF, both modes                 +21.7, +16.6, +5.8    met, with the hold margins of release 1.5
+``make clock-tree-check`` at SS                361.7 ps, 69.9 ps     at most 361.7 ps, skew at most 80 ps
+=============================================  ====================  =========================================================
+
+Everything else release 1.5 met stays a target: slew and capacitance, IR drop, routing, DRC and LVS, the nine scan chains, the
+outputs after reset, the outline and die area, port-register skew and the clock-pin slew.
 
 Scan
 ====
