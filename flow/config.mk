@@ -64,10 +64,12 @@ export SCAN_FLOP_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
 
 # placement
 export PLACE_DENSITY = 0.62
-# The routed block read 34 ps less setup slack than at global route, so
-# placement, the tree and global route repair with 40 ps in hand. The ECO
-# stage works on extracted parasitics and keeps a little.
-export SETUP_SLACK_MARGIN = 40
+# Setup is repaired to the target at SS plus the setup drift from global
+# route to the routed block, and hold cells keep paths above it where they
+# can (doc/physical_plan.rst). The ECO stage works on extracted parasitics
+# and keeps a little.
+export SETUP_SLACK_MARGIN = 100
+export ROUTE_SETUP_FLOOR = 97
 export ECO_SETUP_MARGIN = 5
 # The ECO plan's threshold passes move logic cells whose outputs keep more
 # setup slack than each guard, in ps, from SLVT to LVT.
@@ -85,8 +87,8 @@ export REPAIR_CAP_MARGIN = 20
 export REPAIR_MAX_WIRE_LENGTH = 100
 # Closing rounds on global-route parasitics after the timing passes, each
 # with its own incremental route, at most this many: they stop once no pin
-# is over the slew target at SS, hold at FF is at or above the floor, and
-# setup is met (doc/physical_plan.rst derives the target and the floor).
+# is over the slew target at SS, and hold at FF and setup at SS are at or
+# above their floors (doc/physical_plan.rst derives the target and floors).
 # At ten threads release 1.4's first clean start left 142, 89, 33, 14, 16
 # and 3 pins over the target after its six rounds, and a seventh round on its
 # database closed (trial t13); ten leaves three rounds more.
@@ -135,7 +137,9 @@ export CTS_UNIT_SPAN = 48
 export CTS_UNIT_TREE = 1
 export CTS_LEAF_MOVE = 5
 export CTS_BALANCE_WINDOW = 45
-export CTS_BALANCE_PERCENTILE = 99
+# At the 99th percentile one late gate copy's group set the target alone and
+# took 243 delay cells more than release 1.4's tree (runs/closing_1_6.rst).
+export CTS_BALANCE_PERCENTILE = 97
 # The balancing settings of release 1.4. Without unit trees, 34 ps a cell
 # and six passes were needed (runs/closing_1_5.rst); with them, release 1.4
 # read 57.7 ps of skew at the tree stage with one pass at 24 ps.

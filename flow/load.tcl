@@ -77,6 +77,13 @@ proc save_stage {stage} {
 proc repair_hold {margin {mode allow_setup}} {
   set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
   unset_dont_use $delay_cells
+
+  # The resizer places a hold cell at the first driver of the path whose
+  # moved loads keep the setup margin, so the launching register comes first.
+  # This pass refuses any point that would leave less than the stage's setup
+  # margin and moves on towards the endpoint; the pass after it mends what
+  # no point of a path could take at that margin.
+  repair_timing -hold -hold_margin $margin -setup_margin $::env(SETUP_SLACK_MARGIN)
   if {$mode eq "keep_setup"} {
     repair_timing -hold -hold_margin $margin
   } else {
@@ -196,15 +203,16 @@ proc route_overflow {} {
 }
 
 # the end test of a closing round at global route: no pin over the slew
-# target, hold at FF at or above its floor, and setup met; or the last round
+# target, hold at FF and setup at SS at or above their floors; or the last
+# round
 proc route_closed {round} {
   set over [count_slew_over $::env(ROUTE_SLEW_TARGET)]
   set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
   lassign [route_overflow] gcells overflow
-  set closed [expr {$over == 0 && $hold >= $::env(ROUTE_HOLD_FLOOR) && $setup >= 0}]
-  puts [format "closing round %d: %d pins over the slew target of %s ps, hold %.1f ps (floor %s), setup %.1f ps, %d gcells over capacity (overflow %d): %s" \
-    $round $over $::env(ROUTE_SLEW_TARGET) $hold $::env(ROUTE_HOLD_FLOOR) $setup $gcells $overflow \
+  set closed [expr {$over == 0 && $hold >= $::env(ROUTE_HOLD_FLOOR) && $setup >= $::env(ROUTE_SETUP_FLOOR)}]
+  puts [format "closing round %d: %d pins over the slew target of %s ps, hold %.1f ps (floor %s), setup %.1f ps (floor %s), %d gcells over capacity (overflow %d): %s" \
+    $round $over $::env(ROUTE_SLEW_TARGET) $hold $::env(ROUTE_HOLD_FLOOR) $setup $::env(ROUTE_SETUP_FLOOR) $gcells $overflow \
     [expr {$closed ? "closed" : ($round >= $::env(ROUTE_CLOSING_ROUNDS) ? "NOT CLOSED, last round" : "another round")}]]
   return [expr {$closed || $round >= $::env(ROUTE_CLOSING_ROUNDS)}]
 }

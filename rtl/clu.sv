@@ -49,6 +49,7 @@ module clu
   logic                 loader_work;
   logic [1:0]           event_free;
   logic                 process_parity;
+  logic [PARITY_COPIES-1:0] parity_copy;
   logic [5:0]           process_count;
   logic                 table_load;
   logic                 pass_start;
@@ -95,6 +96,7 @@ module clu
     .loader_work      (loader_work),
     .event_free       (event_free),
     .process_parity   (process_parity),
+    .parity_copy      (parity_copy),
     .seed_count       (process_count),
     .table_load       (table_load),
     .pass_start       (pass_start),
@@ -283,6 +285,8 @@ module clu
     .count             (record_count),
     .overflow          (record_overflow),
     .process_parity    (process_parity),
+    .row_parity        (parity_copy[0 +: RECORD_GROUPS]),
+    .col_parity        (parity_copy[RECORD_GROUPS +: RECORD_GROUPS]),
     .process_sharpness (process_sharpness),
     .process_count     (process_count),
     .process_row       (process_row),
@@ -318,7 +322,12 @@ module clu
       );
     end
 
-    assign lane_tower_word[lane] = tower_read_data[lane][process_parity];
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic select;
+
+      assign select = parity_copy[TOWER_COPY + 2 * lane + half];
+      assign lane_tower_word[lane][32 * half +: 32] = tower_read_data[lane][select][32 * half +: 32];
+    end
   end
 
   // working centroids

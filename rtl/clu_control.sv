@@ -11,6 +11,7 @@ module clu_control
   input  logic                loader_work,
   output logic [1:0]          event_free,
   output logic                process_parity,
+  output logic [PARITY_COPIES-1:0] parity_copy,
   input  logic [5:0]          seed_count,
   output logic                table_load,
   output logic                pass_start,
@@ -118,6 +119,7 @@ module clu_control
   logic       divide_busy;
   logic       last_result;
   logic       empty_push;
+  logic       parity_flip;
 
   assign take = stage == WAIT && event_state[process_parity] == READY;
   assign final_pass = pass_number == 2'd2;
@@ -130,6 +132,8 @@ module clu_control
   assign reduce_start = (stage == PASS && passes_done && !(pass_number == 2'd0 && divide_busy))
                      || (stage == HOLD && !divide_busy);
 
+  assign parity_flip = (stage == REDUCE && final_pass && reads_done) || empty_push;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       stage <= WAIT;
@@ -137,6 +141,9 @@ module clu_control
       lane_done <= 2'b00;
       process_parity <= 1'b0;
     end else begin
+      if (parity_flip) begin
+        process_parity <= !process_parity;
+      end
       case (stage)
         WAIT: begin
           pass_number <= 2'd0;
@@ -164,7 +171,6 @@ module clu_control
           lane_done <= 2'b00;
           if (final_pass && reads_done) begin
             stage <= WAIT;
-            process_parity <= !process_parity;
           end else if (pass_start) begin
             stage <= PASS;
             pass_number <= pass_number + 2'd1;
@@ -173,10 +179,21 @@ module clu_control
         default: begin
           if (empty_push) begin
             stage <= WAIT;
-            process_parity <= !process_parity;
           end
         end
       endcase
+    end
+  end
+
+  // parity copies
+  // Each copy serves one group of the parity's loads, so that no single
+  // register drives the hundreds of select inputs. Every copy toggles on its
+  // own value, which keeps synthesis from merging them.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      parity_copy <= '0;
+    end else if (parity_flip) begin
+      parity_copy <= ~parity_copy;
     end
   end
 

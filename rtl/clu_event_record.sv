@@ -16,6 +16,8 @@ module clu_event_record
   input  logic [5:0]             count,
   input  logic                   overflow,
   input  logic                   process_parity,
+  input  logic [RECORD_GROUPS-1:0] row_parity,
+  input  logic [RECORD_GROUPS-1:0] col_parity,
   output logic [7:0]             process_sharpness,
   output logic [5:0]             process_count,
   output logic [SEEDS-1:0][3:0]  process_row,
@@ -71,8 +73,13 @@ module clu_event_record
 
   assign process_sharpness = sharpness[process_parity];
   assign process_count = seed_count[process_parity];
-  assign process_row = row[process_parity];
-  assign process_col = col[process_parity];
+
+  for (genvar seed = 0; seed < SEEDS; seed++) begin : g_select
+    localparam int GROUP = seed * RECORD_GROUPS / SEEDS;
+
+    assign process_row[seed] = row[row_parity[GROUP]][seed];
+    assign process_col[seed] = col[col_parity[GROUP]][seed];
+  end
 
   assign output_region = region[output_parity];
   assign output_overflow = seed_overflow[output_parity];

@@ -20,4 +20,10 @@ package clu_pkg;
   localparam int MX_LSB = 20;
   localparam int MY_LSB = 42;
 
+  // copies of the process parity: the event record's row and column selects
+  // in groups of seeds, and each half of each lane's tower word
+  localparam int RECORD_GROUPS = 4;
+  localparam int TOWER_COPY = 2 * RECORD_GROUPS;
+  localparam int PARITY_COPIES = TOWER_COPY + 4;
+
 endpackage
