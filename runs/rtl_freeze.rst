@@ -148,3 +148,36 @@ and ``tests/cases/`` are unchanged in release 1.5, so the bench, mutants and cov
 ``scan_shift`` and ``four_state`` are unchanged: the first runs on the RTL and the last on the synthesized netlist, before any
 copy is made, and ``scan_shift`` simulates the final netlist with the kit's cell models, which include ``ICGx6p67DC`` and
 ``ICGx8DC``; ``make power-ratio`` models every ``ICG`` cell by one latch model.
+
+Release 1.6: copies of ``process_parity``
+=========================================
+
+Reason read: ``make fanout-nets`` on release 1.5's routed block (``runs/closing_1_6.rst``, "Nets of high fanout").
+``u_control/process_parity`` reached 811 loads through a tree of 37 repeaters that crossed the die, and started the block's
+worst setup path at SS (+6.4 ps), 193 of the 550 endpoints under 150 ps and all twelve that the routed block read negative before
+the ECO. No other register over the limits had less than 100 ps of setup.
+
+``clu_control`` now keeps twelve copies of the register (``parity_copy``), each reset with it and toggled by the same condition
+(``parity_flip``). Each copy toggles on its own value, so their D inputs differ and synthesis cannot merge them. The copies
+serve:
+
+============================  ============================================================  =====
+copies                        loads                                                          bits
+============================  ============================================================  =====
+``parity_copy[3:0]``          ``u_event_record`` row select, seeds 0-7, 8-15, 16-23, 24-31   32 each
+``parity_copy[7:4]``          ``u_event_record`` column select, the same groups              32 each
+``parity_copy[11:8]``         each half of each lane's tower word (lane 0 low, high, then    32 each
+                              lane 1)
+``process_parity``            sharpness and seed count selects, tower read enables, the      
+                              control unit, ``pass_parity`` and ``read_parity``
+============================  ============================================================  =====
+
+Each select bit is two cells, so a copy drives 64 loads. Every copy is a flop of ``clk`` like the original, so scan stitching
+puts it on a chain.
+
+``signoff run signoff/clu.toml --only lock,design,bench,mutants,coverage -j 3`` on this RTL passed: bench 15 of 15 with
+``FIGURE latency_cycles 434`` and ``region_interval_cycles 407`` as before, mutants 30 of 30 and 19 of 20 (survivor 108, as
+before), lines 99.36% (781 of 786) and branches 99.04% (414 of 418). ``make synth NUM_CORES=2`` kept all twelve copies
+(``u_control/parity_copy[0]`` to ``[11]``, ``DFFHQNx1``), and ``clu_control`` grew from 29.5 um2 to 34.5 um2. That synthesis ran
+at two threads, and its sharing units mapped to a different area than the ten-thread synthesis of release 1.5 (954.1 against
+907.6 um2 each); the clean run's own figures are in ``runs/closing_1_6.rst``.
