@@ -177,7 +177,7 @@ puts it on a chain.
 
 ``signoff run signoff/clu.toml --only lock,design,bench,mutants,coverage -j 3`` on this RTL passed: bench 15 of 15 with
 ``FIGURE latency_cycles 434`` and ``region_interval_cycles 407`` as before, mutants 30 of 30 and 19 of 20 (survivor 108, as
-before), lines 99.36% (781 of 786) and branches 99.04% (414 of 418). ``make synth NUM_CORES=2`` kept all twelve copies
+before), lines 99.36% (781 of 786) and branches 99.04% (414 of 418), and ``make slot-gate-check`` passed 11 of 11 runs. ``make synth NUM_CORES=2`` kept all twelve copies
 (``u_control/parity_copy[0]`` to ``[11]``, ``DFFHQNx1``), and ``clu_control`` grew from 29.5 um2 to 34.5 um2. That synthesis ran
 at two threads, and its sharing units mapped to a different area than the ten-thread synthesis of release 1.5 (954.1 against
 907.6 um2 each); the clean run's own figures are in ``runs/closing_1_6.rst``.

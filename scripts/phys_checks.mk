@@ -25,7 +25,7 @@ CHECK_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 PICTURE_ODB ?= $(FLOW)/final.odb
 
-.PHONY: estimate-spef cell-kinds cell-roles power-split synth-chains hold-drift hold-headroom trunk-budget trunk-report clock-picture clock-tree-check clock-levels worst-paths slvt-share outline-check power-ratio bump-map rc-correlation fanout-nets hold-near-critical tree-delay-cells balance-replay setup-drift
+.PHONY: estimate-spef cell-kinds cell-roles power-split synth-chains hold-drift hold-headroom trunk-budget trunk-report clock-picture clock-tree-check clock-levels worst-paths slvt-share outline-check power-ratio bump-map rc-correlation fanout-nets hold-near-critical tree-delay-cells balance-replay setup-drift setup-endpoints
 
 # both corners run before the verdict
 clock-tree-check:
@@ -312,3 +312,14 @@ balance-replay:
 	python3 scripts/balance_replay.py $(CHECKS)/delay/$(DELAY_NAME).sinks.tsv \
 	  --window $(call flow_setting,CTS_BALANCE_WINDOW) --step $(call flow_setting,CTS_DELAY_STEP) \
 	  --percentile $(call flow_setting,CTS_BALANCE_PERCENTILE) --cell-delay $(REPLAY_CELL_DELAY) $(REPLAY_ARGS)
+
+# the worst setup endpoints at SS on the sign-off's parasitics, with the hold
+# cells, repair repeaters and clock skew on each one's worst path
+ENDPOINTS_ODB ?= $(FLOW)/final.odb
+ENDPOINTS_SPEF ?= build/signoff/parasitics/SS.spef
+ENDPOINTS_COUNT ?= 20
+setup-endpoints:
+	@mkdir -p $(CHECKS)/paths
+	$(CHECK_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/setup_endpoints.tcl RUN_LOG_NAME_STEM=setup_endpoints \
+	  ENDPOINTS_ODB=$(abspath $(ENDPOINTS_ODB)) ENDPOINTS_SPEF=$(abspath $(ENDPOINTS_SPEF)) \
+	  ENDPOINTS_COUNT=$(ENDPOINTS_COUNT) ENDPOINTS_OUT=$(abspath $(CHECKS))/paths/setup_endpoints.rst
