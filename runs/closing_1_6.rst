@@ -223,3 +223,70 @@ Not read
 Setup drift was read at SS in mode ``func`` only, on the ECO plan's extraction, not on the sign-off's. The clock arrivals were
 not split into cell and wire. Which hold pass placed each near-critical hold cell was not traced. No tree stage was run with a
 changed setting, and the replay's figures are at the tree stage's estimate.
+
+Trial t1 at global route
+========================
+
+Commit b9517cc (the copies, the hold passes at the setup margin, the setup margin of 100 ps and its floor, balancing at the
+97th percentile) ran as trial t1 from synthesis to global route in a clone of its own with an empty build folder, at the
+committed ten threads, in 46 min 36 s (peak 3.7 GB). Global route closed in its second round. The figures were read on its
+``global_route.odb`` with the stage's estimate: ``make cell-kinds``, ``make clock-tree-check CTS_ESTIMATE=global_route``,
+``make estimate-spef`` with ``make power-ratio`` and ``make power-split`` on the estimate, and the first step of ``make
+hold-near-critical``. Release 1.5's column is its clean run's ``global_route.odb`` read the same way.
+
+=============================================  =====================  =====================  =====================
+figure at the end of global route              release 1.5            t1                     target met
+=============================================  =====================  =====================  =====================
+setup at SS (stage's end line)                 +40.0 ps               +100.6 ps              yes (floor 97 ps)
+hold at FF (stage's end line)                  +14.0 ps               +14.0 ps               yes
+hold cells on a path under 100 ps              3 (78.2 ps)            none                   yes
+cells                                          84,153                 86,149
+cell area                                      12,595.6 um2           12,886.9 um2           no (12,600.6 um2)
+buffers and delay cells                        1,434.4 um2            1,478.1 um2            yes
+hold cells                                     4,561                  4,779                  yes
+tree delay cells (stage log)                   599                    306
+SLVT share                                     19.5%                  21.2%                  yes, before the ECO
+full-load power, estimate                      24.342 mW              25.077 mW              no
+quarter load, idle                             41.5%, 7.9%            41.8%, 7.8%            yes
+``clk`` at SS, estimate                        411.6 ps, 82.9 ps      405.6 ps, 75.6 ps      yes, against 1.5
+``clk`` at FF, estimate                        298.6 ps, 68.2 ps      291.4 ps, 56.6 ps
+closing rounds                                 1                      2
+=============================================  =====================  =====================  =====================
+
+The setup and hold causes are met at global route: the stage ended 0.6 ps over its margin, the tree repair at +99.5 ps, and no
+hold cell carries a path under 100 ps (the nearest, ``hold3922`` and ``hold3923``, read 240.2 ps). The tree stage took 306
+delay cells (92 matched to 27 register gates on the trunk, 214 in the balancing walk to a target of 347.6 ps), against 599.
+
+Two targets are missed at global route, area by 286 um2 and power by 0.735 mW on the estimate. ``make power-split`` against
+release 1.5's global route:
+
+=========================================  ===========  ===========  ==========
+part, full load, global-route estimate     release 1.5  t1           change
+=========================================  ===========  ===========  ==========
+hold cells                                 0.204 mW     0.223 mW     +0.019
+other repair and port buffers              0.638 mW     0.707 mW     +0.069
+registers, data and outputs                2.469 mW     2.463 mW     -0.006
+combinational logic                        5.067 mW     5.284 mW     +0.217
+memory input nets                          0.244 mW     0.246 mW     +0.002
+clock delay cells                          0.430 mW     0.278 mW     -0.152
+clock buffers and inverters                9.008 mW     9.515 mW     +0.507
+clock gates                                2.391 mW     2.469 mW     +0.078
+register clock pins                        3.894 mW     3.893 mW     -0.001
+standard cells                             24.342 mW    25.077 mW    +0.735
+=========================================  ===========  ===========  ==========
+
+The delay cells fell as the reading predicted (0.152 mW against 0.15 mW). Two parts rose that none of the fixes touches.
+
+- Synthesis mapped five of the six sharing units 46.5 um2 larger each (954.1 against 907.6 um2, more ``XNOR2`` and ``XOR2`` in
+  SLVT), though their RTL is unchanged, and ``clu_lane`` moved by +43.0 and -23.8 um2. Release 1.5's RTL synthesized by the same
+  commit's script gave release 1.5's 13,071.1 um2 to the digit, and the new RTL 13,310.9 um2 at two threads and at ten. The
+  change of the control unit and the event record therefore moved ABC's result on modules that it does not touch, by about 5%
+  of their area. Combinational logic drew 0.217 mW more.
+- The tree builder cloned 62 more gate copies (1,526 ``ICG`` cells against 1,464) on the new placement and placed 697
+  ``BUFx24`` against 649 in the clock network, 0.585 mW more in clock buffers and gates.
+
+At release 1.5's ratio of routed to estimated power (23.501 / 24.342), t1 would route at about 24.21 mW. Neither cause has a fix
+that could be made and judged within this release's run, so the clean run below was let go on to detailed routing with the two
+targets missed at global route. That departs from the plan's rule to route only a trial that meets every target at global
+route. Every other target was met there.
+

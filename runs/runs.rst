@@ -69,6 +69,8 @@ closing 1.1, stopped       detailed route      not read  not read  not read   0 
 1.5 clean run              detailed route      -24.6     not read  +5.8       0         0          15,560      closing_1_5.rst
 1.5 clean run              ECO, threshold      +6.4      0         +5.8       n/a       n/a        15,560      closing_1_5.rst
 1.5 clean run, extracted   sign-off            +6.4      0         +5.8       0         0          15,560      closing_1_5.rst
+1.6 trial t1               clock-tree repair   +99.5     0         +12.8      n/a       n/a        not read    closing_1_6.rst
+1.6 trial t1               global route        +100.6    0         +14.0      0         n/a        15,851      closing_1_6.rst
 =========================  ==================  ========  ========  =========  ========  =========  ==========  ===================
 
 Areas include the macros. Slack is at the slow corner (setup) and the fast corner (hold) with ideal clocks up to detailed placement,
