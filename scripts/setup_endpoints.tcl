@@ -149,7 +149,11 @@ foreach end $ends {
     set name [lindex $names $index]
     set input [lindex $names [expr {$index - 1}]]
     if {[instance_of $name] ne [instance_of $input] || [instance_of $name] eq ""} continue
+    # hierarchical names keep their escaped brackets in the database
     set inst [$block findInst [instance_of $name]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} [instance_of $name]]]
+    }
     if {$inst eq "NULL"} {
       stop "no instance [instance_of $name] on the path to $endpoint"
     }
