@@ -274,7 +274,7 @@ the flow or the RTL, and the run that covers it. "Closing run" is the clean buil
    * - E6
      - The global-route estimate used the platform's layer RC, which differs from the sign-off's extraction per routed micron by 56% in resistance on M2 and 6 to 22% in capacitance on M2 to M7; extracted net capacitance read 1.11 times the estimate in the median (worst 1.75), and routed slew 1.17 times it (worst 1.54) on the 1,408 pins over 200 ps (release 1.3 clean run, 3,227 nets, ``make rc-correlation``).
      - The project's per-layer R and C for the global-route estimate (``flow/route_rc.tcl``), fitted per global-route micron by ``make rc-correlation RC_WRITE=1`` on release 1.3's clean run; slew target at global route 235 ps, 0.32 ns over the worst ratio left (1.35 on release 1.2's clean run, which the fit did not use); closing rounds of setup, hold and design repair, in that order, repeated until no pin is over the target, hold at FF is at or above 16 ps and setup is met (``doc/physical_plan.rst``, ``runs/closing_1_4.rst``).
-     - ``make rc-correlation`` on the release 1.4 clean run (commit 8040cf4), which the fit did not use: net capacitance median 1.01 (1.11 with the platform's values), slew ratio median 1.12 and worst 1.57 on 922 pins over 200 ps, the worst on four pins of one net at 132 ps estimated, and 1.25 at most on the pins over 200 ps at global route; the 1.35 on which the target rests is exceeded there, listed as a weakness; the same run, routed (``electrical``): no pin over 0.32 ns, met
+     - ``make rc-correlation`` on the release 1.4 clean run (commit 8040cf4), which the fit did not use: net capacitance median 1.01 (1.11 with the platform's values), slew ratio median 1.12 and worst 1.57 on 922 pins over 200 ps, the worst on four pins of one net at 132 ps estimated, and 1.25 at most on the pins over 200 ps at global route; the 1.35 on which the target rests is exceeded there, listed as a weakness; the same run, routed (``electrical``): no pin over 0.32 ns, met; release 1.5 reading (``runs/closing_1_6.rst``, ``make rc-correlation RC_KINDS=1``): repeated nets read 1.00 of the estimate's capacitance in the median and other nets 0.92, so the 31 ps that ``process_parity``'s repeated nets lost from global route to routing is not this row's layer RC but the nets' length across the die; release 1.6 clean run: repeated-net wire drift at p99 23.1 ps against 51.4 ps once the register was copied (``make setup-drift``)
    * - C9
      - ``clk`` 375.3 ps and skew 87.7 ps at SS (release 1.4 clean run, routed, ``make clock-tree-check``), nine cells from the pin to a register, of which the builder's two-level tree under each unit-gate copy took 57.8 ps of the 316.7 ps mean (``make clock-levels``).
      - Fifth attempt: no tree under the unit-gate copies, which drive their sinks directly, sized ``ICGx4``, ``ICGx6p67DC`` or ``ICGx8DC`` by their number; the balancing walk repeated up to six passes at 34 ps a delay cell (``CTS_UNIT_TREE = 0``, ``runs/closing_1_5.rst``). Missed at global route, so the flow keeps release 1.4's tree with the options in place.
@@ -290,4 +290,8 @@ the flow or the RTL, and the run that covers it. "Closing run" is the clean buil
    * - A1
      - Release 1.4 carried 9,108 buffers and 10,847 delay cells, 2,357.2 um2 of its 13,524.4 um2: synthesis's buffer chains (5,301 cells, 428.3 um2, 1.085 mW of 24.361 mW at full load, a 13-deep ``BUFx2`` chain of 0.55 ns on the worst setup path) and 10,916 hold cells (1,155 um2), of which only 730 endpoints need a cell at the SDC's own uncertainty against 9,933 under the 20 ps margin (``runs/closing_1_5.rst``, the reading).
      - Synthesis's buffers removed before placement, the repair stage buffering by location; hold margins from release 1.4's measured drift after the T8 fix (14 ps, closing rounds to 9 ps, the ECO plan to 2 ps); the ECO plan moves logic cells with ample setup slack from SLVT to LVT (``doc/physical_plan.rst``, "Area and power").
-     - trial t1 and the release 1.5 clean run at global route: 1,434.4 um2 of buffers and delay cells, 84,153 cells; release 1.5 clean run (commit dbf7958), routed and signed off: 1,434.4 um2 (target 1,600 um2) and 4,561 hold cells, met; cell area 12,595.6 um2, met; SLVT 7.8%, met; full load 23.501 mW against 23.41 mW, missed (the chains' nets switch at their drivers); setup at SS +6.4 ps against +54.2 ps, missed (``process_parity``'s repeaters and three hold buffers at its driver, 103 ps of drift from global route); hold +5.8 ps at FF, met; open on the two missed targets
+     - trial t1 and the release 1.5 clean run at global route: 1,434.4 um2 of buffers and delay cells, 84,153 cells; release 1.5 clean run (commit dbf7958), routed and signed off: 1,434.4 um2 (target 1,600 um2) and 4,561 hold cells, met; cell area 12,595.6 um2, met; SLVT 7.8%, met; full load 23.501 mW against 23.41 mW, missed (the chains' nets switch at their drivers); setup at SS +6.4 ps against +54.2 ps, missed (``process_parity``'s repeaters and three hold buffers at its driver, 103 ps of drift from global route); hold +5.8 ps at FF, met; release 1.6 clean run (commit 1ad591c): setup at SS +107.3 ps, met (row A2); full load 24.290 mW and cell area 12,886.9 um2, missed again, from the synthesized sharing units (+46.5 um2 each with their RTL unchanged) and a clock tree on the new placement with 62 more gate copies (+0.63 mW in clock buffers and gates); buffers and delay cells 1,478.1 um2 and 4,779 hold cells, met; open on power and area
+   * - A2
+     - Release 1.5's setup at SS (+6.4 ps) rested on one register: ``u_control/process_parity`` reached 811 loads through 37 repeaters across the die and started 193 of the 550 endpoints under 150 ps, three hold buffers at its output (77.5 ps) delayed every load, and its paths drifted 103 ps from global route to routing, 26 ps of it the port-register branch's skew and 54 ps the repeaters' wire (``runs/closing_1_6.rst``, the reading).
+     - Twelve copies of the register by consuming group, each toggling on its own value (``runs/rtl_freeze.rst``); every hold repair first at the setup margin, so a hold cell moves off a near-critical driver; setup margin 100 ps and global route's floor 97 ps from the measured drift; tree balancing at the 97th percentile (``doc/physical_plan.rst``, "Setup margin", "Release 1.6 targets").
+     - trial t1 at global route: +100.6 ps, no hold cell on a path under 100 ps, 306 tree delay cells against 599; release 1.6 clean run, routed and signed off: setup at SS +107.3 ps against +54.2 ps, met, the 20 worst endpoints from eight startpoints; drift p99.9 42.2 ps over 185 endpoints (109.6 ps over 550); no hold cell within 100 ps, met; clock 358.4 ps and 75.8 ps at SS; weakness found: the change of two modules moved synthesis's mapping of the unchanged sharing units by 5% of their area, which the flow has no guard against; closed for setup

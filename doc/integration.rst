@@ -92,16 +92,16 @@ reach no register, and ``pready`` and ``pslverr`` are driven from the APB inputs
 hold rows with values agree with the Liberty's hold constraints within 0.05 ps at both corners. The top level adds its own OCV
 derate and hold uncertainty to every figure.
 
-The release 1.5 clean run's tables give these ranges, each taken over the ports of a row that have a value, with the smaller of
+The release 1.6 clean run's tables give these ranges, each taken over the ports of a row that have a value, with the smaller of
 an output's two values and the larger of an input's:
 
 ============================================  ================  ================
 rows                                          SS (ps)           FF (ps)
 ============================================  ================  ================
-early, ``cluster_valid``                      508.2             319.8
-early, every output with a register path      170.4 to 618.8    99.2 to 386.8
-through, ``prdata``                           80.0 to 140.9     42.8 to 76.5
-hold, every input with a register path        -128.3 to 194.5   -49.5 to 155.0
+early, ``cluster_valid``                      521.2             330.9
+early, every output with a register path      163.7 to 615.3    97.1 to 368.5
+through, ``prdata``                           83.8 to 143.4     44.2 to 82.2
+hold, every input with a register path        -78.8 to 213.2    -32.5 to 155.5
 ============================================  ================  ================
 
 Port constraints
@@ -116,14 +116,14 @@ uncertainty, case analysis and the port delays are kept. Internal exceptions, de
 =======  ==================  ===================
 corner   ``clk`` (ps)        ``pclk`` (ps)
 =======  ==================  ===================
-SS       288.5               69.0
-TT       232.6               54.4
-FF       204.1               47.1
+SS       287.1               68.2
+TT       231.7               53.7
+FF       203.6               46.3
 =======  ==================  ===================
 
-These insertions are those of the release 1.5 clean run's port SDCs (``runs/closing_1_5.rst``); release 1.4's were 286.7 ps and
-68.6 ps at SS. The spread of the arrivals of ``clk`` is 291.8 to 361.7 ps at SS and 202.4 to 248.2 ps at FF (``make
-clock-tree-check``, release 1.5 clean run), so a top-level tree balanced to the mean sees up to 73 ps of the block's own skew at
+These insertions are those of the release 1.6 clean run's port SDCs (``runs/closing_1_6.rst``); release 1.5's were 288.5 ps and
+69.0 ps at SS. The spread of the arrivals of ``clk`` is 282.5 to 358.4 ps at SS and 196.5 to 252.0 ps at FF (``make
+clock-tree-check``, release 1.6 clean run), so a top-level tree balanced to the mean sees up to 71 ps of the block's own skew at
 SS.
 
 View check

@@ -942,6 +942,14 @@ hold at SS, TT, FF, both modes                 +21.7, +16.6, +5.8    met, with t
 Everything else release 1.5 met stays a target: slew and capacitance, IR drop, routing, DRC and LVS, the nine scan chains, the
 outputs after reset, the outline and die area, port-register skew and the clock-pin slew.
 
+The release 1.6 clean run (commit 1ad591c) met the setup target (+107.3 ps at SS in mode ``func``, +874.6 ps in mode ``scan``),
+kept every hold cell off paths within 100 ps, met the clock (358.4 ps, 75.8 ps of skew), the buffers and delay cells (1,478.1
+um2), the hold cells (4,779), the SLVT share (10.9%), the power ratios (41.4%, 7.1%) and every check release 1.5 met. It missed
+two: cell area, 12,886.9 um2 against 12,600.6 um2, and full-load power, 24.290 mW against 23.41 mW. Both were read first at
+global route, where their causes lie outside the fixes: synthesis mapped the unchanged sharing units 46.5 um2 larger each after
+the change to the control unit and the event record, and the tree on the new placement took 62 more gate copies and 55 more
+buffers (``runs/closing_1_6.rst``, "Release 1.6 clean run").
+
 Scan
 ====
 

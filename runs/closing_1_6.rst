@@ -290,3 +290,147 @@ that could be made and judged within this release's run, so the clean run below 
 targets missed at global route. That departs from the plan's rule to route only a trial that meets every target at global
 route. Every other target was met there.
 
+Release 1.6 clean run
+=====================
+
+The clean run is ``/usr/bin/time -v make signoff SIGNOFF_ARGS=--record`` at commit 1ad591c, started at 18:50 UTC on 2026-12-26
+in main's checkout with ``build/`` linked to a new empty folder, at the committed thread count (``NUM_CORES = 10``,
+``SIGNOFF_CORES = 8``). It was started once trial t1's global route and cell area had been read and before its power had, to
+be stopped if its own global route differed; the commits after b9517cc up to 1ad591c change records and report scripts only.
+It reached global route with the same end lines as t1, ran through without a stop and ended at 22:53 UTC after 4 h 3 min, with
+a peak resident memory of 33.1 GB (release 1.5: 3 h 22 min, 32.7 GB). Global route closed in its second round; detailed routing
+took about 2 h 12 min and ended with no marker after 13 passes, from 33,395 markers after the first (32,980). The run exited with
+status 2, because ``rebuilt`` and ``make view-check`` compared its results with release 1.5's committed views; the new views
+are committed with these records.
+
+The ECO plan read the routed block at +107.3 ps of setup at SS and +5.2 ps of hold at FF, so neither repair ran. Its threshold
+passes moved 6,541 cells over 400 ps and 2,288 over 300 ps from SLVT to LVT with nothing lost; the pass over 200 ps took setup
+to +63.6 ps and was undone, as the passes allow no loss of setup. 8,829 swaps in all.
+
+The sign-off's own lines for ``slack``::
+
+   setup/func/SS 0.1073 ns    setup/func/TT 0.2502 ns    setup/func/FF 0.3320 ns
+   setup/scan/SS 0.8746 ns    setup/scan/TT 0.9692 ns    setup/scan/FF 1.0220 ns
+   hold/func/SS 0.0189 ns     hold/func/TT 0.0106 ns     hold/func/FF 0.0052 ns
+   hold/scan/SS 0.0189 ns     hold/scan/TT 0.0106 ns     hold/scan/FF 0.0052 ns
+
+=========================================  ==========================  ==========================  ======================
+figure (sign-off unless named)             release 1.5 clean run       release 1.6 clean run       target (physical plan)
+=========================================  ==========================  ==========================  ======================
+cells (``make cell-kinds``)                84,153                      86,149
+cell area                                  12,595.6 um2                12,886.9 um2                12,600.6 um2, missed
+buffers                                    4,724, 970.8 um2            4,573, 991.9 um2
+delay cells                                4,543, 463.7 um2            4,764, 486.2 um2
+buffers and delay cells                    1,434.4 um2                 1,478.1 um2                 1,600 um2, met
+hold cells (``HB*`` and ``holdN``)         4,561                       4,779                       6,000, met
+hold cells near critical drivers           3                           none within 100 ps          none, met
+(``make hold-near-critical``)
+full-load power (``make power-ratio``)     23.501 mW                   24.290 mW (+3.4%)           23.41 mW, missed
+quarter load, idle                         41.1%, 7.0%                 41.4%, 7.1%                 45%, 15%, met
+SLVT share (``make slvt-share``)           7.8%                        10.9%                       22.1%, met
+setup at SS, TT, FF, mode func (ps)        +6.4, +250.3, +362.5        +107.3, +250.2, +332.0      +54.2 at SS, met
+setup at SS, TT, FF, mode scan (ps)        +986.1, +1,069.9, +1,115.3  +874.6, +969.2, +1,022.0    met
+hold at SS, TT, FF, both modes (ps)        +21.7, +16.6, +5.8          +18.9, +10.6, +5.2          met
+slew (``electrical``)                      none over; worst 0.303 ns   none over; worst 0.301 ns   met
+capacitance (``electrical``)               none over; worst 16.3 fF    none over; worst 17.3 fF    met
+clock-pin slew at TT (``clocks``)          32.5 ps                     33.5 ps                     met
+port-register skew at SS (``clocks``)      28.7 ps                     23.2 ps                     met
+routing markers, final and detailed-route  0 and 0                     0 and 0                     met
+DRC, LVS                                   pass                        pass                        met
+IR drop, VDD and VSS                       0.96%, 1.30%                1.10%, 1.27%                met
+``make clock-tree-check``, clk, SS         361.7 ps, skew 69.9 ps      358.4 ps, skew 75.8 ps      361.7 ps, 80 ps, met
+``make clock-tree-check``, clk, FF         248.2 ps, skew 45.8 ps      252.0 ps, skew 55.5 ps      met
+``make outline-check``                     aspect 1.980, 59.4%         aspect 1.980, 60.5%         met
+scan chains, four-state                    9 of 9, pass                9 of 9, pass                met
+=========================================  ==========================  ==========================  ======================
+
+Setup at SS is +107.3 ps, on a path from ``g_lane[0].u_lane/energy[274]`` into a sharing unit's ``share_low[23]`` through
+three repair repeaters, and the 20 worst endpoints start at eight registers, among them ``parity_copy[11]`` (+109.8 ps), with no
+hold cell on 19 of them (``runs/paths_1_6.rst``). Global route read +100.6 ps: the routed block gained 6.7 ps. ``make
+setup-drift`` on this run, over the 185 endpoints under 150 ps on either read (550 in release 1.5):
+
+=====================================  =======  =======  =======  =======  =======
+drift (ps, routed minus estimate)      mean     median   p90      p99      p99.9
+=====================================  =======  =======  =======  =======  =======
+endpoint slack, release 1.5            -8.0     +17.3    -82.1    -102.2   -109.6
+endpoint slack, release 1.6            +19.2    +22.8    -2.9     -35.3    -42.2
+same path: launch clock                +52.2    +53.2    +49.6    +23.7    +23.7
+same path: capture clock               -46.9    -45.5    -54.6    -55.6    -55.6
+same path: cells                       +22.7    +23.5    +11.9    -18.6    -19.8
+same path: wire, repeated nets         -1.3     0.0      -7.3     -23.1    -23.1
+same path: wire, other nets            +0.3     +0.3     -1.5     -6.4     -6.4
+=====================================  =======  =======  =======  =======  =======
+
+The 99.9th percentile, 42.2 ps (``u_reducer/stage_x[6]``, launched by ``u_reducer/held[0]``), is inside the 51.6 ps outside
+release 1.5's cone on which the margin rests. The copies' endpoints drift like the rest: ``parity_copy[11]``'s five endpoints
+under 150 ps lose 22.4 ps on the mean, against 63.4 ps for ``process_parity``'s 193. The launches from the port-register
+branch (``tower_ready``, ``cluster_valid``) still gain only 23.7 ps against about 53 ps elsewhere.
+
+``make fanout-nets``: no signal driver of the routed block has over 64 loads on its own net, and ``process_parity`` and its
+copies are no longer listed. The drivers listed for their trees are ``table_load`` (326 loads, 33 repeaters, +167.0 ps),
+``core_rst_n`` (373, 21, +141.8 ps), two decodes in ``u_reducer`` and ``bank_read``, all with over 100 ps of setup, and
+``scan_en``. ``make hold-near-critical``: no hold cell of the 4,779 carries a setup path within 100 ps at SS, and one
+(``u_reducer/hold8125``) stands ahead of a logic gate with 66 loads behind it, at +231.6 ps.
+
+Two targets are missed, both read first at global route (above, "Trial t1 at global route"). Cell area is 12,886.9 um2 against
+12,600.6 um2 (release 1.5's area and the copies' 5.0 um2): the synthesized sharing units are 46.5 um2 larger each. Full-load
+power is 24.290 mW against 23.41 mW, 0.789 mW over release 1.5:
+
+==================================  =======  =======  =======  =======  =======  =======
+unit (``units.txt``, grouped)       1.5      1.5      1.5      1.6      1.6      1.6
+                                    cells    full     quarter  cells    full     quarter
+==================================  =======  =======  =======  =======  =======  =======
+clock tree buffers                      999    8.490    4.245    1,054    9.042    4.579
+sharing units (six)                  41,606    7.379    1.760   43,520    7.709    1.866
+lanes, outside the sharing units     11,112    2.569    1.068   11,289    2.572    1.061
+clock gates                           1,464    2.307    1.140    1,526    2.389    1.205
+loader                                5,709    0.583    0.501    5,759    0.574    0.492
+u_reducer                             2,917    0.454    0.143    2,992    0.469    0.152
+dividers                              4,028    0.376    0.099    4,041    0.377    0.100
+u_centroid_table                      6,375    0.349    0.088    6,295    0.327    0.078
+top level                             1,927    0.300    0.192    1,969    0.284    0.178
+clock delay buffers                     500    0.414    0.269      256    0.269    0.191
+hold buffers                          3,819    0.160    0.050    3,689    0.154    0.047
+u_control                               228    0.032    0.028      264    0.037    0.033
+u_event_record                        2,295    0.041    0.039    2,317    0.035    0.032
+other                                   179    0.021    0.021      184    0.026    0.026
+u_output                                471    0.015    0.005      472    0.015    0.005
+u_cdc                                   350    0.012    0.012      348    0.012    0.012
+u_apb_regs                              174    0.000    0.000      174    0.000    0.000
+standard cells                       84,153   23.502    9.660   86,149   24.291   10.057
+==================================  =======  =======  =======  =======  =======  =======
+
+``make power-split`` on both routed blocks (the same parasitics and full-load dump as ``make power-ratio``):
+
+=========================================  ===========  ===========  ==========
+part, full load, routed                    release 1.5  release 1.6  change
+=========================================  ===========  ===========  ==========
+hold cells                                 0.196 mW     0.215 mW     +0.019
+other repair and port buffers              0.635 mW     0.703 mW     +0.068
+registers, data and outputs                2.422 mW     2.423 mW     +0.001
+combinational logic                        4.699 mW     4.946 mW     +0.247
+memory input nets                          0.227 mW     0.232 mW     +0.005
+clock delay cells                          0.416 mW     0.269 mW     -0.147
+clock buffers and inverters                8.707 mW     9.223 mW     +0.516
+clock gates                                2.307 mW     2.389 mW     +0.082
+register clock pins                        3.894 mW     3.893 mW     -0.001
+standard cells                             23.501 mW    24.290 mW    +0.789
+=========================================  ===========  ===========  ==========
+
+The tree's balancing cells fell as planned (0.269 against 0.414 mW for the top-level cells, 306 cells in all against 599). The
+rise is in the clock tree's buffers (+0.552 mW, 55 more, ``BUFx24`` among them) and gates (+0.082 mW, 62 more copies) on the new
+placement, and in the sharing units (+0.330 mW), whose synthesized logic grew. The copies and ``u_control`` add 0.005 mW.
+
+By threshold (``make cell-kinds``): SLVT 9,402 cells and 1,686.9 um2, LVT 25,644 and 5,749.0 um2, RVT 51,103 and 5,451.0 um2
+(release 1.5: 6,553 and 1,304.7, 26,405 and 5,837.8, 51,195 and 5,453.1). By kind, inverters 10,728 (497.4 um2), clock gates
+1,526 (451.6 um2), registers 11,634 (4,245.3 um2), ties 679 (29.7 um2) and other logic 52,245 (6,184.8 um2), against 11,073,
+1,464, 11,622, 679 and 50,048 (510.6, 435.4, 4,240.4, 29.7 and 5,944.9 um2).
+
+``make clock-tree-check`` reads 358.4 ps with 75.8 ps of skew at SS, the best routed insertion of any run (361.7 ps), still
+8.4 ps over its limit; 252.0 ps and 55.5 ps at FF. ``make clock-levels``: the main path kind (10,671 registers) arrives at 317.3
+ps at SS (318.1 ps in release 1.5) with 201.7 ps in the trunk, 23.7 ps in the unit-gate copy, 59.2 ps in the unit tree and 28.4
+ps in the register-gate copy, and its latest sink is 41.1 ps above the mean (43.6 ps). ``make tree-delay-cells``: 306 delay
+cells in 152 chains, the walk's target 346.6 ps at the 97th percentile of 11,570 sinks.
+
+The routed picture is ``runs/routed.png`` (``scripts/layout_picture.py`` on the clean run's final DEF).
+

@@ -71,6 +71,10 @@ closing 1.1, stopped       detailed route      not read  not read  not read   0 
 1.5 clean run, extracted   sign-off            +6.4      0         +5.8       0         0          15,560      closing_1_5.rst
 1.6 trial t1               clock-tree repair   +99.5     0         +12.8      n/a       n/a        not read    closing_1_6.rst
 1.6 trial t1               global route        +100.6    0         +14.0      0         n/a        15,851      closing_1_6.rst
+1.6 clean run              global route        +100.6    0         +14.0      0         n/a        15,851      closing_1_6.rst
+1.6 clean run              detailed route      +107.3    not read  +5.2       0         0          15,851      closing_1_6.rst
+1.6 clean run              ECO, threshold      +107.3    0         +5.2       n/a       n/a        15,851      closing_1_6.rst
+1.6 clean run, extracted   sign-off            +107.3    0         +5.2       0         0          15,851      closing_1_6.rst
 =========================  ==================  ========  ========  =========  ========  =========  ==========  ===================
 
 Areas include the macros. Slack is at the slow corner (setup) and the fast corner (hold) with ideal clocks up to detailed placement,
@@ -124,4 +128,11 @@ on 2026-12-26 in main's checkout with ``build/`` linked to an emptied folder, at
 route, to be stopped if its own global route missed the targets; both reached global route with the same figures and cells.
 The commits after dbf7958 up to the release records change records, documents and report scripts only, none of them a stage
 input. The detailed-route row's figures are the ECO plan's, on its extraction of ``detail_route.odb`` before its swaps.
+
+Release 1.6's trial t1 ran commit b9517cc from synthesis to global route in a clone of its own with an empty build folder, at the
+committed ten threads; its rows are its stage log's. The release 1.6 clean run is ``/usr/bin/time -v make signoff
+SIGNOFF_ARGS=--record`` at commit 1ad591c, started at 18:50 UTC on 2026-12-26 in main's checkout with ``build/`` linked to a new
+empty folder, at the committed thread count. It reached global route with t1's end lines, ran through without a stop and ended
+at 22:53 UTC after 4 h 3 min, with a peak resident memory of 33.1 GB (``closing_1_6.rst``). The commits after b9517cc up to
+the release records change records, documents, views and report scripts only, none of them a stage input.
 

@@ -7,16 +7,16 @@ clu,bench_latency_cycles,434
 clu,bench_quarter_end_ns,14079.5
 clu,bench_quarter_start_ns,879.475
 clu,bench_region_interval_cycles,407
-clu,cell_area_um2,12595.6
+clu,cell_area_um2,12886.9
 clu,core_area_um2,26186.6
 clu,die_area_um2,26932.6
 clu,excepted_endpoints,248
 clu,exceptions,10
-clu,hold_slack_ns,0.005762
+clu,hold_slack_ns,0.005221
 clu,max_delays_ns,1.25
 clu,period_ns,1.25
-clu,power_mw,65.6867
-clu,setup_slack_ns,0.006425
-clu,synth_cells,78259
-clu,timed_endpoints,50862
-clu,wire_length_um,498485
+clu,power_mw,66.4768
+clu,setup_slack_ns,0.107299
+clu,synth_cells,80246
+clu,timed_endpoints,51034
+clu,wire_length_um,519865

@@ -9,59 +9,56 @@ The specification is `doc/specification.rst`, the ports and registers are in `do
 `doc/physical_plan.rst`, the notes for the chip's top level are `doc/integration.rst`, and the review of the plan and the closure
 findings are in `doc/design_review.rst`.
 
-![routed layout of the release 1.5 clean run, cells coloured by unit](runs/routed.png)
+![routed layout of the release 1.6 clean run, cells coloured by unit](runs/routed.png)
 
 ## Status
 
-Release 1.5 (tag `v1.5`) is the latest release, built by one clean `make signoff` at commit `dbf7958`
-(`runs/closing_1_5.rst`); every figure below comes from that run unless its row names another. The clean run took 3 h 22 min
-wall time from an empty `build/` on ten flow threads and eight sign-off threads, with a peak resident memory of 32.7 GB;
-detailed routing ended with no marker after its 11th pass. At the tagged commit, `signoff run signoff/clu.toml --release` on
-that build printed `SIGNOFF PASS` (`runs/release.rst`): the block is signed off by the project's sign-off. Two of the
-project's own rows stay open beside it, below, and two targets of the area and power recovery are missed.
+Release 1.6 (tag `v1.6`) is the latest release, built by one clean `make signoff` at commit `1ad591c`
+(`runs/closing_1_6.rst`); every figure below comes from that run unless its row names another. The clean run took 4 h 3 min
+wall time from an empty `build/` on ten flow threads and eight sign-off threads, with a peak resident memory of 33.1 GB;
+detailed routing ended with no marker after 13 passes. At the tagged commit, `signoff run signoff/clu.toml --release` on that
+build printed `SIGNOFF PASS` (`runs/release.rst`): the block is signed off by the project's sign-off. Two of the project's own
+rows stay open beside it, below, and two targets of the release's plan are missed.
 
-Release 1.5 is the area and power recovery of release 1.4. Synthesis's buffer chains are removed before placement and the
-repair stage buffers high-fanout nets by location, hold is repaired to margins sized from measured drift once the flow reads
-hold at FF as the sign-off does (T8 in `doc/design_review.rst`), and the ECO plan moves logic cells with ample setup slack
-from SLVT to LVT. Against release 1.4: 84,153 cells and 12,595.6 um2 (94,717 and 13,524.4 um2), buffers and delay cells
-1,434.4 um2 (2,357.2 um2; target 1,600 um2), 4,561 hold cells (10,916), SLVT 7.8% of cells (22.1%), and wire length 498 mm
-(592 mm). Missed, with figure and cause in `runs/closing_1_5.rst`: full-load power is 23.501 mW against a target of 23.41 mW
-(24.361 mW in release 1.4), since the chains' nets still switch, now at their drivers; and setup at SS is +6.4 ps against a
-target of +54.2 ps (met at sign-off), since the worst path, from `u_control/process_parity` (677 loads) through the repair's
-repeaters and three hold buffers at its driver, drifted 103 ps from global route to routing.
+Release 1.6 restores the setup margin at SS at its causes. Release 1.5's worst paths all started at one register,
+`u_control/process_parity`, which reached 811 loads across the die behind three hold buffers. The register now has twelve
+copies, one for each group of its loads (`runs/rtl_freeze.rst`); every hold repair first runs at the setup margin, so that a hold
+cell moves off a near-critical driver towards its endpoint; setup is repaired to a margin of 100 ps, the target plus the measured
+drift from global route to routing; and the tree stage balances to the 97th percentile of its sinks. Against release 1.5:
+setup at SS +107.3 ps (+6.4 ps; target +54.2 ps), no hold cell on a path within 100 ps of the setup limit (3), drift at its
+99.9th percentile 42.2 ps (109.6 ps), 306 tree delay cells (599), and clock insertion 358.4 ps at SS (361.7 ps). Missed, with
+figure and cause in `runs/closing_1_6.rst`: cell area is 12,886.9 um2 against 12,600.6 um2 (12,595.6 um2 in release 1.5), and
+full-load power is 24.290 mW against 23.41 mW (23.501 mW), because synthesis mapped the unchanged sharing units 46.5 um2 larger
+each after the RTL change elsewhere, and the clock tree on the new placement took 62 more gate copies and 55 more buffers.
 
 Closed: setup and hold at every corner in both modes, slew and capacitance at every corner, the clock-pin slew at TT,
 port-register skew, routing, quarter-load and idle power, IR drop, DRC and LVS, the scan chains and the outputs after reset.
-Open, each with its routed figure, cause and attempts in `signoff/pending`: clock insertion at SS (361.7 ps against 350 ps,
-with 69.9 ps of skew against 80 ps, from `make clock-tree-check`, which the `signoff` command does not judge; the best routed
+Open, each with its routed figure, cause and attempts in `signoff/pending`: clock insertion at SS (358.4 ps against 350 ps,
+with 75.8 ps of skew against 80 ps, from `make clock-tree-check`, which the `signoff` command does not judge; the best routed
 figure of any run), and the Liberty views' missing early arcs (a `tool:` row; the early tables stand in). Paths through the
 memories, and the power and IR figures, are estimates, since the memories have a typical view only.
-
-Before the recovery, a fifth and a sixth attempt at the clock target (unit-gate copies driving their sinks directly; a designed
-H-tree trunk on M6 and M7, `flow/trunk.tcl` behind `CTS_TRUNK`, off on main) missed their global-route targets, so neither was
-taken to a clean run (`runs/closing_1_5.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | region interval, back to back | 480 cycles | 407 cycles | clean run, bench `test=workload` |
 | latency, last beat to last record | 560 cycles | 434 cycles | clean run |
-| line and branch coverage | 90% | 99.36%, 99.03% | clean run |
+| line and branch coverage | 90% | 99.36%, 99.04% | clean run |
 | mutants caught, all / control | 85% / 70% | 100% / 95% | clean run |
-| cells, synthesized (planned about 50,000, corrected at trial synthesis) | 150,000 | 78,259 | clean run (`size`) |
-| cells as placed | 100,000 | 84,153 | clean run (`make cell-kinds`) |
+| cells, synthesized (planned about 50,000, corrected at trial synthesis) | 150,000 | 80,246 | clean run (`size`) |
+| cells as placed | 100,000 | 86,149 | clean run (`make cell-kinds`) |
 | die area | 27,200 um2 | 26,932.6 um2 | clean run (`placement`) |
-| SLVT share of cells | 32% | 7.8% | `make slvt-share`, clean run |
-| outline aspect, utilization | 2:1 at 54% starting | die 1.980, core 1.998; 59.4% routed | `make outline-check`, clean run |
-| setup slack, SS | 0 ps | +6.4 ps func, +986.1 ps scan | clean run (`slack`) |
-| hold slack, all corners | 0 ps | +21.7 ps SS, +16.6 ps TT, +5.8 ps FF, both modes | clean run (`slack`) |
-| clock insertion and skew, SS | 350 ps, 80 ps | 361.7 ps (missed), 69.9 ps (met); release 1.4 375.3 ps, 87.7 ps | `make clock-tree-check`, clean run |
-| clock insertion and skew, FF | 350 ps, 80 ps | 248.2 ps, 45.8 ps | `make clock-tree-check`, clean run |
-| clock-pin slew at TT | 60 ps | 32.5 ps | clean run (`clocks`) |
-| port-register skew | 62.5 ps | 28.7 ps | clean run (`clocks`) |
-| slew, capacitance, port buffers | Liberty, SDC | no pin over; worst slew 0.303 ns at SS, 0.218 ns at TT, 0.232 ns at FF; worst load 16.3 fF of 23.0 fF | clean run (`electrical`) |
-| idle power, share of full load | 15% | 7.0% of 23.501 mW | `make power-ratio`, clean run |
-| quarter-load power, share of full load | 45% | 41.1% | `make power-ratio`, clean run |
-| static IR drop at full-load power | 2.4% | 1.30% | clean run (`ir`) |
+| SLVT share of cells | 32% | 10.9% | `make slvt-share`, clean run |
+| outline aspect, utilization | 2:1 at 54% starting | die 1.980, core 1.998; 60.5% routed | `make outline-check`, clean run |
+| setup slack, SS | 0 ps | +107.3 ps func, +874.6 ps scan | clean run (`slack`) |
+| hold slack, all corners | 0 ps | +18.9 ps SS, +10.6 ps TT, +5.2 ps FF, both modes | clean run (`slack`) |
+| clock insertion and skew, SS | 350 ps, 80 ps | 358.4 ps (missed), 75.8 ps (met); release 1.5 361.7 ps, 69.9 ps | `make clock-tree-check`, clean run |
+| clock insertion and skew, FF | 350 ps, 80 ps | 252.0 ps, 55.5 ps | `make clock-tree-check`, clean run |
+| clock-pin slew at TT | 60 ps | 33.5 ps | clean run (`clocks`) |
+| port-register skew | 62.5 ps | 23.2 ps | clean run (`clocks`) |
+| slew, capacitance, port buffers | Liberty, SDC | no pin over; worst slew 0.301 ns at SS, 0.205 ns at TT, 0.176 ns at FF; worst load 17.3 fF of 23.0 fF | clean run (`electrical`) |
+| idle power, share of full load | 15% | 7.1% of 24.290 mW | `make power-ratio`, clean run |
+| quarter-load power, share of full load | 45% | 41.4% | `make power-ratio`, clean run |
+| static IR drop at full-load power | 2.4% | 1.27% | clean run (`ir`) |
 | DRC, LVS | no marker | none (the sign-off's DRC deck ran on 58 of the die's 288 windows, as it chooses) | clean run (`drc`, `lvs`) |
 | routing | no marker | none on the final or the detailed-route database | clean run (`routing`) |
 | scan chains shifted | 9 of 9 | 9 of 9 | `make scan-shift`, clean run |
@@ -83,16 +80,18 @@ synthesis's buffer chains, so that the repair stage buffers high-fanout nets by 
 swaps on extracted parasitics in a session of its own (`flow/eco_plan.tcl`): slower flavours where hold is short, and SLVT to
 LVT where setup slack is ample. It applies them to the routed database as loaded (`flow/eco.tcl`), since extraction drops the
 router's patches. Hold is repaired to margins sized from the measured drift of hold at FF (`doc/physical_plan.rst`), and the
-stages that repair hold read the FF library of the simple gates first, so that the fast corner keeps every arc. Global route estimates parasitics with the project's
+stages that repair hold read the FF library of the simple gates first, so that the fast corner keeps every arc. Each hold repair
+first runs at the setup margin, so that a hold cell is placed away from a near-critical driver where the path allows, and setup
+is repaired to 100 ps, the target plus the measured setup drift from global route to routing. Global route estimates parasitics with the project's
 per-layer RC (`flow/route_rc.tcl`, fitted to the sign-off's extraction by `make rc-correlation`) and repeats closing rounds of
 setup, hold and design repair, each with its own incremental route, until no pin is over 235 ps of slew at SS, hold at FF is at
-or above 9 ps and setup is met (`doc/physical_plan.rst`). Settings are in
+or above 9 ps and setup at SS at or above 97 ps (`doc/physical_plan.rst`). Settings are in
 `flow/config.mk`, by stage. A stage reruns when the content of its inputs changes, not their dates, and `build/` may be a link to
 a cache folder.
 
 `make signoff` builds the hand-off views (`make views`), runs `signoff run signoff/clu.toml` on the final database and then every
-own check below, and fails at the end if any of them failed. From an empty `build/` it took 3 h 22 min on ten flow threads and eight sign-off
-threads in the release 1.5 clean run, 15 min of it in global route and 1 h 46 min in detailed routing, with a peak of 32.7 GB.
+own check below, and fails at the end if any of them failed. From an empty `build/` it took 4 h 3 min on ten flow threads and eight sign-off
+threads in the release 1.6 clean run, 24 min of it in global route and about 2 h 12 min in detailed routing, with a peak of 33.1 GB.
 
 The own checks cover what `signoff` does not measure:
 
@@ -119,6 +118,11 @@ The own checks cover what `signoff` does not measure:
 | `make power-split` | `scripts/power_split.tcl` | splits full-load standard-cell power into clock network, registers, memory input nets, logic, buffers and delay cells, and leakage by threshold (a report without a verdict; it fails on a missing file and when the parts miss the total by over 0.1%) |
 | `make hold-drift` | `scripts/hold_drift.tcl` | reads hold per endpoint on an estimate and on the routed block, one corner a session, and reports the drift between them by endpoint kind (a report without a verdict; it fails on a missing file, an unread line or an empty table) |
 | `make hold-headroom` | `scripts/hold_headroom.tcl` | removes the hold cells from a global-route database and counts the endpoints under 0 ps and under the hold margin at FF without them (a report without a verdict; it fails on a missing database or a removal that misses a cell) |
+| `make setup-drift` | `scripts/setup_drift.tcl` | reads setup at SS per endpoint on the global-route estimate and on the routed block, one corner a session, and splits each path's drift into clock arrivals, cell delay and wire by net kind (a report without a verdict; it fails on a missing file, an unread line or parts that miss the path's drift) |
+| `make setup-endpoints` | `scripts/setup_endpoints.tcl` | reports the 20 worst setup endpoints at SS with startpoint, hold cells, repair repeaters and skew (a report without a verdict; it fails on a missing file, too few paths or a worst slack that differs from the session's) |
+| `make fanout-nets` | `scripts/fanout_nets.tcl` | reports every signal driver with over 64 loads or over 8 repeaters in its tree: loads by unit, the tree's cells, area and full-load power, and the worst setup at SS through it (a report without a verdict; it fails on a missing file or an unread line) |
+| `make hold-near-critical` | `scripts/hold_near_critical.tcl` | reports every hold cell on a setup path within 100 ps at SS, routed, with its position, its slack at global route and its cost (a report without a verdict; it fails on a missing database or an unread line) |
+| `make tree-delay-cells` | `scripts/tree_delay_cells.tcl`, `scripts/balance_replay.py` | reports the tree stage's balancing chains by branch, unit gate and sink unit; `make balance-replay` replays the balancing walk on its sink table with other settings (reports without a verdict; they fail on a missing database, a database without delay cells or an unread line) |
 
 `make clock-picture` draws the tree of `clk` over the die (`scripts/clock_picture.tcl`, `scripts/clock_picture.py`: trunk,
 unit-gate copies, their trees, delay chains and register gates, and on a routed database the port buffer's and the trunk's nets
