@@ -421,6 +421,29 @@ The tree's balancing cells fell as planned (0.269 against 0.414 mW for the top-l
 rise is in the clock tree's buffers (+0.552 mW, 55 more, ``BUFx24`` among them) and gates (+0.082 mW, 62 more copies) on the new
 placement, and in the sharing units (+0.330 mW), whose synthesized logic grew. The copies and ``u_control`` add 0.005 mW.
 
+Buffers and delay cells by role (``make cell-roles`` on each routed block, area in um2, full-load power in mW; hold cells
+within 100 ps of the setup limit at SS in the last column):
+
+==================================================  ==============  ==============  ==============  ==============  =====
+role                                                1.5 cells, um2  1.5 mW          1.6 cells, um2  1.6 mW          <100
+                                                                                                                    ps
+==================================================  ==============  ==============  ==============  ==============  =====
+clock network                                       1,422, 381.9    9.077           1,172, 380.5    9.439
+scan-shift hop                                      3,289, 339.5    0.127           3,310, 342.3    0.137           0
+design repair (repair, tree repair, global route)   1,914, 375.3    0.627           2,034, 397.7    0.692
+test-enable tree                                    975, 171.4      0.000           1,014, 176.9    0.000
+functional hold, across units                       1,081, 110.2    0.064           1,323, 134.7    0.098           0
+functional hold, same unit or register gate         205, 20.9       0.013           205, 21.0       0.013           0
+port path                                           283, 25.2       0.007           266, 23.9       0.006           0
+setup repair                                        98, 10.1        0.006           13, 1.1         0.000
+buffers and delay cells                             9,267, 1,434.4  9.919           9,337, 1,478.1  10.385          0
+==================================================  ==============  ==============  ==============  ==============  =====
+
+Release 1.5 had 17 hold cells within 100 ps, 14 of them functional hold across copies of one unit gate and three at an
+ungated end (``process_parity``'s); release 1.6 has none. The functional hold across units grew by 242 cells: the tree repair
+placed 1,109 against 974 and global route 214 against 107. A cell refused at a shared driver goes to the branches of the loads
+that need it, which takes more cells; that the first pass at the setup margin accounts for the whole rise was not read.
+
 By threshold (``make cell-kinds``): SLVT 9,402 cells and 1,686.9 um2, LVT 25,644 and 5,749.0 um2, RVT 51,103 and 5,451.0 um2
 (release 1.5: 6,553 and 1,304.7, 26,405 and 5,837.8, 51,195 and 5,453.1). By kind, inverters 10,728 (497.4 um2), clock gates
 1,526 (451.6 um2), registers 11,634 (4,245.3 um2), ties 679 (29.7 um2) and other logic 52,245 (6,184.8 um2), against 11,073,
@@ -434,3 +457,11 @@ cells in 152 chains, the walk's target 346.6 ps at the 97th percentile of 11,570
 
 The routed picture is ``runs/routed.png`` (``scripts/layout_picture.py`` on the clean run's final DEF).
 
+
+Release
+-------
+
+At commit fa766c3, which holds this run's views and records and no stage input changed since 1ad591c, ``signoff run
+signoff/clu.toml --release`` on the clean run's build printed ``SIGNOFF PASS clu: 30 passed; not applicable: frozen, antenna,
+levels, faults`` (``runs/release.rst``), and the commit is tagged ``v1.6``. ``.ci/run`` on a clean clone of fa766c3 with an empty
+HOME (four flow threads) passed. The buffers-by-role table above was added after the tag.

@@ -1,4 +1,69 @@
 ===========
+Release 1.6
+===========
+
+Release 1.6 is the database and views of the release 1.6 clean run (``runs/closing_1_6.rst``), which restores the setup margin at
+SS at its causes. It is signed off: ``signoff run signoff/clu.toml --release`` printed ``SIGNOFF PASS``.
+
+The build is one ``/usr/bin/time -v make signoff SIGNOFF_ARGS=--record`` at commit ``1ad591c`` in main's checkout with a new empty
+``build/`` (started 18:50 UTC on 2026-12-26, ended 22:53 UTC, 4 h 3 min, peak 33.1 GB, 10 flow and 8 sign-off threads), which ran
+through without a stop. Its views and ``runs/signoff.csv`` were committed, and ``signoff run signoff/clu.toml --release --out
+build/signoff-release -j 8`` was run on that build at commit ``fa766c3``, which is tagged ``v1.6``. No stage input differs between
+``1ad591c`` and ``fa766c3``. ``make view-check`` on the committed views against the same build passed at SS, TT and FF.
+``.ci/run`` on a clean clone of ``fa766c3`` with an empty HOME (four flow threads) passed in 25 min, while the release run used
+eight threads beside it.
+
+Against release 1.5: setup at SS +107.3 ps (+6.4 ps), no hold cell on a path within 100 ps of the setup limit (17), hold at FF +5.2
+ps (+5.8 ps), clock insertion 358.4 ps at SS with 75.8 ps of skew (361.7 ps, 69.9 ps), 86,149 cells and 12,886.9 um2 (84,153 and
+12,595.6 um2), 1,478.1 um2 of buffers and delay cells (1,434.4 um2), SLVT 10.9% (7.8%) and full-load power 24.290 mW (23.501 mW).
+The release's targets missed are cell area (12,600.6 um2) and full-load power (23.41 mW), with their causes in
+``runs/closing_1_6.rst``.
+
+Open, as the project's own rows in ``signoff/pending``, which are not checks of the command:
+
+- clock insertion 358.4 ps at SS against 350 ps (``make clock-tree-check``; skew 75.8 ps against 80 ps, met; the best routed
+  insertion of any run),
+- the Liberty views' missing early arcs (a ``tool:`` row; the early tables stand in).
+
+``signoff run signoff/clu.toml --release`` (27 min) printed::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 52 s
+   PASS  size         2 of 2 items passed, 63 s
+   PASS  design       14 of 14 items passed, 65 s
+   PASS  structure    7 of 7 items passed, 78 s
+   PASS  grid         7 of 7 items passed, 88 s
+   PASS  bench        15 of 15 items passed, 268 s
+   PASS  crossings    6 of 6 items passed, 284 s
+   PASS  coverage     3 of 3 items passed, 284 s
+   PASS  equiv        6 of 6 items passed, 310 s
+   PASS  macros       11 of 11 items passed, 311 s
+   PASS  electrical   13 of 13 items passed, 314 s
+   PASS  parasitics   3 of 3 items passed, 318 s
+   PASS  slack        36 of 36 items passed, 324 s
+   PASS  corners      11 of 11 items passed, 334 s
+   PASS  lvs          7 of 7 items passed, 428 s
+   PASS  exceptions   3 of 3 items passed, 646 s
+   PASS  constrained  19 of 19 items passed, 647 s
+   PASS  clocks       16 of 16 items passed, 647 s
+   PASS  sdc          23 of 23 items passed, 647 s
+   PASS  power        4 of 4 items passed, 1068 s
+   PASS  routing      6 of 6 items passed, 1260 s
+   PASS  gatesim      22 of 22 items passed, 1288 s
+   PASS  drc          3 of 3 items passed, 1400 s
+   PASS  ir           2 of 2 items passed, 1414 s
+   PASS  rtl          7 of 7 items passed, 1477 s
+   PASS  mutants      2 of 2 items passed, 1479 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS clu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+===========
 Release 1.5
 ===========
 
