@@ -25,7 +25,7 @@ CHECK_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 PICTURE_ODB ?= $(FLOW)/final.odb
 
-.PHONY: estimate-spef cell-kinds cell-roles power-split synth-chains hold-drift hold-headroom trunk-budget trunk-report clock-picture clock-tree-check clock-levels worst-paths slvt-share outline-check power-ratio bump-map rc-correlation fanout-nets hold-near-critical tree-delay-cells balance-replay setup-drift setup-endpoints
+.PHONY: estimate-spef cell-kinds cell-roles power-split synth-chains hold-drift hold-headroom trunk-budget trunk-report clock-picture clock-tree-check clock-levels worst-paths slvt-share outline-check power-ratio bump-map rc-correlation fanout-nets hold-near-critical tree-delay-cells balance-replay setup-drift setup-endpoints clock-branches clock-costs
 
 # both corners run before the verdict
 clock-tree-check:
@@ -198,7 +198,7 @@ SPLIT_TEST ?= workload
 power-split:
 	$(CHECK_RUN) CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	  RUN_SCRIPT=$(CURDIR)/scripts/power_split.tcl RUN_LOG_NAME_STEM=power_split_$(SPLIT_TEST) \
-	  SPLIT_ODB=$(abspath $(POWER_ODB)) SPLIT_DIR=$(abspath $(POWER_DIR)) SPLIT_TEST=$(SPLIT_TEST)
+	  SPLIT_ODB=$(abspath $(POWER_ODB)) SPLIT_DIR=$(abspath $(POWER_DIR)) SPLIT_TEST=$(SPLIT_TEST) SPLIT_LEVELS=$(SPLIT_LEVELS)
 
 # synthesis buffer structures, and what later databases keep of them
 CHAINS_ODBS ?= $(FLOW)/synth.odb $(FLOW)/repair.odb $(FLOW)/final.odb
@@ -323,3 +323,22 @@ setup-endpoints:
 	$(CHECK_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/setup_endpoints.tcl RUN_LOG_NAME_STEM=setup_endpoints \
 	  ENDPOINTS_ODB=$(abspath $(ENDPOINTS_ODB)) ENDPOINTS_SPEF=$(abspath $(ENDPOINTS_SPEF)) \
 	  ENDPOINTS_COUNT=$(ENDPOINTS_COUNT) ENDPOINTS_OUT=$(abspath $(CHECKS))/paths/setup_endpoints.rst
+
+# insertion of clk by level at SS, cell and wire apart, on the sign-off's
+# parasitics, with the branch of each of the latest 1% of sinks
+BRANCHES_ODB ?= $(FLOW)/final.odb
+BRANCHES_SPEF ?= build/signoff/parasitics/SS.spef
+clock-branches:
+	@mkdir -p $(CHECKS)
+	$(CHECK_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/clock_branches.tcl RUN_LOG_NAME_STEM=clock_branches_slow \
+	  BRANCHES_ODB=$(abspath $(BRANCHES_ODB)) BRANCHES_SPEF=$(abspath $(BRANCHES_SPEF)) BRANCHES_DIR=$(abspath $(CHECKS))
+
+# unit costs of the routed tree of clk at SS on the sign-off's parasitics:
+# clock buffers by master, wire delay by distance, clock gates by size and load
+COSTS_ODB ?= $(FLOW)/final.odb
+COSTS_SPEF ?= build/signoff/parasitics/SS.spef
+
+clock-costs:
+	@mkdir -p $(CHECKS)/clock_costs
+	$(CHECK_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/clock_costs.tcl RUN_LOG_NAME_STEM=clock_costs \
+	  COSTS_ODB=$(abspath $(COSTS_ODB)) COSTS_SPEF=$(abspath $(COSTS_SPEF)) COSTS_DIR=$(abspath $(CHECKS))/clock_costs

@@ -16,6 +16,12 @@ set test $::env(SPLIT_TEST)
 set spef $folder/clu.spef
 set dump $folder/$test.vcd
 set log $folder/$test.dump.log
+set split_levels [expr {[info exists ::env(SPLIT_LEVELS)] ? $::env(SPLIT_LEVELS) : ""}]
+if {$split_levels eq ""} {
+  set split_levels 0
+} elseif {$split_levels ni {0 1}} {
+  stop "SPLIT_LEVELS is $split_levels, not 0 or 1"
+}
 foreach file [list $database $spef $dump $log] {
   if {![file exists $file]} {
     stop "no file $file"
@@ -115,19 +121,101 @@ foreach inst [$block getInsts] {
 
 # instances by kind
 puts "splitting [llength [$block getInsts]] instances"
-proc add {row power} {
-  global rows
+proc add {row power {table rows}} {
+  upvar #0 $table rows
   if {![dict exists $rows $row]} {
     dict set rows $row {0.0 0.0 0.0 0.0}
   }
   dict set rows $row [lmap sum [dict get $rows $row] part $power {expr {$sum + $part}}]
 }
 
+# clock levels
+# Each clock cell is placed by its clock port and the nearest gate above it,
+# found by walking up the clock inputs (CLK of gates and flops, A of buffers).
+# Unit gates are told from register gates by their cells, as in the insertion
+# report, and a gate whose output reaches a macro pin is a memory gate.
+proc clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK A}} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc gate_kind {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        return memory
+      }
+    }
+  }
+  if {[regexp {^ICG(x4|x6p67DC|x8DC)_} [[$inst getMaster] getName]]} {
+    return unit
+  }
+  return register
+}
+
+# returns the clock port, the nearest gate kind above (or none) and whether
+# the net is the port's own
+proc clock_origin {net} {
+  global origin_of
+  if {$net eq "NULL"} {
+    return {"" none 0}
+  }
+  set key [$net getName]
+  if {[info exists origin_of($key)]} {
+    return $origin_of($key)
+  }
+  set origin {"" none 0}
+  if {[llength [$net getBTerms]]} {
+    set origin [list [[lindex [$net getBTerms] 0] getName] none 1]
+  } else {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      lassign [clock_origin [clock_net $driver]] port above
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        set above [gate_kind $driver]
+      }
+      set origin [list $port $above 0]
+      break
+    }
+  }
+  set origin_of($key) $origin
+  return $origin
+}
+
+proc clock_level {inst delay_cell} {
+  lassign [clock_origin [clock_net $inst]] port above port_net
+  if {$port eq ""} {
+    stop "clock cell [$inst getName] ([[$inst getMaster] getName]) does not trace back to a clock port"
+  }
+  set below [expr {$above eq "none" ? "" : " below $above gates"}]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set level "[gate_kind $inst] gates$below"
+  } elseif {$delay_cell} {
+    set level "delay cells[expr {$above eq "none" ? " on the trunk" : $below}]"
+  } elseif {$port_net} {
+    set level "port buffer"
+  } elseif {$above eq "none"} {
+    set level "trunk buffers"
+  } else {
+    set level "buffers$below"
+  }
+  return "$port: $level"
+}
+
 set rows {}
+set levels {}
+set level_count {}
 set count {}
 set leakage {}
 set vt_count {}
 set registers {}
+set register_levels {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
@@ -146,16 +234,30 @@ foreach inst [$block getInsts] {
     }
   }
   if {$clock} {
+    set delay_cell [expr {[string match HB* $cell] || [string match clock_delay* $name]}]
     if {[string match ICG* $cell]} {
       set row "clock: gates (ICG)"
-    } elseif {[string match HB* $cell] || [string match clock_delay* $name]} {
+    } elseif {$delay_cell} {
       set row "clock: delay cells"
     } else {
       set row "clock: buffers and inverters"
     }
+    if {$split_levels} {
+      set level [clock_level $inst $delay_cell]
+      add $level $power levels
+      dict incr level_count $level
+    }
   } elseif {[$master isSequential]} {
     set row "registers"
     lappend registers $sta_inst
+    if {$split_levels} {
+      lassign [clock_origin [clock_net $inst]] port above
+      if {$port eq ""} {
+        stop "register $name does not trace back to a clock port"
+      }
+      set below [expr {$above eq "none" ? ", ungated" : " below $above gates"}]
+      lappend register_levels "$port: register clock pins$below"
+    }
   } elseif {[regexp {^(BUF|HB)} $cell]} {
     # by origin: synthesis keeps its own cell names, hold repair names its
     # cells hold*, the other repairs and the port buffers name theirs by use
@@ -205,6 +307,7 @@ if {$multiple_outputs} {
 # set propagates the activities of the whole design again.
 set before 0.0
 set stilled {}
+set moving 0
 foreach inst $registers {
   set before [expr {$before + [lindex [sta::instance_power $inst $scene] 0]}]
   set clocked 0
@@ -213,7 +316,11 @@ foreach inst $registers {
       incr clocked
       continue
     }
-    lappend stilled $pin [lindex [get_property $pin activity] 1]
+    lassign [get_property $pin activity] density duty
+    lappend stilled $pin $duty
+    if {$density > 0.0} {
+      incr moving
+    }
   }
   if {$clocked != 1} {
     stop "register [get_full_name $inst] has $clocked clock pins"
@@ -223,11 +330,19 @@ foreach {pin duty} $stilled {
   sta::set_power_pin_activity $pin 0.0 $duty
 }
 set after 0.0
-foreach inst $registers {
-  set after [expr {$after + [lindex [sta::instance_power $inst $scene] 0]}]
+foreach inst $registers level [expr {$split_levels ? $register_levels : {}}] {
+  set clock_pin [lindex [sta::instance_power $inst $scene] 0]
+  set after [expr {$after + $clock_pin}]
+  if {$split_levels} {
+    add $level [list $clock_pin 0.0 0.0 $clock_pin] levels
+    dict incr level_count $level
+  }
 }
-if {$after <= 0.0 || $after >= $before} {
-  stop [format "register clock pins read %.3f mW of %.3f mW internal power" [expr {$after * 1e3}] [expr {$before * 1e3}]]
+# At idle no data pin may toggle, and then the stilling leaves the power as
+# it was.
+if {$after <= 0.0 || $after > $before * 1.000001 || ($moving && $after >= $before)} {
+  stop [format "register clock pins read %.3f mW of %.3f mW internal power, with %d data pins toggling" \
+    [expr {$after * 1e3}] [expr {$before * 1e3}] $moving]
 }
 add "clock: register clock pins" [list $after 0.0 0.0 $after]
 add "registers" [list [expr {-$after}] 0.0 0.0 [expr {-$after}]]
@@ -257,6 +372,23 @@ dict for {row power} $rows {
 set clock_group [lindex $analyser(clock) 3]
 if {abs($clock_sum - $clock_group) > 0.001 * $clock_group} {
   lappend failures [format "clock cells sum to %.4f mW, the analyser's clock group is %.4f mW" [expr {$clock_sum * 1e3}] [expr {$clock_group * 1e3}]]
+}
+if {$split_levels} {
+  set level_cells 0.0
+  set level_pins 0.0
+  dict for {level power} $levels {
+    if {[string match "*: register clock pins*" $level]} {
+      set level_pins [expr {$level_pins + [lindex $power 3]}]
+    } else {
+      set level_cells [expr {$level_cells + [lindex $power 3]}]
+    }
+  }
+  if {abs($level_cells - $clock_group) > 0.001 * $clock_group} {
+    lappend failures [format "clock levels sum to %.4f mW, the analyser's clock group is %.4f mW" [expr {$level_cells * 1e3}] [expr {$clock_group * 1e3}]]
+  }
+  if {abs($level_pins - $after) > 0.001 * $after} {
+    lappend failures [format "register clock pins by level sum to %.4f mW, not %.4f mW" [expr {$level_pins * 1e3}] [expr {$after * 1e3}]]
+  }
 }
 set leakage_sum [tcl::mathop::+ {*}[dict values $leakage]]
 if {abs($leakage_sum - [lindex $cell_total 2]) > 0.001 * [lindex $cell_total 2]} {
@@ -291,6 +423,41 @@ foreach flavour {R L SL} {
     [expr {[dict get $leakage $flavour] * 1e6}] [expr {100.0 * [dict get $leakage $flavour] / [lindex $cell_total 2]}]]
 }
 puts ""
+
+if {$split_levels} {
+  set layout "%-50s %7s %10s %10s %10s %10s %7s"
+  puts [format $layout "clock level" cells internal_mW switching_mW leakage_mW total_mW share_%]
+  set layout "%-50s %7d %10.3f %10.3f %10.3f %10.3f %7.1f"
+  set printed {}
+  foreach port {clk pclk} {
+    foreach kind {"port buffer" "trunk buffers" "delay cells on the trunk" "unit gates" "memory gates"
+      "buffers below unit gates" "delay cells below unit gates" "memory gates below unit gates" "register gates"
+      "register gates below unit gates" "buffers below register gates" "delay cells below register gates"
+      "register clock pins, ungated" "register clock pins below unit gates" "register clock pins below register gates"} {
+      if {[dict exists $levels "$port: $kind"]} {
+        lappend printed "$port: $kind"
+      }
+    }
+  }
+  foreach level [lsort [dict keys $levels]] {
+    if {$level ni $printed} {
+      lappend printed $level
+    }
+  }
+  set sum_levels {0.0 0.0 0.0 0.0}
+  set sum_count 0
+  foreach level $printed {
+    lassign [dict get $levels $level] internal switching leak sum_row
+    set sum_levels [lmap part [dict get $levels $level] running $sum_levels {expr {$running + $part}}]
+    incr sum_count [dict get $level_count $level]
+    puts [format $layout $level [dict get $level_count $level] [expr {$internal * 1e3}] [expr {$switching * 1e3}] \
+      [expr {$leak * 1e3}] [expr {$sum_row * 1e3}] [expr {100.0 * $sum_row / $total}]]
+  }
+  lassign $sum_levels internal switching leak sum_row
+  puts [format $layout "clock network and register clock pins" $sum_count [expr {$internal * 1e3}] \
+    [expr {$switching * 1e3}] [expr {$leak * 1e3}] [expr {$sum_row * 1e3}] [expr {100.0 * $sum_row / $total}]]
+  puts ""
+}
 
 puts [format "analyser groups (mW): sequential %.3f, combinational %.3f, clock %.3f, macro %.3f; register internal power %.3f before and %.3f after the data pins were stilled" \
   [expr {[lindex $analyser(sequential) 3] * 1e3}] [expr {[lindex $analyser(combinational) 3] * 1e3}] \

@@ -1,0 +1,138 @@
+=====================================================================
+Release 1.7 work: clock insertion by a shallower clock path
+=====================================================================
+
+Release 1.6's clean run (commit 1ad591c, ``--release`` SIGNOFF PASS at fa766c3) meets every target of its plan except cell
+area and full-load power, and one target of the specification stays in ``signoff/pending``: the clock insertion of ``clk`` at SS
+reads 358.4 ps against 350 ps (skew 75.8 ps, met). The reading below was made on that run's routed block before any trial of
+this release.
+
+The reading
+===========
+
+Every figure is from release 1.6's ``final.odb`` with the sign-off's ``SS.spef`` at SS (late derate 1.05 on cells and nets, as
+in the insertion budget), or with the power dumps of ``make power-ratio`` at TT. Three new reports made them:
+
+- ``make clock-branches`` (``scripts/clock_branches.tcl``) walks each sink of ``clk`` to the port with the level rules of
+  ``scripts/clock_levels.tcl`` and splits each level into cell delay (input to output of the level's cells) and wire delay
+  (output to the next input). Each sink's parts must add up to its arrival within 0.01 ps. It also lists the branch of each of
+  the latest 1% of sinks.
+- ``make clock-costs`` (``scripts/clock_costs.tcl``) reads every driving cell of the clock network with its load, delay and
+  output slew, every sink's wire delay against its Manhattan distance and routed length, and the clock nets' length by layer.
+- ``make power-split SPLIT_LEVELS=1`` splits the clock rows of ``scripts/power_split.tcl`` by clock level, with a sum check
+  against the analyser's clock group.
+
+Each stops with ``FAIL`` on an unrouted database (``cts.odb``), a missing database and a missing SPEF or dump; those failures
+were run once each. ``SPLIT_TEST=idle`` had never run: the register clock-pin check rejected an idle dump, in which stilling
+the data pins changes nothing. It now fails only where the stilled figure is zero, larger than before, or unchanged while
+some data pin still toggles.
+
+Per-level delay
+---------------
+
+The main path kind (10,671 registers behind a unit-gate copy and a register-gate copy) agrees with ``make clock-levels`` to
+0.1 ps: mean 317.3 ps, latest 358.4 ps.
+
+====================================  ========  =======  =======  ==============  =======  =======
+level, main path kind, SS             cells     cell     wire     latest 1%:      cell     wire
+                                      in        (ps)     (ps)     cells in        (ps)     (ps)
+                                      series                      series
+====================================  ========  =======  =======  ==============  =======  =======
+port pin to the port buffer           0         0.0      4.4      0               0.0      4.4
+port buffer, wire to the root, trunk  5.00      145.2    56.5     5.00            149.2    69.3
+unit-gate copy                        1.00      23.1     0.6      1.00            26.0     0.7
+unit tree                             2.31      55.9     3.3      2.95            69.7     3.2
+register-gate copy to the clock pin   1.00      27.2     1.1      1.00            27.5     1.9
+arrival                                         251.4    65.9                     272.4    79.5
+====================================  ========  =======  =======  ==============  =======  =======
+
+Delay cells are counted in the cell column of their level (0.3 ps in the trunk, 0.7 ps in the unit tree on the mean; 2.1 ps in
+the unit tree for the latest 1%). The clock path is 79% cell delay, and all but 5 ps of its wire delay lies in the trunk. The
+latest 1% of the main kind (107 sinks, mean 351.7 ps) stand 34.4 ps above the mean: 12.8 ps of trunk wire and 4.3 ps of trunk cells, 12.4 ps of
+unit-tree cells (three tree buffers where the mean has 2.31), 2.9 ps in the unit-gate copy and 1.0 ps below.
+
+The latest 1% of all sinks (116) are all of the main kind, and they hang on three unit-gate copies, each behind its own trunk leaf:
+
+===================================================  ======================  ======  ========  =============  ==============
+unit-gate copy                                       trunk leaf              late    sinks of  tree buffers,  copy's mean
+                                                     (``BUFx16f``)           sinks   the copy  delay cells    arrival (ps)
+===================================================  ======================  ======  ========  =============  ==============
+``g_lane_gate[0].u_gate/u_cell_clone4``              ``clkbuf_leaf_13_clk``  85      182       3, 0           349.3
+``u_loader_gate/u_cell_clone6``                      ``clkbuf_leaf_3_clk``   26      170       3, 0           345.4
+``g_lane[0].u_lane/g_slot[2].u_slot_gate/u_cell``    ``clkbuf_leaf_8_clk``   5       20        2, 2           334.3
+===================================================  ======================  ======  ========  =============  ==============
+
+The two large copies are late at every level: trunk wire 9 to 14 ps over the mean, trunk cells 4 ps, the copy 3 ps and the
+three-buffer tree 12 to 14 ps. The five latest sinks (358.4 ps) are slot 2's seed registers, whose two-buffer tree carries two
+``BUFx2`` delay cells (44 ps) from the balancing walk. The late sinks' last nets are short (4.3 um from driver to pin) and their
+clock-pin slew is 28.2 ps on average, 36.1 ps at most.
+
+Unit costs
+----------
+
+One clock buffer at its typical load costs 21 to 23 ps at SS: ``BUFx24`` below the unit gates (679) 23.1 ps at 5.6 fF (a line
+of 22.0 ps plus 0.197 ps/fF), ``BUFx16f`` below (104) 20.6 ps at 10.7 fF. The trunk's ``BUFx16f`` (51) take 28.9 ps because
+their input slew is 64 ps at the end of the long trunk nets, and the four at 66 fF take 30.9 ps. The port buffer reads 23.9 ps
+at 20.5 fF. A ``BUFx2`` delay cell is 21 to 24 ps.
+
+=========  ===========  ============  ===================  ===============  =================================
+gate       count        load (fF)     CLK to GCLK (ps)     GCLK slew (ps)   delay by load (ps)
+           (kind)       p10/p50/p90   p10/p50/p90          p50              
+=========  ===========  ============  ===================  ===============  =================================
+``ICGx2``  698 (reg.)   0.8/3.0/6.0   14.7/20.5/27.9       19.5             12.8 + 2.50 ps/fF
+``ICGx3``  174 (reg.)   4.5/6.3/8.4   22.3/25.3/28.7       26.7             15.7 + 1.52 ps/fF
+``ICGx4``  149 (unit)   2.5/5.2/25.2  20.3/24.1/43.6       19.3             18.4 + 1.06 ps/fF; 45.3 at 20-40 fF
+``ICGx5``  499 (reg.)   8.2/9.4/11.4  26.7/28.6/31.0       26.8             19.7 + 0.95 ps/fF
+=========  ===========  ============  ===================  ===============  =================================
+
+The clock-pin capacitance at SS is 2.20 fF for ``ICGx4`` and ``ICGx5``, 5.94 fF for ``ICGx6p67DC`` and ``ICGx8DC``, and 2.35 fF
+for ``BUFx24`` and ``BUFx16f`` (the SLVT SS Liberty).
+
+Wire delay on the clock nets, rising at SS, by the driver-to-sink Manhattan distance:
+
+==========================  ============  =======  ===================  ====================  ======================
+nets                        distance      sinks    median delay (ps)    ps per 10 um          ps per 10 um (routed
+                            (um)                                        (Manhattan)           length)
+==========================  ============  =======  ===================  ====================  ======================
+trunk                       25 to 50      47       9.5                  2.7                   2.2
+trunk                       50 to 100     8        18.3                 3.0                   2.8
+port buffer to the root     135           1        26.7                 2.0                   2.0
+below the gates             0 to 10       13,403   0.9
+below the gates             10 to 25      601      1.7
+==========================  ============  =======  ===================  ====================  ======================
+
+The port net (135 um, 75% on M4, 24% on M5, 17.6 fF of wire, one ``BUFx24`` input at its end) fits an Elmore figure of
+18.3 ohm/um and 0.130 fF/um to within 1 ps, and the budgets below use those two numbers for a wire with its far-end load. The
+trunk and unit-tree nets run 80 to 85% on M4 and M5. The register-gate copies' nets, 18.3 mm in all, run 82% on M2 and M3,
+although ``MIN_CLK_ROUTING_LAYER`` is M4; why the router puts them there was not read.
+
+Clock power by level
+--------------------
+
+``make power-split SPLIT_LEVELS=1`` at TT on the three dumps gives the totals of ``runs/closing_1_6.rst``: 24.290 mW at full
+load, 10.059 mW at quarter load (41.4%) and 1.718 mW at idle (7.1%).
+
+==============================================  =======  ===========  ==============  ===========
+level of ``clk``                                cells    full (mW)    quarter (mW)    idle (mW)
+==============================================  =======  ===========  ==============  ===========
+port buffer                                     1        0.020        0.020           0.020
+trunk buffers                                   122      1.078        1.078           1.078
+trunk delay cells                               109      0.144        0.144           0.144
+unit-gate copies                                133      0.351        0.192           0.068
+tower-memory gates                              4        0.016        0.016           0.002
+unit trees                                      980      8.111        3.645           0.108
+delay cells below unit gates                    140      0.115        0.042           0.000
+bank memory gates                               12       0.080        0.024           0.001
+register gates on the trunk                     27       0.015        0.015           0.012
+register gates below unit gates                 1,344    1.927        0.958           0.053
+delay cells below register gates                7        0.010        0.006           0.000
+register clock pins, gated                      11,505   3.854        1.842           0.000
+register clock pins, ungated                    39       0.037        0.038           0.039
+``pclk``, every level                           105      0.015        0.015           0.015
+clock network and register clock pins           14,528   15.773       8.034           1.542
+==============================================  =======  ===========  ==============  ===========
+
+At idle the unit trees, their delay cells, the bank memory gates, the register gates below unit gates and every gated clock pin
+draw leakage only. What still runs is the trunk (port buffer, trunk buffers and trunk delay cells, 1.242 mW at every load), the
+unit-gate copies' clock pins (0.062 mW), the 27 register gates on the trunk, the tower-memory gates, the 39 ungated registers
+and ``pclk``: 1.393 mW of the 1.718 mW. The trunk alone is 72% of the idle figure.
