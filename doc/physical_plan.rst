@@ -373,6 +373,105 @@ leaf). It read 325.0 to 388.2 ps with 63.2 ps of skew at SS and 218.9 to 264.8 p
 insertion missed by 33.2 ps, with the main path kind's mean at 351.7 ps. Its detailed route, run as the attempt's probe, had not ended when this work stopped, so no routed figure of the designed trunk exists. The flow keeps release 1.4's tree
 (``CTS_TRUNK = 0``); the designed trunk and the combs stay behind their options.
 
+Seventh attempt: gates at the source (budget)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The six earlier attempts changed the trunk, its layers and the spread below the unit gates, and none changed how many cells the
+clock crosses: nine on the main path kind of release 1.6 (port buffer, root, three builder levels, unit-gate copy, 2.31 unit-tree
+buffers, register-gate copy), 317.3 ps on the mean at SS. The budgets below are built from the unit costs of
+``runs/closing_1_7.rst`` ("The reading"):
+
+- a clock buffer, ``BUFx24``: 22.0 ps plus 0.197 ps/fF of load;
+- a unit gate, ``ICGx4``: 18.4 ps plus 1.06 ps/fF; its clock pin is 2.20 fF;
+- a wire with a load at its far end: Elmore delay at 18.3 ohm/um and 0.130 fF/um, which gives the routed port net's 26.7 ps;
+- a level of a builder's tree across a unit: 32 ps (27 ps cell, 5 ps wire), between the unit trees' 25.6 ps and the lower
+  trunk levels' 37.8 ps, since a unit spans about half the die's width.
+
+The candidates:
+
+- (a) Gates at the source. The eleven unit gates on ``clk`` that lead more than one sink (six slots, two lanes, loader, reduce,
+  output) are not cloned. They stand together at the mean of their sinks (114.3, 58.3 um, the die's centre), and each drives
+  its own builder tree across its unit. The port buffer drives the 148 um wire to one source buffer there, so that the wire's
+  far end carries one input and not eleven gates' clock pins (31.6 fF with the root buffer and the local wire, which would take
+  the wire from 32.4 ps to 111.6 ps, against the source buffer's 29.2 ps). The source buffer
+  drives the gates and a root buffer, whose net takes ``clk``'s other 70 sinks (the ungated registers, the register gates on
+  the trunk and the tower-memory gates) and the builder's tree. Two gates stay on every gated path, and with no region
+  arriving every unit tree stops.
+- (b) The present structure with its latest branches mended: the three unit-gate copies of the reading split so that their
+  trees take two buffers, and the trunk leaves above them moved.
+- (c) Gates at the port: as (a), but the gates stand beside the port buffer, so that the 148 um wire is gone and each gate
+  drives its own wire to its unit's tree.
+
+====================================================  ======================  ======================  ======================
+level at SS, main path kind (ps, cell + wire)         (a) mean                (a) latest sink         (c) latest sink
+====================================================  ======================  ======================  ======================
+port pin to the port buffer                           0 + 4.4                 0 + 4.4                 0 + 4.4
+port buffer, wire to the source buffer (148 um)       24.5 + 32.4             24.5 + 32.4             27.8 + 1.0
+source buffer (11 gate pins and a root buffer)        28.2 + 1.0              28.2 + 1.0              none
+unit gate, wire to its tree's root                    28.6 + 6.1 (56 um)      34.7 + 16.2 (100 um)    54.7 + 83.8 (248 um)
+unit tree, four levels                                108.0 + 20.0            108.0 + 20.0            108.0 + 20.0
+spread inside a tree: a fifth buffer, routed wire                             12.4 + 10.0             12.4 + 10.0
+register-gate copy to the clock pin                   27.2 + 1.1              27.2 + 1.1              27.2 + 1.1
+total                                                 281.5                   320.1                   350.4
+cells in series                                       8                       8 to 9                  7 to 8
+====================================================  ======================  ======================  ======================
+
+The mean gate wire of (a) is the distance from the source point to each unit's sink centroid, weighted by its sinks (56 um);
+the latest sink hangs on lane 1's slot 2, whose centroid is 100 um away. With three tree levels, which the builder took for a
+die-wide tree of about 200 sinks, (a) reads 249.5 ps on the mean and 288.1 ps at the latest sink. The skew follows from the
+balancing walk, which pads every subtree more than 45 ps below the 97th percentile: the earliest sinks stand at about the mean
+less 15 ps, so the skew budget is 320.1 less 266.5, 53.6 ps, and 70 ps with the spread of release 1.6's earliest branches.
+
+Candidate (b) keeps 317.3 ps on the mean, since no level changes, and even a tail brought within 30 ps of the mean leaves the
+latest sink at 347.3 ps, over the 335 ps that the budget allows. Candidate (c) gains on the mean (261.6 ps) but puts the far
+units behind an ``ICGx4`` that drives 248 um of wire (34.6 fF, above the 20 to 40 fF at which release 1.6's gates already read
+71.5 ps of output slew), and its latest sink reads 350.4 ps. Only (a) meets the budget's conditions: the latest sink at most
+335 ps at SS (15 ps below the limit for the drift from the estimate) and the skew at most 75 ps.
+
+Power of (a), at TT, from the levels of ``runs/closing_1_7.rst`` (mW):
+
+=====================================================  ===========  ===========  ===========
+change                                                 full         quarter      idle
+=====================================================  ===========  ===========  ===========
+release 1.6                                            24.290       10.059       1.718
+trunk buffers and trunk delay cells removed            -1.222       -1.222       -1.222
+133 unit-gate copies become 11 gates                   -0.296       -0.167       -0.062
+source buffer, root buffer and the root net's tree     +0.135       +0.135       +0.135
+the unit trees' upper levels at the units' duty        +1.590       +0.716       0
+predicted                                              24.497       9.521        0.569
+share of full load                                                  38.9%        2.3%
+=====================================================  ===========  ===========  ===========
+
+The upper levels of the eleven unit trees cover the regions that the trunk covered, with overlap where units interleave, and
+are counted at 1.3 times the trunk's 1.222 mW. They run at the units' duty: 1.0 at full load (an upper bound) and 0.45 at
+quarter load, the unit trees' own ratio in release 1.6 (3.645 of 8.111 mW). The 11 gates draw their clock-pin power and their
+56 um output wires (9.6 fF) at the units' duty. With the overlap at 1.0 instead of 1.3, full load reads 24.129 mW. Idle and
+quarter load stand 12.7 and 6.1 points inside their 15% and 45% limits. The budget's change for the new clock cells is +0.21 mW
+of full-load power and -26 um2 of area: 122 fewer ``ICGx4`` copies (-37.3 um2), two ``BUFx24`` (+0.9 um2), the unit trees'
+upper levels (+6.2 um2) and the root net's tree (about ten ``BUFx24``, +4.4 um2), with the unit trees' leaf buffers taken as
+unchanged in number.
+
+(a) is chosen. Its trial runs with ``CTS_UNIT_SOURCE = 1`` (``flow/cts.tcl``, "gates at the source"). Release 1.4 to 1.6's
+routed figures stood below their global-route estimate (``make clock-tree-check CTS_ESTIMATE=global_route``) at SS by 62.6,
+49.9 and 47.2 ps of insertion and by 17.9, 13.0 and -0.2 ps of skew, and at FF by 53.5, 50.4 and 39.4 ps and by 17.1, 22.4
+and 1.1 ps. The global-route targets take the smallest of these offsets:
+
+====================================  =====================  ====================================================
+figure at global route                target                 from
+====================================  =====================  ====================================================
+insertion of ``clk`` at SS            at most 382 ps         335 ps plus 47.2 ps
+skew at SS                            at most 75 ps          75 ps, the skew offset being -0.2 ps at worst
+insertion and skew at FF              375 ps and 75 ps       350 ps plus 39.4 ps less 15 ps; skew as at SS
+clock-pin slew at TT                  at most 60 ps          the limit, on the estimate
+setup at SS, hold at FF (stage)       +97 ps, +14 ps         the floor and the hold margin of the flow
+overflow                              none
+full-load power, estimate             at most 25.29 mW       release 1.6's estimate of 25.077 mW, plus 0.21 mW
+quarter load and idle, estimate       at most 43% and 13%    the limits less two points
+====================================  =====================  ====================================================
+
+The offsets were read on a tree whose long wires were the trunk's. Under (a) the same wires lie in the units' upper levels,
+on the same layers, which is why the offsets are taken over, but no run has measured them on this structure.
+
 Figures
 -------
 

@@ -115,6 +115,29 @@ foreach inst [$block getInsts] {
 }
 puts "register gates after cloning: $register_gates"
 
+# gates at the source
+# With CTS_UNIT_SOURCE, each unit gate on clk that leads more than one sink
+# stays single and stands beside the others at one point, where the port
+# buffer's wire ends. Its own tree then reaches across its unit, so the
+# shared trunk below the root and the unit tree become one tree per unit.
+proc source_gates {} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach iterm [[$block findNet clk] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne "ICGx4_ASAP7_75t_$::env(CTS_FLAVOUR)"} continue
+    if {[llength [sink_items [[$inst findITerm GCLK] getNet]]] > 1} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+set source_gates {}
+if {$::env(CTS_UNIT_SOURCE)} {
+  set source_gates [source_gates]
+}
+
 # unit gates
 # A unit gate with many sinks is cloned in the same way. A copy drives its
 # sinks directly unless the unit tree is asked for.
@@ -123,6 +146,7 @@ set unit_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "ICGx4_ASAP7_75t_$flavour"} continue
   if {[string match *_clone* [$inst getName]]} continue
+  if {$inst in $source_gates} continue
   set copies [clone_gate $inst $unit_limit $::env(CTS_UNIT_SPAN) {unit_gate_size}]
   lappend copy_sets $copies
   foreach gate $copies {
@@ -228,11 +252,69 @@ if {$::env(CTS_TRUNK)} {
   trunk::report_placement
 }
 
+# The source point is the mean of the gates' sinks. The port buffer drives
+# the wire to a source buffer there, so that the wire's far end carries one
+# input rather than every gate's clock pin. The source buffer drives the gates
+# and a root buffer beside them, whose net takes clk's other sinks and the
+# builder's tree.
+proc insert_named_buffer {net loads location name} {
+  set block [ord::get_db_block]
+  insert_buffer -net [get_nets $net] -load_pins $loads -buffer_cell $::env(CTS_ROOT_BUF) \
+    -location $location -buffer_name $name -net_name ${name}_net
+  set buffer ""
+  foreach iterm [[$block findNet $net] getITerms] {
+    if {[string match ${name}* [[$iterm getInst] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  $buffer rename $name
+  [[$buffer findITerm Y] getNet] rename ${name}_net
+}
+
+if {[llength $source_gates]} {
+  insert_port_buffer
+  set port_buffer [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
+  $port_buffer rename clock_port
+  [[$port_buffer findITerm Y] getNet] rename clock_port_net
+  set x 0
+  set y 0
+  set count 0
+  foreach gate $source_gates {
+    foreach item [sink_items [[$gate findITerm GCLK] getNet]] {
+      set x [expr {$x + [lindex $item 0]}]
+      set y [expr {$y + [lindex $item 1]}]
+      incr count
+    }
+  }
+  set x [expr {$x / $count}]
+  set y [expr {$y / $count}]
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set loads [get_pins -of_objects [get_nets clock_port_net] -filter "direction==input"]
+  insert_named_buffer clock_port_net $loads $location clock_source
+  set others {}
+  foreach iterm [[$block findNet clock_source_net] getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getInst] in $source_gates} continue
+    lappend others [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  insert_named_buffer clock_source_net $others $location clock_root
+  foreach gate $source_gates {
+    $gate swapMaster [$db findMaster $::env(CTS_SOURCE_GATE)]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+  }
+  detailed_placement
+  puts [format "gates at the source: %d at (%.1f, %.1f) um, %d other sinks on clock_root_net" \
+    [llength $source_gates] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $others]]
+}
+
 # tree nets
 # Every clock net gets a tree, except the nets of the register gates above;
-# with the designed trunk, clk's tree stands already down to its leaves.
+# with the designed trunk, clk's tree stands already down to its leaves, and
+# with the gates at the source, the port buffer's net is a single wire.
 if {$::env(CTS_TRUNK)} {
   set tree_nets {pclk}
+} elseif {[llength $source_gates]} {
+  set tree_nets {clock_root_net pclk}
 } else {
   set tree_nets {clk pclk}
 }
@@ -309,7 +391,7 @@ foreach inst [$block getInsts] {
 puts "leaf buffers moved to their sinks: $moved"
 detailed_placement
 
-if {!$::env(CTS_TRUNK)} {
+if {!$::env(CTS_TRUNK) && ![llength $source_gates]} {
   insert_port_buffer
 }
 
