@@ -288,6 +288,7 @@ if {[llength $source_gates]} {
   }
   set x [expr {$x / $count}]
   set y [expr {$y / $count}]
+  set source_point [list $x $y]
   set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   set loads [get_pins -of_objects [get_nets clock_port_net] -filter "direction==input"]
   insert_named_buffer clock_port_net $loads $location clock_source
@@ -335,6 +336,26 @@ set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
   -clk_nets [join $tree_nets " "] -sink_clustering_enable -repair_clock_nets \
   -balance_levels
+
+# The builder moves each tree's driver to its tree's root, which took the
+# gates at the source as far as 65 um out and left the source buffer's net
+# across the die (trial t1 of release 1.7). They go back to the source point,
+# and each gate drives the wire to its tree's root.
+if {[llength $source_gates]} {
+  lassign $source_point x y
+  set returned 0
+  foreach inst [concat $source_gates [list [$block findInst clock_root]]] {
+    set box [$inst getBBox]
+    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    if {$distance > 0} {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr returned
+    }
+  }
+  detailed_placement
+  puts "gates and root buffer returned to the source point: $returned"
+}
 
 # leaf buffers
 # The builder leaves each leaf buffer at its H-tree branch point, which can
