@@ -298,6 +298,11 @@ if {[llength $source_gates]} {
     lappend others [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
   insert_named_buffer clock_source_net $others $location clock_root
+
+  # The builder skips a net whose driver is one of its own buffers marked as
+  # inserted by timing (CTS-0105), which left clock_root_net without a tree
+  # in trial t2. The root buffer is marked as the netlist's own.
+  [$block findInst clock_root] setSourceType NETLIST
   foreach gate $source_gates {
     $gate swapMaster [$db findMaster $::env(CTS_SOURCE_GATE)]
     $gate setLocation $x $y
