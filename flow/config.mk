@@ -135,12 +135,12 @@ export CTS_UNIT_SPAN = 48
 # 441.9 ps and 110.3 ps at global route (runs/closing_1_5.rst), so the
 # release 1.4 structure, with the builder's tree under each copy, stays.
 export CTS_UNIT_TREE = 1
-# With 1, the unit gates on clk stay single, stand together at the mean of
-# their sinks and take the cell below; each drives its own tree across its
-# unit (doc/physical_plan.rst, "Seventh attempt"). ICGx8DC's clock pin
-# (5.9 fF against 2.2 fF) would load the source buffer more than its drive
-# gains on the gate's wire.
-export CTS_UNIT_SOURCE ?= 0
+# The unit gates on clk stay single, stand together at the mean of their
+# sinks and take the cell below; each drives its own tree across its unit
+# (doc/physical_plan.rst, "Seventh attempt"). With 0, they are cloned as in
+# releases 1.0 to 1.6. ICGx8DC's clock pin (5.9 fF against 2.2 fF) would
+# load the source buffer more than its drive gains on the gate's wire.
+export CTS_UNIT_SOURCE ?= 1
 export CTS_SOURCE_GATE = ICGx4_ASAP7_75t_SL
 export CTS_LEAF_MOVE = 5
 export CTS_BALANCE_WINDOW = 45

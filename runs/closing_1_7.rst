@@ -136,3 +136,76 @@ At idle the unit trees, their delay cells, the bank memory gates, the register g
 draw leakage only. What still runs is the trunk (port buffer, trunk buffers and trunk delay cells, 1.242 mW at every load), the
 unit-gate copies' clock pins (0.062 mW), the 27 register gates on the trunk, the tower-memory gates, the 39 ungated registers
 and ``pclk``: 1.393 mW of the 1.718 mW. The trunk alone is 72% of the idle figure.
+
+Trials
+======
+
+The budget and the choice of candidate (a) are in ``doc/physical_plan.rst`` ("Seventh attempt: gates at the source"), committed in
+b2e3d12 before any trial. The trials run in clones of their own with their own build folders, at the committed ten threads,
+with ``CTS_UNIT_SOURCE=1`` on the command line. Since the change lies in the tree stage, each starts from release 1.6's
+``detail_place.odb`` (``make build/flow/global_route.odb -o build/flow/detail_place.odb``). A trial is judged at global route;
+one whose tree stage shows the structure was not built as planned is stopped there.
+
+t1 (commit b2e3d12), stopped at the tree stage
+----------------------------------------------
+
+The eleven gates and the root buffer were placed at the source point (114.3, 58.3 um), but after the builder they stood at
+their own trees' roots, up to 65 um away: the builder moves each tree's driver to the tree's root. The source buffer's net then
+ran to eleven places across the die, and the main path kind read 350.9 ps on the mean (379.6 ps at the latest sink) at the tree
+stage, with 165.5 ps in the trunk against the budget's 86.1 ps. The fix (e7eece2) returns the gates and the root buffer to the
+source point after the builder, so that each gate drives the wire to its tree's root, as the budget has it.
+
+t2 (commit e7eece2), stopped at the tree stage
+----------------------------------------------
+
+The gates stayed at the source point, and their trees took three or four levels (the builder's path depth: loader and reduce
+4, slots 2 to 4, lanes 3, each with a two-level register tree beside it), as budgeted. The main path kind read 319.1 ps on
+the mean and 344.1 ps at the latest sink on the tree stage's estimate (release 1.6 at the same stage: 323.3 and 351.5 ps):
+trunk 126.6 ps, unit gate 44.6 ps, unit tree 115.4 ps, register gate 27.8 ps. ``clock_root_net``, however, got no tree, and its
+141 sinks read 473.1 ps on the mean. The builder skips a net whose driver is one of its own buffers marked as inserted by timing
+(CTS-0105, which a session with that net alone printed), and ``insert_buffer`` marks its buffers so. The fix (1659903) marks
+the root buffer as the netlist's own. A session with it built the net's trees (31 gate sinks, 39 registers).
+
+The trunk read 40.5 ps over its budget on the tree stage's estimate, which puts every clock wire on M5 at its Steiner length:
+the 148 um port wire read 53.1 ps (the Elmore figure of the reading, 32.4 ps) and the source buffer 46.4 ps (28.2 ps) behind
+that wire's slew. Release 1.6's trunk read 206.6 ps at the same stage and 201.7 ps routed; the trials are judged on the
+global-route estimate, which carries the routed layers.
+
+t3 (commit 1659903), judged at global route
+-------------------------------------------
+
+The root buffer's net got its trees (macro sinks depth 3, registers 2), and the tree stage read 319.0 ps on the mean and 344.1
+ps at the latest main-kind sink; the 141 sinks behind the root buffer read 320.8 ps on the mean. The tree repair ended at
++99.8 ps of setup and +13.3 ps of hold. Global route ran all ten closing rounds: from round 2 on, one signal pin (an
+``AND5x1`` of ``g_lane[0].u_lane/g_slot[0].u_share``, which has no larger size) read 238.9 to 240.8 ps of slew at SS against the
+stage's target of 235 ps, which ``repair_design`` found and did not mend, so the rounds did not close on it. Setup, hold and
+overflow met their floors from round 2. The figures were read on ``global_route.odb`` with the stage's estimate by ``make
+cell-kinds``, ``make clock-tree-check CTS_ESTIMATE=global_route``, ``make estimate-spef`` with ``make power-ratio``, the first
+step of ``make hold-near-critical``, and a probe session at TT for the clock-pin slew (worst ``slew_max`` over the register
+clock pins). Release 1.6's column is its trial t1, whose global route equalled its clean run's.
+
+=============================================  =====================  =====================  =====================
+figure at the end of global route              release 1.6            t3                     target
+=============================================  =====================  =====================  =====================
+``clk`` at SS, estimate                        405.6 ps, skew 75.6    362.3 ps, skew 74.6    382 ps, 75 ps: met
+``clk`` at FF, estimate                        291.4 ps, skew 56.6    260.4 ps, skew 59.0    375 ps, 75 ps: met
+clock-pin slew at TT                                                  39.8 ps                60 ps: met
+setup at SS (stage's end line)                 +100.6 ps              +100.1 ps              97 ps: met
+hold at FF (stage's end line)                  +14.0 ps               +14.0 ps               14 ps: met
+overflow                                       none                   none                   met
+hold cells on a path under 100 ps              none                   none (nearest 176.6)   met
+cells                                          86,149                 85,193
+cell area                                      12,886.9 um2           12,605.5 um2
+buffers and delay cells                        1,478.1 um2            1,234.9 um2
+of which in the clock network                  1,122, 376.9 um2       666, 186.5 um2
+clock gates                                    1,526, 451.6 um2       1,404, 414.3 um2
+hold cells                                     4,779                  4,428
+full-load power, estimate                      25.077 mW              20.202 mW              25.29 mW: met
+quarter load, idle                             41.8%, 7.8%            38.5%, 4.4%            43%, 13%: met
+closing rounds                                 2                      10 (not closed)
+=============================================  =====================  =====================  =====================
+
+Every condition of the global-route targets is met. By the smallest offset of releases 1.4 to 1.6 (-47.2 ps), the insertion
+would route to about 315 ps. The clock network took 666 buffers and delay cells against 1,122, so the power came out 4.9 mW
+under release 1.6's estimate rather than 0.2 mW over it: the budget took the unit trees' leaf buffers as unchanged in number,
+and one tree across each unit needed fewer than the 133 small trees under the copies.
