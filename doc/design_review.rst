@@ -295,3 +295,7 @@ the flow or the RTL, and the run that covers it. "Closing run" is the clean buil
      - Release 1.5's setup at SS (+6.4 ps) rested on one register: ``u_control/process_parity`` reached 811 loads through 37 repeaters across the die and started 193 of the 550 endpoints under 150 ps, three hold buffers at its output (77.5 ps) delayed every load, and its paths drifted 103 ps from global route to routing, 26 ps of it the port-register branch's skew and 54 ps the repeaters' wire (``runs/closing_1_6.rst``, the reading).
      - Twelve copies of the register by consuming group, each toggling on its own value (``runs/rtl_freeze.rst``); every hold repair first at the setup margin, so a hold cell moves off a near-critical driver; setup margin 100 ps and global route's floor 97 ps from the measured drift; tree balancing at the 97th percentile (``doc/physical_plan.rst``, "Setup margin", "Release 1.6 targets").
      - trial t1 at global route: +100.6 ps, no hold cell on a path under 100 ps, 306 tree delay cells against 599; release 1.6 clean run, routed and signed off: setup at SS +107.3 ps against +54.2 ps, met, the 20 worst endpoints from eight startpoints; drift p99.9 42.2 ps over 185 endpoints (109.6 ps over 550); no hold cell within 100 ps, met; clock 358.4 ps and 75.8 ps at SS; weakness found: the change of two modules moved synthesis's mapping of the unchanged sharing units by 5% of their area, which the flow has no guard against; closed for setup
+   * - C11
+     - ``clk`` 358.4 ps at SS against 350 ps after six attempts (release 1.6 clean run), every one of which kept nine cells from the pin to a register: port buffer, root, three builder levels, a unit-gate copy, a two-level unit tree and a register-gate copy; the trunk from the root carried 201.7 ps of the 317.3 ps mean and the latest 1% of sinks stood 34.4 ps above it, on three unit-gate copies (``runs/closing_1_7.rst``, the reading).
+     - Seventh attempt: the eleven unit gates single at the mean of their sinks near the die's centre, behind a source buffer that the port buffer's 148 um wire reaches, each driving its own builder tree across its unit, so the trunk and the unit trees become one tree per unit and the main path crosses eight cells; the root buffer beside them takes the other 70 sinks; the gates and root buffer are returned to the source point after the builder, which moves each tree's driver to its root (``CTS_UNIT_SOURCE``, ``doc/physical_plan.rst``, "Seventh attempt"). Budget before any trial: 281.5 ps on the mean and 320.1 ps at the latest sink at SS.
+     - trial t3 at global route: 362.3 ps, skew 74.6 ps at SS against 382/75 ps, power estimate 20.202 mW; release 1.7 clean run (commit 6658312), routed: 329.5 ps and 74.4 ps at SS, 241.2 ps and 65.2 ps at FF, met, mean 285.1 ps; the latest sinks on the reduce unit's four-level tree; setup at SS fell to +39.2 ps against +54.2 ps on the reducer's round trip through the centroid table (66 ps of drift from global route), listed as a miss; closed for the clock

@@ -116,14 +116,14 @@ uncertainty, case analysis and the port delays are kept. Internal exceptions, de
 =======  ==================  ===================
 corner   ``clk`` (ps)        ``pclk`` (ps)
 =======  ==================  ===================
-SS       287.1               68.2
-TT       231.7               53.7
-FF       203.6               46.3
+SS       257.5               68.2
+TT       208.2               53.6
+FF       182.9               46.3
 =======  ==================  ===================
 
-These insertions are those of the release 1.6 clean run's port SDCs (``runs/closing_1_6.rst``); release 1.5's were 288.5 ps and
-69.0 ps at SS. The spread of the arrivals of ``clk`` is 282.5 to 358.4 ps at SS and 196.5 to 252.0 ps at FF (``make
-clock-tree-check``, release 1.6 clean run), so a top-level tree balanced to the mean sees up to 71 ps of the block's own skew at
+These insertions are those of the release 1.7 clean run's port SDCs (``runs/closing_1_7.rst``); release 1.6's were 287.1 ps and
+68.2 ps at SS. The spread of the arrivals of ``clk`` is 255.1 to 329.5 ps at SS and 176.0 to 241.2 ps at FF (``make
+clock-tree-check``, release 1.7 clean run), so a top-level tree balanced to the mean sees up to 72 ps of the block's own skew at
 SS.
 
 View check
@@ -221,24 +221,23 @@ Clock
 The top level balances 24 copies by bringing ``clk`` to each copy's pin at the same time, since every copy carries the same tree.
 Against the top level's other sinks, a copy's registers see the edge one insertion delay after its pin.
 
-The tree has been rebuilt since the first pass (:doc:`physical_plan`, Clock structure). The routed figures below are the first
-pass's, from ``make clock-tree-check`` on its routed database, over every register and macro clock pin with extracted parasitics
-and the 5% late derate.
+The figures below are the release 1.7 clean run's, from ``make clock-tree-check`` on its routed database, over every register
+and macro clock pin with extracted parasitics and the 5% late derate (``runs/closing_1_7.rst``).
 
 =======  ========================  ==========  ========================
 corner   ``clk`` arrival (ps)      ``clk``     ``pclk`` arrival (ps)
                                    skew (ps)
 =======  ========================  ==========  ========================
-SS       298.7 to 615.2            316.5       54.2 to 107.0
-FF       177.2 to 431.4            254.1       35.8 to 68.9
+SS       255.1 to 329.5            74.4        84.1 to 95.3
+FF       176.0 to 241.2            65.2        54.5 to 61.1
 =======  ========================  ==========  ========================
 
 The specification holds the ``clk`` insertion delay to 350 ps and its skew to 80 ps at SS and FF, so that the top level can
-balance the copies against its own sinks without padding. The first pass's tree missed both, and with it the top level would have
-to delay its own sinks on paths to and from the block, or carry the difference in its timing, by up to 265 ps at SS against the
-latest sink. The rebuilt tree read 290 to 360 ps at SS at the clock-tree stage of the closing placement, and 308 to 391 ps with
-global-route parasitics (``runs/clock_tree.rst``). Its routed figures are not yet measured. The mean insertion from which the port
-budgets count is given under Views (Port constraints).
+balance the copies against its own sinks without padding, and this run meets both. The top level balances each copy's ``clk``
+pin against its own sinks with the latest sink at 329.5 ps at SS and 241.2 ps at FF. The mean insertion from which the port
+budgets count is given under Views (Port constraints). Inside the block, ``clk`` runs from its pin through a port buffer to a
+source buffer near the die's centre, and from there through the eleven unit gates to one tree per unit (:doc:`physical_plan`,
+Clock structure).
 
 Resets
 ======

@@ -126,45 +126,62 @@ power alone.
 Clock structure
 ===============
 
-``clk`` enters at the west edge (y = 91.884, M4) and drives a tree whose sinks lie up to 225 um east. Clock gating is
-hierarchical, so that with no region arriving only ``clu_control``, the stream interface, the crossings and the APB registers are
-clocked. A register sits behind at most two gates, a unit gate and a register gate.
+``clk`` enters at the west edge (y = 91.884, M4) and reaches sinks up to 225 um east. Clock gating is hierarchical, so that with
+no region arriving only ``clu_control``, the stream interface, the crossings and the APB registers are clocked. A register sits
+behind at most two gates, a unit gate and a register gate.
 
 ====================  ==========================================================  ===============================
 level                 cells                                                       drives
 ====================  ==========================================================  ===============================
-port buffer           ``BUFx24_ASAP7_75t_SL`` at the ``clk`` pin                  the wire to the tree's root
-root and trunk        ``BUFx24`` root, ``BUFx8`` to ``BUFx16f`` trunk, SLVT       unit-gate copies, tower-memory
-                                                                                  gates, root register gates,
-                                                                                  40 registers
-unit gates            loader, lane 0, lane 1, one per sharing slot, reduce,       a small tree to register gates,
-                      output, ``ICGx4`` SLVT, cloned to at most 24 sinks          bank gates and registers
-                      within 48 um each
-memory gates (16)     one per tower memory, a read and a write gate per bank,     one macro clock pin each
-                      ``ICGx4`` SLVT
+port buffer           ``BUFx24_ASAP7_75t_SL`` at the ``clk`` pin                  the 148 um wire to the source
+                                                                                  point
+source buffer         ``BUFx24``, SLVT, at the source point                       the unit gates and the root
+                                                                                  buffer
+unit gates (11)       loader, lane 0, lane 1, one per sharing slot, reduce,       each its own builder tree across
+                      output, ``ICGx4`` SLVT, one each, at the source point       its unit
+root buffer           ``BUFx24``, SLVT, at the source point                       a builder tree to the 39 ungated
+                                                                                  registers, the 27 register gates
+                                                                                  on ``clk`` and the 4 tower-memory
+                                                                                  gates
+unit and root trees   the builder's ``BUFx8`` to ``BUFx24``, SLVT, three or four  register-gate copies, bank gates
+                      levels to the gate and macro sinks, two to the registers    and registers
+memory gates (16)     one per tower memory on the root tree, a read and a write   one macro clock pin each
+                      gate per bank below its slot's gate, ``ICGx4`` SLVT
 register gates        inferred by synthesis from the RTL's enables, cloned to     their registers directly
                       at most 16 registers within 24 um, ``ICGx2`` to ``ICGx5``
 delay chains          ``BUFx2`` chains, LVT, one in front of each early branch,   the early branch
                       and a matched chain in front of each register gate on
-                      the trunk
+                      the root tree
 registers             11,622 scan flops, 11,532 on ``clk`` and 90 on ``pclk``
 ====================  ==========================================================  ===============================
 
-The unit gates and memory gates are written in the RTL as ``clu_clock_gate`` (an RVT ``ICGx2``), and ``flow/cts.tcl`` swaps them
-to ``ICGx4`` in the tree's SLVT flavour. Every gate is then cloned: the sinks of its output are halved across their longer side
-until each part is small enough, and each part gets a copy of the gate at its centre, with the same clock, enable and test
-enable, so all copies gate exactly as the original. A register-gate copy drives its registers without buffers, which keeps the
-clock-pin slew low, and a unit-gate copy gets a small tree from the tree builder. ``scan_en`` drives the test enable of every
-gate, so all gates are open during shift. ``pclk`` enters on the south edge (x = 53.196, M5).
+The source point is the mean position of the unit gates' sinks, (114.3, 58.3 um), near the die's centre. The gates there are
+single, so the eleven trees below them replace both the trunk that releases 1.0 to 1.6 shared below the root and the small
+trees under up to 133 gate copies, and the main path crosses eight cells (port buffer, source buffer, unit gate, about four
+tree levels, register gate) where it crossed nine. A whole unit tree stops when its unit's enable is low. The source buffer
+keeps the port wire's far end to one input: with the eleven gates' clock pins there, the wire would read about 110 ps instead of
+about 32 ps.
 
-The tree builder runs with its insertion-delay model. After the build, the register gates that hang on the trunk of ``clk``, which
-skip the unit-gate level, each take a chain as long as the difference between their mean arrival and that of the register gates
-behind unit gates. ``flow/cts.tcl`` then walks the tree
-from the port and puts one chain of ``BUFx2`` delay cells in front of the highest cell whose whole subtree arrives more than the
-balancing window below the target, or in front of a net's early registers where their siblings are not early. The target is the
-99th percentile of all clock-pin arrivals at SS, so that a single late register does not set it. Each chain is as long as the
-deficit divided by the delay of one cell, and no chain is stacked on another. The memories' clock pins are balanced in the same
-walk, through their gates.
+The unit gates and memory gates are written in the RTL as ``clu_clock_gate`` (an RVT ``ICGx2``), and ``flow/cts.tcl`` swaps them
+to ``ICGx4`` in the tree's SLVT flavour. The register gates are cloned: the sinks of a gate's output are halved across their
+longer side until each part is small enough, and each part gets a copy of the gate at its centre, with the same clock, enable and
+test enable, so all copies gate exactly as the original. A register-gate copy drives its registers without buffers, which keeps
+the clock-pin slew low. The builder moves each tree's driver to its tree's root, so the flow returns the unit gates and the root
+buffer to the source point after the build, and each gate then drives the wire to its tree's root. ``insert_buffer`` marks the
+root buffer as a timing buffer, and the builder skips a net so driven (CTS-0105), so the flow marks it as the netlist's own.
+``scan_en`` drives the test enable of every gate, so all gates are open during shift. ``pclk`` enters on the south edge
+(x = 53.196, M5).
+
+The builder runs with its insertion-delay model. After the build, the register gates on the root tree, which skip the unit-gate
+level, each take a chain as long as the difference between their mean arrival and that of the register gates behind unit gates.
+``flow/cts.tcl`` then walks the tree from the port and puts one chain of ``BUFx2`` delay cells in front of the highest cell whose
+whole subtree arrives more than the balancing window below the target, or in front of a net's early registers where their
+siblings are not early. The target is the 97th percentile of all clock-pin arrivals at SS, so that a single late register does
+not set it. Each chain is as long as the deficit divided by the delay of one cell, and no chain is stacked on another. The
+memories' clock pins are balanced in the same walk, through their gates.
+
+With ``CTS_UNIT_SOURCE = 0`` the flow builds release 1.6's structure: the builder's trunk from a root among the sinks down to
+copies of each unit gate, cloned to at most 24 sinks within 48 um, each with a small tree.
 
 Tree settings
 -------------
@@ -182,8 +199,10 @@ trunk rule                      off; double width and spacing on M4 to M7       
                                 when on
 register-gate copies            at most 16 registers within 24 um                ``CTS_DIRECT_SINKS``,
                                                                                  ``CTS_DIRECT_SPAN``
-unit-gate copies                at most 24 sinks within 48 um, with a tree       ``CTS_UNIT_SINKS``,
-                                                                                 ``CTS_UNIT_SPAN``,
+unit gates                      single, at the source point, ``ICGx4``           ``CTS_UNIT_SOURCE``,
+                                                                                 ``CTS_SOURCE_GATE``
+unit-gate copies (with          at most 24 sinks within 48 um, with a tree       ``CTS_UNIT_SINKS``,
+``CTS_UNIT_SOURCE = 0``)                                                         ``CTS_UNIT_SPAN``,
                                                                                  ``CTS_UNIT_TREE``
 balancing                       window 45 ps below the 99th percentile at SS,    ``CTS_BALANCE_WINDOW``,
                                 24 ps a delay cell, one pass                     ``CTS_BALANCE_PERCENTILE``,
@@ -195,6 +214,29 @@ insertion and skew limits       350 ps and 80 ps                                
 
 Insertion budget
 ----------------
+
+With the gates at the source, the budget is that of the seventh attempt below: 281.5 ps on the mean of the main path kind and
+320.1 ps at the latest sink at SS. The release 1.7 clean run (``make clock-levels`` and ``make clock-branches`` on its final
+database, sign-off parasitics at SS; ``runs/closing_1_7.rst``) reads 285.1 ps on the mean and 329.5 ps at the latest sink, with
+74.4 ps of skew.
+
+=============================================  ================  ================  ================  ================
+level, main path kind, SS (ps)                 budget            t3, global        1.7 clean run,    1.7 clean run,
+                                                                 route (stage)     routed            routed, latest
+                                                                                                     1% (107 sinks)
+=============================================  ================  ================  ================  ================
+port pin to the port buffer                    4.4               5.2               4.4               4.4
+port buffer, wire, source buffer               86.1              107.1             95.3              95.3
+unit gate and its wire                         34.7              52.2              41.5              31.7
+unit tree                                      128.0             128.7             115.9             164.4
+register-gate copy to the clock pin            28.3              29.2              28.0              31.4
+mean arrival                                   281.5             322.4             285.1             327.2
+=============================================  ================  ================  ================  ================
+
+The source buffer reads 40.4 ps against the budget's 28.2 ps, since the 148 um port wire reaches it at 90 ps of slew. The unit
+trees came in under their budget on the mean, and the latest sinks all hang on the reduce unit's tree, four levels deep, where one
+``BUFx16f`` drives 52.7 fF over 30.5 ps of wire to a leaf that it reaches at 99 ps of slew. The releases before 1.7 budgeted the
+nine-cell structure, as follows.
 
 The limits are an insertion delay of at most 350 ps and a skew of at most 80 ps over every register and macro clock pin, at SS and
 FF with the late derate, so that the top level can balance 24 copies without padding. The clock-pin slew must stay within 60 ps at
@@ -1048,6 +1090,12 @@ two: cell area, 12,886.9 um2 against 12,600.6 um2, and full-load power, 24.290 m
 global route, where their causes lie outside the fixes: synthesis mapped the unchanged sharing units 46.5 um2 larger each after
 the change to the control unit and the event record, and the tree on the new placement took 62 more gate copies and 55 more
 buffers (``runs/closing_1_6.rst``, "Release 1.6 clean run").
+
+The release 1.7 clean run (commit 6658312, gates at the source) met the clock at SS and FF (329.5 ps and 74.4 ps, 241.2 ps and
+65.2 ps), cell area (12,605.5 um2) and full-load power (19.290 mW) under release 1.6's figures, the power ratios (38.1%, 3.5%),
+the buffers and delay cells (1,234.9 um2), the SLVT share (6.4%) and every check release 1.6 met but one: setup at SS in mode
+``func`` read +39.2 ps against +54.2 ps, on the reducer's round trip through the centroid table, which drifted 66 ps from global
+route (``runs/closing_1_7.rst``, "Setup at SS").
 
 Scan
 ====

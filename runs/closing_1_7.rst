@@ -209,3 +209,71 @@ Every condition of the global-route targets is met. By the smallest offset of re
 would route to about 315 ps. The clock network took 666 buffers and delay cells against 1,122, so the power came out 4.9 mW
 under release 1.6's estimate rather than 0.2 mW over it: the budget took the unit trees' leaf buffers as unchanged in number,
 and one tree across each unit needed fewer than the 133 small trees under the copies.
+
+Clean run
+=========
+
+Commit 6658312 (gates at the source by default) ran ``/usr/bin/time -v make signoff SIGNOFF_ARGS=--record`` from an empty
+``build/``, ten flow threads and eight sign-off threads, from 01:37 to 05:26 UTC: 3 h 49 min 31 s wall time, peak resident
+memory 33.0 GB, exit status 2 (``rebuilt``, below). Global route took 41 min and detailed routing 1 h 32 min. Synthesis wrote release 1.6's netlist byte for byte
+(``1_2_yosys.v``), and the tree stage's level table equals t3's, so the run continued t3's trial. Global route ran its ten rounds
+and ended as t3 did (+100.1 ps, +14.0 ps, no overflow, the one ``AND5x1`` pin over the stage's slew target). Detailed routing
+ended with no marker after 12 passes. The ECO plan read +38.4 ps of setup at SS and +0.3 ps of hold at FF on the routed block,
+swapped 5 cells for hold and moved 12,350 cells from SLVT to LVT in the passes over 400, 300 and 200 ps (the pass over 150 ps
+would have taken setup from 39.2 to 22.9 ps and was undone).
+
+The sign-off (``--record``) passed 28 checks and failed ``rebuilt`` alone: the LEF, Liberty and early views committed were
+release 1.6's, and the new tree moves every clock figure in them (``clk`` to output at SS 250.6 ps in release 1.6's view against
+224.0 ps). The new views were then committed (see Release).
+
+=============================================  ============================  ============================  =====================
+figure                                         release 1.6                   release 1.7                   target
+=============================================  ============================  ============================  =====================
+``make clock-tree-check``, ``clk``, SS         358.4 ps, skew 75.8 ps        329.5 ps, skew 74.4 ps        350 ps, 80 ps: met
+``make clock-tree-check``, ``clk``, FF         252.0 ps, skew 55.5 ps        241.2 ps, skew 65.2 ps        350 ps, 80 ps: met
+clock-pin slew at TT (``clocks``)              33.5 ps                       32.6 ps                       60 ps: met
+port-register skew (``clocks``)                23.2 ps                       27.2 ps                       62.5 ps: met
+setup at SS, ``func`` (``slack``)              +107.3 ps                     +39.2 ps                      +54.2 ps: missed
+setup at SS, ``scan``                          +874.6 ps                     +875.5 ps                     met
+hold at SS, TT, FF                             +18.9, +10.6, +5.2 ps         +20.1, +12.2, +2.1 ps         met
+cells, cell area                               86,149, 12,886.9 um2          85,193, 12,605.5 um2          12,860.9 um2: met
+buffers and delay cells                        1,478.1 um2                   1,234.9 um2                   1,600 um2: met
+of which in the clock network                  1,122 cells, 376.9 um2        666 cells, 186.5 um2
+clock gates                                    1,526, 451.6 um2              1,404, 414.3 um2
+hold cells                                     4,779                         4,428                         6,000: met
+SLVT share                                     10.9%                         6.4%                          22.1%: met
+worst slew at SS, worst load                   0.301 ns, 17.3 fF             0.296 ns, 17.5 fF             limits: met
+IR drop, VDD and VSS                           1.10%, 1.27%                  0.92%, 1.24%                  2.4%: met
+routing, DRC, LVS                              pass                          pass                          met
+scan chains, outputs after reset               9 of 9, pass                  9 of 9, pass                  met
+outline                                        1.980, 60.5%                  1.980, 59.5%                  met
+=============================================  ============================  ============================  =====================
+
+The cell-area target is release 1.6's area less the budget's 26 um2.
+
+Setup at SS
+-----------
+
+Setup at SS in ``func`` fell from +100.1 ps at global route to +38.4 ps routed, where release 1.6 gained 6.7 ps. ``make
+setup-drift`` (global-route estimate against the routed block with the ECO plan's extraction, 142 endpoints under 150 ps):
+
+=====================================  =======  =======  =======  =======  =======
+drift (ps, routed minus estimate)      mean     median   p99      p99.9    worst
+=====================================  =======  =======  =======  =======  =======
+endpoint slack                         +8.2     +14.0    -55.7    -66.2    -66.2
+launch clock arrival                   +35.0    +35.3    +26.0    +26.0    +26.0
+capture clock arrival                  -35.7    -34.9    -45.8    -45.8    -45.8
+cell delay                             +18.5    +22.3    -21.8    -26.5    -26.5
+wire, repeated long nets               -4.8     -4.2     -18.4    -18.4    -18.4
+wire, other nets                       -0.8     0.0      -16.1    -18.6    -18.6
+=====================================  =======  =======  =======  =======  =======
+
+The tail is one path family: ``u_reducer/held[0]`` and ``held[1]`` to ``u_reducer/stage_*`` through the centroid table and back
+(17 endpoints, mean drift -40.2 ps and -39.7 ps; every other startpoint -20.4 ps or better). On its worst endpoint,
+``stage_x[6]`` (+104.6 ps at global route, +38.4 ps routed), the two clock arrivals drift nearly alike (+26.0 and -30.6 ps), and
+the loss is in the data path: 26.5 ps of cells and 14.1 ps of wire, on the centroid table's 26-load ``INVx2`` net ``_01096_``
+(+16.0 ps of wire) and a ``NAND2x1`` at the end that drives 19.6 fF to the reducer at 224 ps of slew. Both ends hang on the
+reduce unit's tree, whose routed arrivals place the capture register 38.8 ps before the launch register (288.3 against 249.5
+ps), so this path starts with 38.8 ps against it, and the 100 ps margin, sized on release 1.5's drift outside one register's
+cone, did not cover a drift of 66 ps on it. The fix, not made in this release, is at the path: the centroid table's long nets
+and the end driver at global route, or a capture-side delay on the reducer's ``stage_*`` registers.

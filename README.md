@@ -9,34 +9,35 @@ The specification is `doc/specification.rst`, the ports and registers are in `do
 `doc/physical_plan.rst`, the notes for the chip's top level are `doc/integration.rst`, and the review of the plan and the closure
 findings are in `doc/design_review.rst`.
 
-![routed layout of the release 1.6 clean run, cells coloured by unit](runs/routed.png)
+![routed layout of the release 1.7 clean run, cells coloured by unit](runs/routed.png)
 
 ## Status
 
-Release 1.6 (tag `v1.6`) is the latest release, built by one clean `make signoff` at commit `1ad591c`
-(`runs/closing_1_6.rst`); every figure below comes from that run unless its row names another. The clean run took 4 h 3 min
-wall time from an empty `build/` on ten flow threads and eight sign-off threads, with a peak resident memory of 33.1 GB;
-detailed routing ended with no marker after 13 passes. At the tagged commit, `signoff run signoff/clu.toml --release` on that
-build printed `SIGNOFF PASS` (`runs/release.rst`): the block is signed off by the project's sign-off. Two of the project's own
-rows stay open beside it, below, and two targets of the release's plan are missed.
+Release 1.7 (tag `v1.7`) is the latest release, built by one clean `make signoff` at commit `6658312`
+(`runs/closing_1_7.rst`); every figure below comes from that run unless its row names another. The clean run took 3 h 49 min
+wall time from an empty `build/` on ten flow threads and eight sign-off threads, with a peak resident memory of 33.0 GB;
+detailed routing ended with no marker after 12 passes. The run's sign-off failed `rebuilt` alone, on the views committed from
+release 1.6, and at the tagged commit, which holds the new views, `signoff run signoff/clu.toml --release` on that build printed
+the verdict recorded in `runs/release.rst`. One of the project's own rows stays open beside it, below, and one target of the release's
+plan is missed.
 
-Release 1.6 restores the setup margin at SS at its causes. Release 1.5's worst paths all started at one register,
-`u_control/process_parity`, which reached 811 loads across the die behind three hold buffers. The register now has twelve
-copies, one for each group of its loads (`runs/rtl_freeze.rst`); every hold repair first runs at the setup margin, so that a hold
-cell moves off a near-critical driver towards its endpoint; setup is repaired to a margin of 100 ps, the target plus the measured
-drift from global route to routing; and the tree stage balances to the 97th percentile of its sinks. Against release 1.5:
-setup at SS +107.3 ps (+6.4 ps; target +54.2 ps), no hold cell on a path within 100 ps of the setup limit (3), drift at its
-99.9th percentile 42.2 ps (109.6 ps), 306 tree delay cells (599), and clock insertion 358.4 ps at SS (361.7 ps). Missed, with
-figure and cause in `runs/closing_1_6.rst`: cell area is 12,886.9 um2 against 12,600.6 um2 (12,595.6 um2 in release 1.5), and
-full-load power is 24.290 mW against 23.41 mW (23.501 mW), because synthesis mapped the unchanged sharing units 46.5 um2 larger
-each after the RTL change elsewhere, and the clock tree on the new placement took 62 more gate copies and 55 more buffers.
+Release 1.7 meets the clock insertion target by a shallower clock path. The eleven unit gates stand single at the mean of their
+sinks near the die's centre, behind a source buffer that the port buffer's wire reaches, and each drives its own tree across its
+unit, so the trunk and the small trees under up to 133 gate copies become one tree per unit and the main path crosses eight cells
+instead of nine (`doc/physical_plan.rst`, "Clock structure"). Against release 1.6: `clk` 329.5 ps with 74.4 ps of skew at SS
+(358.4 ps, 75.8 ps), 241.2 ps and 65.2 ps at FF, full-load power 19.290 mW (24.290 mW), idle 3.5% and quarter load 38.1% of it,
+cell area 12,605.5 um2 (12,886.9 um2), 666 cells in the clock network (1,122). Missed, with figure and cause in
+`runs/closing_1_7.rst`: setup at SS in `func` is +39.2 ps against the plan's +54.2 ps (+107.3 ps in release 1.6), on the
+reducer's round trip through the centroid table, which drifted 66 ps from global route to routing and starts with 38.8 ps of
+the reduce tree's skew against it. Release 1.6 had no hold cell on a path within 100 ps of the setup limit, against 17 in
+release 1.5.
 
-Closed: setup and hold at every corner in both modes, slew and capacitance at every corner, the clock-pin slew at TT,
-port-register skew, routing, quarter-load and idle power, IR drop, DRC and LVS, the scan chains and the outputs after reset.
-Open, each with its routed figure, cause and attempts in `signoff/pending`: clock insertion at SS (358.4 ps against 350 ps,
-with 75.8 ps of skew against 80 ps, from `make clock-tree-check`, which the `signoff` command does not judge; the best routed
-figure of any run), and the Liberty views' missing early arcs (a `tool:` row; the early tables stand in). Paths through the
-memories, and the power and IR figures, are estimates, since the memories have a typical view only.
+Closed: setup and hold at every corner in both modes, clock insertion and skew at SS and FF, slew and capacitance at every
+corner, the clock-pin slew at TT, port-register skew, routing, quarter-load and idle power, IR drop, DRC and LVS, the scan chains
+and the outputs after reset. Open in `signoff/pending`: the Liberty views' missing early arcs (a `tool:` row; the early tables
+stand in). The clock row is removed, since `make clock-tree-check` (which the `signoff` command does not judge) now reads both
+limits met at SS and FF. Paths through the memories, and the power and IR figures, are estimates, since the memories have a
+typical view only.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -45,20 +46,20 @@ memories, and the power and IR figures, are estimates, since the memories have a
 | line and branch coverage | 90% | 99.36%, 99.04% | clean run |
 | mutants caught, all / control | 85% / 70% | 100% / 95% | clean run |
 | cells, synthesized (planned about 50,000, corrected at trial synthesis) | 150,000 | 80,246 | clean run (`size`) |
-| cells as placed | 100,000 | 86,149 | clean run (`make cell-kinds`) |
+| cells as placed | 100,000 | 85,193 | clean run (`make cell-kinds`) |
 | die area | 27,200 um2 | 26,932.6 um2 | clean run (`placement`) |
-| SLVT share of cells | 32% | 10.9% | `make slvt-share`, clean run |
-| outline aspect, utilization | 2:1 at 54% starting | die 1.980, core 1.998; 60.5% routed | `make outline-check`, clean run |
-| setup slack, SS | 0 ps | +107.3 ps func, +874.6 ps scan | clean run (`slack`) |
-| hold slack, all corners | 0 ps | +18.9 ps SS, +10.6 ps TT, +5.2 ps FF, both modes | clean run (`slack`) |
-| clock insertion and skew, SS | 350 ps, 80 ps | 358.4 ps (missed), 75.8 ps (met); release 1.5 361.7 ps, 69.9 ps | `make clock-tree-check`, clean run |
-| clock insertion and skew, FF | 350 ps, 80 ps | 252.0 ps, 55.5 ps | `make clock-tree-check`, clean run |
-| clock-pin slew at TT | 60 ps | 33.5 ps | clean run (`clocks`) |
-| port-register skew | 62.5 ps | 23.2 ps | clean run (`clocks`) |
-| slew, capacitance, port buffers | Liberty, SDC | no pin over; worst slew 0.301 ns at SS, 0.205 ns at TT, 0.176 ns at FF; worst load 17.3 fF of 23.0 fF | clean run (`electrical`) |
-| idle power, share of full load | 15% | 7.1% of 24.290 mW | `make power-ratio`, clean run |
-| quarter-load power, share of full load | 45% | 41.4% | `make power-ratio`, clean run |
-| static IR drop at full-load power | 2.4% | 1.27% | clean run (`ir`) |
+| SLVT share of cells | 32% | 6.4% | `make slvt-share`, clean run |
+| outline aspect, utilization | 2:1 at 54% starting | die 1.980, core 1.998; 59.5% routed | `make outline-check`, clean run |
+| setup slack, SS | 0 ps | +39.2 ps func, +875.5 ps scan | clean run (`slack`) |
+| hold slack, all corners | 0 ps | +20.1 ps SS, +12.2 ps TT, +2.1 ps FF, both modes | clean run (`slack`) |
+| clock insertion and skew, SS | 350 ps, 80 ps | 329.5 ps, 74.4 ps; release 1.6 358.4 ps (missed), 75.8 ps | `make clock-tree-check`, clean run |
+| clock insertion and skew, FF | 350 ps, 80 ps | 241.2 ps, 65.2 ps | `make clock-tree-check`, clean run |
+| clock-pin slew at TT | 60 ps | 32.6 ps | clean run (`clocks`) |
+| port-register skew | 62.5 ps | 27.2 ps | clean run (`clocks`) |
+| slew, capacitance, port buffers | Liberty, SDC | no pin over; worst slew 0.296 ns at SS, 0.218 ns at TT, 0.226 ns at FF; worst load 17.5 fF of 23.0 fF | clean run (`electrical`) |
+| idle power, share of full load | 15% | 3.5% of 19.290 mW | `make power-ratio`, clean run |
+| quarter-load power, share of full load | 45% | 38.1% | `make power-ratio`, clean run |
+| static IR drop at full-load power | 2.4% | 1.24% | clean run (`ir`) |
 | DRC, LVS | no marker | none (the sign-off's DRC deck ran on 58 of the die's 288 windows, as it chooses) | clean run (`drc`, `lvs`) |
 | routing | no marker | none on the final or the detailed-route database | clean run (`routing`) |
 | scan chains shifted | 9 of 9 | 9 of 9 | `make scan-shift`, clean run |
@@ -90,8 +91,8 @@ or above 9 ps and setup at SS at or above 97 ps (`doc/physical_plan.rst`). Setti
 a cache folder.
 
 `make signoff` builds the hand-off views (`make views`), runs `signoff run signoff/clu.toml` on the final database and then every
-own check below, and fails at the end if any of them failed. From an empty `build/` it took 4 h 3 min on ten flow threads and eight sign-off
-threads in the release 1.6 clean run, 24 min of it in global route and about 2 h 12 min in detailed routing, with a peak of 33.1 GB.
+own check below, and fails at the end if any of them failed. From an empty `build/` it took 3 h 49 min on ten flow threads and eight sign-off
+threads in the release 1.7 clean run, 41 min of it in global route and 1 h 32 min in detailed routing, with a peak of 33.0 GB.
 
 The own checks cover what `signoff` does not measure:
 
@@ -115,17 +116,19 @@ The own checks cover what `signoff` does not measure:
 | `make estimate-spef` | `scripts/estimate_spef.tcl` | writes a database's placement or global-route estimate as a SPEF at TT, for `make power-ratio POWER_SPEF=...` before routing (it fails on a missing database or an empty file) |
 | `make cell-roles` | `scripts/cell_roles.tcl` | reports every buffer and delay cell outside the clock network by what it serves (scan-shift hop, functional hold by clock pair, port path, synthesis chain, design or setup repair), with area, the setup slack at SS of the hold cells and full-load power on `make power-ratio`'s activity (a report without a verdict; it fails on a missing file, an empty class or a cell left unclassed) |
 | `make synth-chains` | `scripts/synth_chains.tcl` | reports synthesis's buffer structures (chains, trees, depth, loads per buffer, the nets behind them) and what later databases keep of them (a report without a verdict; it fails on a missing database) |
-| `make power-split` | `scripts/power_split.tcl` | splits full-load standard-cell power into clock network, registers, memory input nets, logic, buffers and delay cells, and leakage by threshold (a report without a verdict; it fails on a missing file and when the parts miss the total by over 0.1%) |
+| `make power-split` | `scripts/power_split.tcl` | splits standard-cell power on one of `make power-ratio`'s dumps (`SPLIT_TEST`) into clock network, registers, memory input nets, logic, buffers and delay cells, and leakage by threshold, and with `SPLIT_LEVELS=1` the clock network by level (a report without a verdict; it fails on a missing file and when the parts or the levels miss the total by over 0.1%) |
 | `make hold-drift` | `scripts/hold_drift.tcl` | reads hold per endpoint on an estimate and on the routed block, one corner a session, and reports the drift between them by endpoint kind (a report without a verdict; it fails on a missing file, an unread line or an empty table) |
 | `make hold-headroom` | `scripts/hold_headroom.tcl` | removes the hold cells from a global-route database and counts the endpoints under 0 ps and under the hold margin at FF without them (a report without a verdict; it fails on a missing database or a removal that misses a cell) |
 | `make setup-drift` | `scripts/setup_drift.tcl` | reads setup at SS per endpoint on the global-route estimate and on the routed block, one corner a session, and splits each path's drift into clock arrivals, cell delay and wire by net kind (a report without a verdict; it fails on a missing file, an unread line or parts that miss the path's drift) |
 | `make setup-endpoints` | `scripts/setup_endpoints.tcl` | reports the 20 worst setup endpoints at SS with startpoint, hold cells, repair repeaters and skew (a report without a verdict; it fails on a missing file, too few paths or a worst slack that differs from the session's) |
 | `make fanout-nets` | `scripts/fanout_nets.tcl` | reports every signal driver with over 64 loads or over 8 repeaters in its tree: loads by unit, the tree's cells, area and full-load power, and the worst setup at SS through it (a report without a verdict; it fails on a missing file or an unread line) |
 | `make hold-near-critical` | `scripts/hold_near_critical.tcl` | reports every hold cell on a setup path within 100 ps at SS, routed, with its position, its slack at global route and its cost (a report without a verdict; it fails on a missing database or an unread line) |
+| `make clock-branches` | `scripts/clock_branches.tcl` | reports `clk` insertion by level at SS on the sign-off's parasitics with cell and wire delay apart, for the mean and the latest 1% of sinks, and the branch of each late sink (a report without a verdict; it fails on a missing file, an unrouted database or levels that do not add up to a sink's arrival) |
+| `make clock-costs` | `scripts/clock_costs.tcl` | reports the routed tree's unit costs at SS: clock buffers by master with load, delay and slew, wire delay by distance and the clock nets' layers, clock gates by size and load (a report without a verdict; it fails on a missing file, an unrouted database or an empty table) |
 | `make tree-delay-cells` | `scripts/tree_delay_cells.tcl`, `scripts/balance_replay.py` | reports the tree stage's balancing chains by branch, unit gate and sink unit; `make balance-replay` replays the balancing walk on its sink table with other settings (reports without a verdict; they fail on a missing database, a database without delay cells or an unread line) |
 
-`make clock-picture` draws the tree of `clk` over the die (`scripts/clock_picture.tcl`, `scripts/clock_picture.py`: trunk,
-unit-gate copies, their trees, delay chains and register gates, and on a routed database the port buffer's and the trunk's nets
+`make clock-picture` draws the tree of `clk` over the die (`scripts/clock_picture.tcl`, `scripts/clock_picture.py`: the port
+buffer, the buffers above the gates, the unit and memory gates, their trees, delay chains and register gates, and on a routed database the port buffer's and the trunk's nets
 as their wires; it fails on a table without its die line or trunk cells). `make clock-tree-check` and `make clock-levels` also
 fail when a designed trunk's net carries no parasitics.
 `make bump-map` writes the bump map and `signoff/clu.bumps.toml` (`scripts/bump_map.tcl`), and `scripts/drop_map.py` draws the
