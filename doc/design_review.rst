@@ -290,7 +290,7 @@ the flow or the RTL, and the run that covers it. "Closing run" is the clean buil
    * - A1
      - Release 1.4 carried 9,108 buffers and 10,847 delay cells, 2,357.2 um2 of its 13,524.4 um2: synthesis's buffer chains (5,301 cells, 428.3 um2, 1.085 mW of 24.361 mW at full load, a 13-deep ``BUFx2`` chain of 0.55 ns on the worst setup path) and 10,916 hold cells (1,155 um2), of which only 730 endpoints need a cell at the SDC's own uncertainty against 9,933 under the 20 ps margin (``runs/closing_1_5.rst``, the reading).
      - Synthesis's buffers removed before placement, the repair stage buffering by location; hold margins from release 1.4's measured drift after the T8 fix (14 ps, closing rounds to 9 ps, the ECO plan to 2 ps); the ECO plan moves logic cells with ample setup slack from SLVT to LVT (``doc/physical_plan.rst``, "Area and power").
-     - trial t1 and the release 1.5 clean run at global route: 1,434.4 um2 of buffers and delay cells, 84,153 cells; release 1.5 clean run (commit dbf7958), routed and signed off: 1,434.4 um2 (target 1,600 um2) and 4,561 hold cells, met; cell area 12,595.6 um2, met; SLVT 7.8%, met; full load 23.501 mW against 23.41 mW, missed (the chains' nets switch at their drivers); setup at SS +6.4 ps against +54.2 ps, missed (``process_parity``'s repeaters and three hold buffers at its driver, 103 ps of drift from global route); hold +5.8 ps at FF, met; release 1.6 clean run (commit 1ad591c): setup at SS +107.3 ps, met (row A2); full load 24.290 mW and cell area 12,886.9 um2, missed again, from the synthesized sharing units (+46.5 um2 each with their RTL unchanged) and a clock tree on the new placement with 62 more gate copies (+0.63 mW in clock buffers and gates); buffers and delay cells 1,478.1 um2 and 4,779 hold cells, met; open on power and area
+     - trial t1 and the release 1.5 clean run at global route: 1,434.4 um2 of buffers and delay cells, 84,153 cells; release 1.5 clean run (commit dbf7958), routed and signed off: 1,434.4 um2 (target 1,600 um2) and 4,561 hold cells, met; cell area 12,595.6 um2, met; SLVT 7.8%, met; full load 23.501 mW against 23.41 mW, missed (the chains' nets switch at their drivers); setup at SS +6.4 ps against +54.2 ps, missed (``process_parity``'s repeaters and three hold buffers at its driver, 103 ps of drift from global route); hold +5.8 ps at FF, met; release 1.6 clean run (commit 1ad591c): setup at SS +107.3 ps, met (row A2); full load 24.290 mW and cell area 12,886.9 um2, missed again, from the synthesized sharing units (+46.5 um2 each with their RTL unchanged) and a clock tree on the new placement with 62 more gate copies (+0.63 mW in clock buffers and gates); buffers and delay cells 1,478.1 um2 and 4,779 hold cells, met; release 1.7 clean run (commit 6658312, gates at the source, row C11): full load 19.290 mW, met, and cell area 12,605.5 um2, 4.9 um2 over 12,600.6 um2; closed for power, open on area
    * - A2
      - Release 1.5's setup at SS (+6.4 ps) rested on one register: ``u_control/process_parity`` reached 811 loads through 37 repeaters across the die and started 193 of the 550 endpoints under 150 ps, three hold buffers at its output (77.5 ps) delayed every load, and its paths drifted 103 ps from global route to routing, 26 ps of it the port-register branch's skew and 54 ps the repeaters' wire (``runs/closing_1_6.rst``, the reading).
      - Twelve copies of the register by consuming group, each toggling on its own value (``runs/rtl_freeze.rst``); every hold repair first at the setup margin, so a hold cell moves off a near-critical driver; setup margin 100 ps and global route's floor 97 ps from the measured drift; tree balancing at the 97th percentile (``doc/physical_plan.rst``, "Setup margin", "Release 1.6 targets").

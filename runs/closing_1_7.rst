@@ -273,7 +273,95 @@ The tail is one path family: ``u_reducer/held[0]`` and ``held[1]`` to ``u_reduce
 ``stage_x[6]`` (+104.6 ps at global route, +38.4 ps routed), the two clock arrivals drift nearly alike (+26.0 and -30.6 ps), and
 the loss is in the data path: 26.5 ps of cells and 14.1 ps of wire, on the centroid table's 26-load ``INVx2`` net ``_01096_``
 (+16.0 ps of wire) and a ``NAND2x1`` at the end that drives 19.6 fF to the reducer at 224 ps of slew. Both ends hang on the
-reduce unit's tree, whose routed arrivals place the capture register 38.8 ps before the launch register (288.3 against 249.5
-ps), so this path starts with 38.8 ps against it, and the 100 ps margin, sized on release 1.5's drift outside one register's
+reduce gate, but the launch registers sit on its register tree behind four ``BUFx2`` cells of the balancing walk (95 ps,
+``runs/paths_1_7.rst``), and the capture registers behind a register gate on its gate tree, so the capture clock arrives 38.8 ps
+before the launch clock (249.5 against 288.3 ps) and this path starts with 38.8 ps against it, and the 100 ps margin, sized on release 1.5's drift outside one register's
 cone, did not cover a drift of 66 ps on it. The fix, not made in this release, is at the path: the centroid table's long nets
 and the end driver at global route, or a capture-side delay on the reducer's ``stage_*`` registers.
+
+Clock by level
+--------------
+
+``make clock-branches`` on the final database with the sign-off's ``SS.spef`` (main path kind, 10,671 registers; cell and wire
+apart, delay cells in the cell figure):
+
+=============================================  ================  ================  ================  ================
+level at SS (ps, cell + wire)                  1.6 mean          1.7 mean          1.7 latest 1%     cells in series,
+                                                                                                     1.7 mean
+=============================================  ================  ================  ================  ================
+port pin to the port buffer                    0 + 4.4           0 + 4.4           0 + 4.4           0
+trunk: port buffer, wire (and source buffer)   145.2 + 56.5      64.7 + 30.6       64.7 + 30.5       2 (1.6: 5)
+unit gate                                      23.1 + 0.6        29.6 + 11.9       27.4 + 4.3        1
+unit tree                                      55.9 + 3.3        98.8 + 17.1       115.6 + 48.8      3.44 (1.6: 2.31)
+register gate to the clock pin                 27.2 + 1.1        27.0 + 1.1        30.0 + 1.4        1
+arrival                                        317.3             285.1             327.2             7.44 (1.6: 9.31)
+=============================================  ================  ================  ================  ================
+
+The latest 1% stand 42.1 ps above the mean (34.4 ps in release 1.6), 48.5 ps of it in the unit tree (31.7 ps of wire) and -9.7
+ps at the gate. All 116 of the latest 1% of sinks hang on the reduce gate, under 13 register-gate copies of the centroid table,
+four tree levels deep; their last nets are short (4.6 um) and their clock-pin slew is 32.0 ps on average. The latest sink's path:
+``clock_port`` 24.4 + 29.4 ps, ``clock_source`` 40.4 + 1.1 ps (90.4 ps of input slew), ``u_reduce_gate`` 27.4 + 4.3 ps, then
+``clkbuf_0_reduce_clk``, ``clkbuf_1_0_0``, ``clkbuf_3_2_0`` (52.7 fF, 30.5 ps of wire) and ``clkbuf_leaf_23`` (99.1 ps of input
+slew), 30.8 ps each at most. ``make clock-levels`` gives the same mean and the other path kinds: the 693 registers behind a unit
+gate without a register gate 287.4 ps, the 18 bank memory pins 300.1 ps, the 141 sinks of the root buffer's register gates 289.0
+ps, the 39 ungated registers 296.5 ps.
+
+Power of the clock network by level at TT (``make power-split SPLIT_LEVELS=1`` on ``make power-ratio``'s dumps; release 1.6 from
+the reading):
+
+==============================================  ======  ========  ========  ======  ========  ========
+level of ``clk``                                1.6     1.6 full  1.6       1.7     1.7 full  1.7
+                                                cells   (mW)      quarter   cells   (mW)      quarter
+==============================================  ======  ========  ========  ======  ========  ========
+port buffer                                     1       0.020     0.020     1       0.022     0.022
+buffers above the gates                         122     1.078     1.078     37      0.312     0.312
+delay cells above the gates                     109     0.144     0.144     23      0.040     0.040
+unit gates                                      133     0.351     0.192     11      0.052     0.028
+tower-memory gates                              4       0.016     0.016     4       0.016     0.016
+unit trees                                      980     8.111     3.645     774     4.396     2.033
+delay cells below unit gates                    140     0.115     0.042     134     0.152     0.055
+bank memory gates                               12      0.080     0.024     12      0.080     0.024
+register gates above any unit gate              27      0.015     0.015     27      0.015     0.015
+register gates below unit gates                 1,344   1.927     0.958     1,344   1.924     0.954
+delay cells below register gates                7       0.010     0.006     1       0.000     0.000
+register clock pins, gated and ungated          11,544  3.891     1.880     11,544  3.890     1.880
+``pclk``, every level                           105     0.015     0.015     105     0.015     0.015
+clock network and register clock pins           14,528  15.773    8.034     14,017  10.916    5.394
+==============================================  ======  ========  ========  ======  ========  ========
+
+In release 1.7 the "buffers above the gates" are the source buffer, the root buffer and the root buffer's tree. The cell counts
+include the builder's dummy loads. The clock network's buffers and delay cells take 186.5 um2 (376.9 um2) and its gates 414.3 um2
+(451.6 um2) (``make cell-kinds``). Full load fell by 5.0 mW against the budget's +0.21 mW: the eleven unit trees draw 4.396 mW
+where the 133 small trees under the copies drew 8.111 mW, since the builder took fewer and lighter-loaded buffers for one tree
+across a unit than for the copies' trees, which the budget had taken as unchanged. At idle, ``make power-ratio`` reads 0.682 mW
+(3.5%) against 1.718 mW. The idle split by level did not run: ``scripts/power_split.tcl``'s check that leakage by threshold
+flavour sums to the standard-cell leakage failed at idle by 0.0003 mW (0.2363 against 0.2360 mW, over its 0.1% tolerance), and
+the report was not mended in this release.
+
+The tree's picture is ``runs/clock_tree_1_7.png`` (``make clock-picture`` on the final database: port buffer and the buffers
+above the gates in red with their routed wires, unit and memory gates, unit trees in blue, delay chains in orange, register gates
+in green).
+
+Release
+=======
+
+At commit eed6784, which holds this run's views and records and no stage input changed since 6658312, ``signoff run
+signoff/clu.toml --release`` on the clean run's build printed ``SIGNOFF PASS clu: 30 passed; not applicable: frozen, antenna,
+levels, faults`` (``runs/release.rst``), and the commit is tagged ``v1.7``. ``.ci/run`` on a clean clone of eed6784 with an empty
+HOME passed in 22 min. The clock row has left ``signoff/pending``; the ``early_views`` row stays, since ``write_timing_model``'s
+help in OpenROAD 26Q2 and sta 3.1.0 was read again on 2026-12-27 and is unchanged, and the rebuilt Liberty views again carry one
+set of clock-to-output arcs. ``runs/paths_1_7.rst`` holds the worst paths (``scripts/paths_record.py``, which now takes the
+release's name), and ``runs/routed.png`` the routed layout.
+
+What was not done
+-----------------
+
+- Setup at SS in ``func`` is +39.2 ps against the plan's +54.2 ps. Its cause is read (above), and no fix was made.
+- Global route did not close its rounds on one ``AND5x1`` pin (240.8 ps of slew at SS against the stage's 235 ps target, under
+  the 320 ps limit), in t3 and in the clean run, so the stage ran all ten rounds (41 min against 24 min in release 1.6).
+- The idle split by clock level did not run (``scripts/power_split.tcl``'s leakage check, above).
+- The register-gate copies' nets run 82% on M2 and M3 although the clock layers start at M4 (the reading). Why was not read.
+- The budget took the unit trees' leaf buffers as unchanged in number; they were fewer, so its power and area changes were
+  pessimistic by about 5 mW and 190 um2.
+- The offset from global route to routing on this structure: 362.3 to 329.5 ps at SS (-32.8 ps, against the -47.2 ps taken from
+  releases 1.4 to 1.6) and 260.4 to 241.2 ps at FF (-19.2 ps, against -39.4 ps); skew 74.6 to 74.4 ps and 59.0 to 65.2 ps.

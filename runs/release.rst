@@ -1,4 +1,66 @@
 ===========
+Release 1.7
+===========
+
+Release 1.7 is the database and views of the release 1.7 clean run (``runs/closing_1_7.rst``), which meets the clock insertion
+and skew at SS and FF by a shallower clock path: the unit gates stand single at a source point near the die's centre and each
+drives its own tree. It is signed off: ``signoff run signoff/clu.toml --release`` printed ``SIGNOFF PASS``.
+
+The build is one ``/usr/bin/time -v make signoff SIGNOFF_ARGS=--record`` at commit ``6658312`` in main's checkout with a new empty
+``build/`` (started 01:37 UTC on 2026-12-27, ended 05:26 UTC, 3 h 49 min, peak 33.0 GB, 10 flow and 8 sign-off threads), which
+ran through without a stop. Its sign-off failed ``rebuilt`` alone, against release 1.6's committed views. The new views and
+``runs/signoff.csv`` were committed, and ``signoff run signoff/clu.toml --release --out build/signoff-release -j 8`` was run on
+that build at commit ``eed6784``, which is tagged ``v1.7``. No stage input differs between ``6658312`` and ``eed6784``. ``make
+view-check`` on the new views against the same build passed at SS, TT and FF. ``.ci/run`` on a clean clone of ``eed6784`` with
+an empty HOME (three flow threads and two sign-off threads) passed in 22 min, while the release run used eight threads beside it.
+
+Against release 1.6: ``clk`` 329.5 ps with 74.4 ps of skew at SS (358.4 ps, 75.8 ps) and 241.2 ps with 65.2 ps at FF (252.0 ps,
+55.5 ps), full-load power 19.290 mW (24.290 mW), idle 3.5% (7.1%), quarter load 38.1% (41.4%), 85,193 cells and 12,605.5 um2
+(86,149 and 12,886.9 um2), hold at FF +2.1 ps (+5.2 ps) and setup at SS +39.2 ps (+107.3 ps). The release's target missed is
+setup at SS in mode ``func`` (+54.2 ps), with its cause in ``runs/closing_1_7.rst``.
+
+Open, as the project's own row in ``signoff/pending``, which is not a check of the command: the Liberty views' missing early arcs
+(a ``tool:`` row; the early tables stand in).
+
+``signoff run signoff/clu.toml --release`` (21 min) printed::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 50 s
+   PASS  size         2 of 2 items passed, 62 s
+   PASS  design       14 of 14 items passed, 70 s
+   PASS  structure    7 of 7 items passed, 76 s
+   PASS  grid         7 of 7 items passed, 79 s
+   PASS  equiv        6 of 6 items passed, 183 s
+   PASS  bench        15 of 15 items passed, 234 s
+   PASS  crossings    6 of 6 items passed, 235 s
+   PASS  parasitics   3 of 3 items passed, 273 s
+   PASS  electrical   13 of 13 items passed, 274 s
+   PASS  slack        36 of 36 items passed, 282 s
+   PASS  corners      11 of 11 items passed, 288 s
+   PASS  macros       11 of 11 items passed, 318 s
+   PASS  lvs          7 of 7 items passed, 353 s
+   PASS  coverage     3 of 3 items passed, 512 s
+   PASS  exceptions   3 of 3 items passed, 545 s
+   PASS  clocks       16 of 16 items passed, 546 s
+   PASS  constrained  19 of 19 items passed, 546 s
+   PASS  sdc          23 of 23 items passed, 546 s
+   PASS  power        4 of 4 items passed, 962 s
+   PASS  routing      6 of 6 items passed, 1066 s
+   PASS  gatesim      22 of 22 items passed, 1152 s
+   PASS  ir           2 of 2 items passed, 1165 s
+   PASS  drc          3 of 3 items passed, 1194 s
+   PASS  rtl          7 of 7 items passed, 1263 s
+   PASS  mutants      2 of 2 items passed, 1273 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS clu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+===========
 Release 1.6
 ===========
 

@@ -75,6 +75,14 @@ closing 1.1, stopped       detailed route      not read  not read  not read   0 
 1.6 clean run              detailed route      +107.3    not read  +5.2       0         0          15,851      closing_1_6.rst
 1.6 clean run              ECO, threshold      +107.3    0         +5.2       n/a       n/a        15,851      closing_1_6.rst
 1.6 clean run, extracted   sign-off            +107.3    0         +5.2       0         0          15,851      closing_1_6.rst
+1.7 trial t1               clock tree          not read  not read  not read   n/a       n/a        not read    closing_1_7.rst
+1.7 trial t2               clock tree          not read  not read  not read   n/a       n/a        not read    closing_1_7.rst
+1.7 trial t3               clock-tree repair   +99.8     0         +13.3      n/a       n/a        not read    closing_1_7.rst
+1.7 trial t3               global route        +100.1    0         +14.0      0         n/a        15,570      closing_1_7.rst
+1.7 clean run              global route        +100.1    0         +14.0      0         n/a        15,570      closing_1_7.rst
+1.7 clean run              detailed route      +38.4     not read  +0.3       0         0          15,570      closing_1_7.rst
+1.7 clean run              ECO, threshold      +39.2     0         +2.1       n/a       n/a        15,570      closing_1_7.rst
+1.7 clean run, extracted   sign-off            +39.2     0         +2.1       0         0          15,570      closing_1_7.rst
 =========================  ==================  ========  ========  =========  ========  =========  ==========  ===================
 
 Areas include the macros. Slack is at the slow corner (setup) and the fast corner (hold) with ideal clocks up to detailed placement,
@@ -136,3 +144,11 @@ empty folder, at the committed thread count. It reached global route with t1's e
 at 22:53 UTC after 4 h 3 min, with a peak resident memory of 33.1 GB (``closing_1_6.rst``). The commits after b9517cc up to
 the release records change records, documents, views and report scripts only, none of them a stage input.
 
+Release 1.7's trials ran the tree stage and the stages after it from release 1.6's ``detail_place.odb`` in clones of their own,
+at the committed ten threads, with ``CTS_UNIT_SOURCE=1`` on the command line: t1 (b2e3d12) and t2 (e7eece2) were stopped at the
+tree stage, whose structure was not the one planned, and t3 (1659903) ran to global route; its rows are its stage logs'. The
+release 1.7 clean run is ``/usr/bin/time -v make signoff SIGNOFF_ARGS=--record`` at commit 6658312, started at 01:37 UTC on
+2026-12-27 in main's checkout with ``build/`` linked to a new empty folder, at the committed thread count. Synthesis wrote
+release 1.6's netlist unchanged, the tree stage equalled t3's, and the run reached global route with t3's end lines, ran through
+without a stop and ended at 05:26 UTC after 3 h 49 min, with a peak resident memory of 33.0 GB (``closing_1_7.rst``). The
+detailed-route row's figures are the ECO plan's, on its extraction of ``detail_route.odb`` before its swaps.

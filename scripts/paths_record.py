@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import sys
 
-build, out, endpoints = sys.argv[1], sys.argv[2], sys.argv[3]
+if len(sys.argv) != 5:
+    raise SystemExit("usage: paths_record.py BUILD OUT ENDPOINTS RELEASE")
+build, out, endpoints, release = sys.argv[1:5]
 
 def worst_path(path):
     lines = open(path).read().split('\n')
@@ -18,9 +20,10 @@ def worst_path(path):
     if best is None:
         raise SystemExit(f"no path in {path}")
     return lines[best[1]:best[2] + 1]
-parts = ["==================================", "Worst paths of release 1.6, routed", "==================================", "",
+title = f"Worst paths of release {release}, routed"
+parts = ["=" * len(title), title, "=" * len(title), "",
 "Excerpts of the sign-off's own path reports (``build/signoff/timing/<mode>/<corner>/setup.rpt`` and ``hold.rpt``) of the release",
-"1.6 clean run, on its final database with the sign-off's extraction: the path of least slack in each report, for setup and hold",
+f"{release} clean run, on its final database with the sign-off's extraction: the path of least slack in each report, for setup and hold",
 "at SS and at FF in each mode. Times in ns, capacitance in fF. Cut from the reports unchanged by ``scripts/paths_record.py``.", ""]
 for mode in ("func", "scan"):
     for check in ("setup", "hold"):

@@ -29,8 +29,8 @@ instead of nine (`doc/physical_plan.rst`, "Clock structure"). Against release 1.
 cell area 12,605.5 um2 (12,886.9 um2), 666 cells in the clock network (1,122). Missed, with figure and cause in
 `runs/closing_1_7.rst`: setup at SS in `func` is +39.2 ps against the plan's +54.2 ps (+107.3 ps in release 1.6), on the
 reducer's round trip through the centroid table, which drifted 66 ps from global route to routing and starts with 38.8 ps of
-the reduce tree's skew against it. Release 1.6 had no hold cell on a path within 100 ps of the setup limit, against 17 in
-release 1.5.
+the reduce tree's skew against it. No hold cell lies on a path within 100 ps of the setup limit (`make hold-near-critical`: none of 4,428), as in release
+1.6, against 17 in release 1.5.
 
 Closed: setup and hold at every corner in both modes, clock insertion and skew at SS and FF, slew and capacitance at every
 corner, the clock-pin slew at TT, port-register skew, routing, quarter-load and idle power, IR drop, DRC and LVS, the scan chains
