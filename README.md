@@ -18,13 +18,13 @@ Release 1.7 (tag `v1.7`) is the latest release, built by one clean `make signoff
 wall time from an empty `build/` on ten flow threads and eight sign-off threads, with a peak resident memory of 33.0 GB;
 detailed routing ended with no marker after 12 passes. The run's sign-off failed `rebuilt` alone, on the views committed from
 release 1.6, and at the tagged commit, which holds the new views, `signoff run signoff/clu.toml --release` on that build printed
-the verdict recorded in `runs/release.rst`. One of the project's own rows stays open beside it, below, and one target of the release's
-plan is missed.
+`SIGNOFF PASS` (`runs/release.rst`): the block is signed off by the project's sign-off. One of the project's own rows stays open
+beside it, below, and one target of the release's plan is missed.
 
 Release 1.7 meets the clock insertion target by a shallower clock path. The eleven unit gates stand single at the mean of their
 sinks near the die's centre, behind a source buffer that the port buffer's wire reaches, and each drives its own tree across its
-unit, so the trunk and the small trees under up to 133 gate copies become one tree per unit and the main path crosses eight cells
-instead of nine (`doc/physical_plan.rst`, "Clock structure"). Against release 1.6: `clk` 329.5 ps with 74.4 ps of skew at SS
+unit, so the trunk and the small trees under up to 133 gate copies become one tree per unit and the main path crosses 7.44 cells
+on the mean instead of 9.31 (`doc/physical_plan.rst`, "Clock structure"). Against release 1.6: `clk` 329.5 ps with 74.4 ps of skew at SS
 (358.4 ps, 75.8 ps), 241.2 ps and 65.2 ps at FF, full-load power 19.290 mW (24.290 mW), idle 3.5% and quarter load 38.1% of it,
 cell area 12,605.5 um2 (12,886.9 um2), 666 cells in the clock network (1,122). Missed, with figure and cause in
 `runs/closing_1_7.rst`: setup at SS in `func` is +39.2 ps against the plan's +54.2 ps (+107.3 ps in release 1.6), on the
