@@ -138,10 +138,16 @@ module clu_cdc (
     if (!core_link_rst_n) begin
       status_pending <= 1'b1;
       status_request <= 1'b0;
-      status_bundle <= 32'd0;
     end else if (status_send) begin
       status_pending <= 1'b0;
       status_request <= !status_request;
+    end
+  end
+
+  // The bundle has no reset: the pclk end may still take it until its own link reset acts, which comes
+  // one to two pclk cycles after the core end's. status_pending forces a fresh send after a reset.
+  always_ff @(posedge clk) begin
+    if (core_link_rst_n && status_send) begin
       status_bundle <= core_status;
     end
   end

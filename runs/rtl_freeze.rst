@@ -181,3 +181,18 @@ before), lines 99.36% (781 of 786) and branches 99.04% (414 of 418), and ``make 
 (``u_control/parity_copy[0]`` to ``[11]``, ``DFFHQNx1``), and ``clu_control`` grew from 29.5 um2 to 34.5 um2. That synthesis ran
 at two threads, and its sharing units mapped to a different area than the ten-thread synthesis of release 1.5 (954.1 against
 907.6 um2 each); the clean run's own figures are in ``runs/closing_1_6.rst``.
+
+Status bundle without reset
+===========================
+
+Reason: a failing case of the status crossing. The core end cleared ``u_cdc.status_bundle`` whenever its link reset was low, while
+the ``pclk`` end, whose own link reset comes one to two ``pclk`` cycles after the core end's, could still take the bundle. A
+``rst_n`` alone 14 to 21 ``clk`` cycles after a status send cleared the bundle within 1.25 ns before the ``pclk`` end loaded
+``status`` from it, so the 32 ``status`` flops could take a mix of the old counts and zeros. The interface promises old or new
+counts, never a mix, and the sign-off's ``qualified`` crossing holds the bundle while the request toggle crosses.
+
+Change (``rtl/clu_cdc.sv``): the bundle has no reset and loads only on a send while the core end's link reset is released, as
+``config_bundle`` does in the other direction. ``status_pending`` is still set by the link reset and forces a fresh send once
+both ends are out of reset. ``config_bundle`` was already held through both resets, and no other crossing carries data.
+
+Checks on the changed RTL: ``make slot-gate-check`` passed 11 of 11 runs.
