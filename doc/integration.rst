@@ -6,10 +6,9 @@ The chip time-multiplexes crossings over 24 copies of ``clu``, each taking one r
 hard block of 230.904 x 116.640 um with ten memory macros, its own ``clk``, ``pclk``, resets, APB port and scan chains, and its
 own bumps on a 40 um pitch. The sizes, budgets and margins quoted here are derived in :doc:`physical_plan`.
 
-The block is not signed off. Figures marked "whole sign-off run" come from ``signoff run signoff/clu.toml -D stage=prelim
---record`` on the first pass's detailed-route database, recorded in ``runs/signoff.rst``. Figures marked "first pass" come from
-other checks on that database, and the closing run's figures will replace both. Coordinates are in um from the lower left corner
-of a copy in R0.
+The block is signed off at release 1.7: ``signoff run signoff/clu.toml --release`` printed ``SIGNOFF PASS`` at tag ``v1.7``
+(``runs/release.rst``). Every figure here is that release's, from its clean run (``runs/closing_1_7.rst``), its sign-off record
+(``runs/signoff.csv``) or the views committed from it. Coordinates are in um from the lower left corner of a copy in R0.
 
 Views
 =====
@@ -38,19 +37,18 @@ file                                written by                      content
 
 The LEF, the three Liberty files, the two early tables and the bump map are committed under ``views/``. The sign-off compares the
 LEF, the Liberty files and the bump map with the copies in ``build/views``, and the view check compares the early tables with the
-flat block. SDC, SPEF, netlists and GDS are handed over from ``build/views`` and are never committed. The committed copies
-were built from the first pass's routed database, so the LEF still holds that database's M9 straps (1.6 um on an 8 um pitch) and
-the bump map is the first one-point-a-bump map. The closing run's ``make views`` replaces them. The kit has no layout for
-``fakeram7_128x64`` and ``fakeregfile_64x64``, so the GDS holds them as empty cells and LVS treats them as black boxes.
+flat block. SDC, SPEF, netlists and GDS are handed over from ``build/views`` and are never committed. The committed LEF has the M9
+straps of the release's grid, 2 um wide on a 6.08 um pitch, and the bump map feeds each 16 um pad through the straps under it (Power
+and bumps). The kit has no layout for ``fakeram7_128x64`` and ``fakeregfile_64x64``, so the GDS holds them as empty cells and LVS
+treats them as black boxes.
 
 Timing models
 -------------
 
-Each corner is written in a session that loads that corner alone. With the slow and fast corners both loaded, the fast model's
-``cluster_valid`` clock-to-output came out 824 ps, against 468 ps with the fast corner alone (views built on the first pass's
-routed database). The session reads the functional SDC without ``set_driving_cell``, since ``write_timing_model`` would count the
-clock port's driver into every arc, propagates the clocks and extracts the parasitics of its corner. Input arcs therefore start at
-the pin, and the top level times its own driver and wire into the pin once.
+Each corner is written in a session that loads that corner alone, since with several corners loaded the fast model takes the slow
+corner's clock-to-output and hides hold misses at the top. The session reads the functional SDC without ``set_driving_cell``, since
+``write_timing_model`` would count the clock port's driver into every arc, propagates the clocks and extracts the parasitics of its
+corner. Input arcs therefore start at the pin, and the top level times its own driver and wire into the pin once.
 
 The models need the following care at the top level:
 
@@ -62,13 +60,13 @@ The models need the following care at the top level:
   ``views/clu_early_ff.tsv`` (Early figures below), or from the block's flat netlist and SPEF. Timed on the Liberty alone it is
   optimistic by the difference between the late arc and the early figure, given below.
 - The models carry no OCV derate and no clock uncertainty. The top level adds its own.
-- Each output pin carries the capacitance of its internal net (30.25 fF on ``cluster_data[45]`` at SS in the first pass's views),
-  which the top level sees as load in addition to its own wire.
+- Each output pin carries the capacitance of the block's net behind it, which the top level sees as load in addition to its own
+  wire. In the committed models this is at most 1.1042 fF (``prdata[31]``) at every corner, and 0.0938 fF on
+  ``cluster_data[45]``.
 
-Timed on the Liberty alone, a hold check through ``cluster_valid`` with 10 fF on the output is optimistic by 325.2 ps at SS and
-170.6 ps at FF, the largest difference between a late arc and the flat block's early delay over the stream outputs (``make
-view-check`` on the closing run's views). The late path to ``cluster_valid`` starts at ``u_control/core_rst_n`` and passes an OR3,
-and the early path starts at ``u_output/head_valid``.
+Timed on the Liberty alone, a hold check through ``cluster_valid`` is optimistic by the difference between its late arc and its
+early figure. At 10 fF the rising arc is 766.7 ps in the SS model and 459.5 ps in the FF model, against rising early figures of
+464.6 ps and 281.7 ps with no load, so the Liberty overstates the minimum by up to 302.1 ps at SS and 177.8 ps at FF.
 
 Early figures
 -------------
@@ -92,16 +90,16 @@ reach no register, and ``pready`` and ``pslverr`` are driven from the APB inputs
 hold rows with values agree with the Liberty's hold constraints within 0.05 ps at both corners. The top level adds its own OCV
 derate and hold uncertainty to every figure.
 
-The release 1.6 clean run's tables give these ranges, each taken over the ports of a row that have a value, with the smaller of
-an output's two values and the larger of an input's:
+The committed tables give these ranges, each taken over the ports of a row that have a value, with the smaller of an output's
+two values and the larger of an input's:
 
 ============================================  ================  ================
 rows                                          SS (ps)           FF (ps)
 ============================================  ================  ================
-early, ``cluster_valid``                      521.2             330.9
-early, every output with a register path      163.7 to 615.3    97.1 to 368.5
-through, ``prdata``                           83.8 to 143.4     44.2 to 82.2
-hold, every input with a register path        -78.8 to 213.2    -32.5 to 155.5
+early, ``cluster_valid``                      463.6             281.7
+early, every output with a register path      164.2 to 552.2    97.3 to 331.4
+through, ``prdata``                           84.4 to 142.6     44.5 to 81.4
+hold, every input with a register path        -78.7 to 166.3    -32.5 to 128.4
 ============================================  ================  ================
 
 Port constraints
@@ -121,10 +119,8 @@ TT       208.2               53.6
 FF       182.9               46.3
 =======  ==================  ===================
 
-These insertions are those of the release 1.7 clean run's port SDCs (``runs/closing_1_7.rst``); release 1.6's were 287.1 ps and
-68.2 ps at SS. The spread of the arrivals of ``clk`` is 255.1 to 329.5 ps at SS and 176.0 to 241.2 ps at FF (``make
-clock-tree-check``, release 1.7 clean run), so a top-level tree balanced to the mean sees up to 72 ps of the block's own skew at
-SS.
+These insertions are those of the release's port SDCs. The spread of the arrivals of ``clk`` is 255.1 to 329.5 ps at SS and 176.0 to
+241.2 ps at FF (``make clock-tree-check``), so a top-level tree balanced to the mean sees up to 72 ps of the block's own skew at SS.
 
 View check
 ----------
@@ -178,7 +174,7 @@ Pins
 ====
 
 Signal pins are 0.084 um deep and 0.024 um wide, on M4 on the west and east edges and on M5 on the south edge. The positions below
-are the centres of the pins along their edge, read from the first pass's routed database. The pins of a bus are not in bit order,
+are the centres of the pins along their edge, read from the committed LEF. The pins of a bus are not in bit order,
 since each pin stands next to its logic, and the LEF gives the position of every pin. A rebuild can move a pin within its edge's
 stretch (:doc:`physical_plan`, Pins).
 
@@ -186,33 +182,32 @@ stretch (:doc:`physical_plan`, Pins).
 edge   port                  pins   layer  position
 =====  ====================  =====  =====  =====================
 west   ``clk``               1      M4     y = 91.884
-west   ``rst_n``             1      M4     y = 78.540
-west   ``tower_valid``       1      M4     y = 81.324
-west   ``tower_ready``       1      M4     y = 81.420
-west   ``tower_last``        1      M4     y = 81.612
-west   ``tower_data``        32     M4     y = 57.228 to 89.292
-east   ``cluster_valid``     1      M4     y = 77.388
-east   ``cluster_ready``     1      M4     y = 77.292
-east   ``cluster_last``      1      M4     y = 77.484
-east   ``cluster_data``      48     M4     y = 54.444 to 82.476
-south  ``pclk``              1      M5     x = 53.196
-south  ``presetn``           1      M5     x = 56.268
-south  ``psel``              1      M5     x = 55.596
-south  ``penable``           1      M5     x = 55.980
-south  ``pwrite``            1      M5     x = 55.500
-south  ``paddr``             8      M5     x = 47.340 to 68.172
-south  ``pwdata``            32     M5     x = 47.532 to 59.244
-south  ``prdata``            32     M5     x = 55.692 to 69.612
-south  ``pready``            1      M5     x = 57.516
-south  ``pslverr``           1      M5     x = 57.036
-south  ``scan_en``           1      M5     x = 49.068
-south  ``scan_in``           9      M5     x = 49.164 to 49.932
+west   ``rst_n``             1      M4     y = 63.276
+west   ``tower_valid``       1      M4     y = 56.172
+west   ``tower_ready``       1      M4     y = 56.268
+west   ``tower_last``        1      M4     y = 66.156
+west   ``tower_data``        32     M4     y = 24.684 to 68.940
+east   ``cluster_valid``     1      M4     y = 58.668
+east   ``cluster_ready``     1      M4     y = 58.476
+east   ``cluster_last``      1      M4     y = 58.572
+east   ``cluster_data``      48     M4     y = 31.884 to 65.004
+south  ``pclk``              1      M5     x = 53.292
+south  ``presetn``           1      M5     x = 51.660
+south  ``psel``              1      M5     x = 51.468
+south  ``penable``           1      M5     x = 48.780
+south  ``pwrite``            1      M5     x = 50.796
+south  ``paddr``             8      M5     x = 47.628 to 53.196
+south  ``pwdata``            32     M5     x = 47.436 to 54.828
+south  ``prdata``            32     M5     x = 47.532 to 52.908
+south  ``pready``            1      M5     x = 49.164
+south  ``pslverr``           1      M5     x = 47.340
+south  ``scan_en``           1      M5     x = 54.924
+south  ``scan_in``           9      M5     x = 55.020 to 55.788
 south  ``scan_out``          9      M5     x = 70.284 to 71.052
 =====  ====================  =====  =====  =====================
 
 The north edge has no signal pin. The supply pins are the M9 straps, 2 um wide on a 6.08 um pitch and running the height of the
-core, 37 for VDD centred at x = 6.12 + 6.08k and 38 for VSS centred at x = 3.08 + 6.08k. These were read from the grid that
-``runs/ir.rst`` rebuilt on the first pass's routed database, and follow from the core outline alone.
+core, 37 for VDD centred at x = 6.12 + 6.08k and 38 for VSS centred at x = 3.08 + 6.08k, as the committed LEF gives them.
 
 Clock
 =====
@@ -221,8 +216,8 @@ Clock
 The top level balances 24 copies by bringing ``clk`` to each copy's pin at the same time, since every copy carries the same tree.
 Against the top level's other sinks, a copy's registers see the edge one insertion delay after its pin.
 
-The figures below are the release 1.7 clean run's, from ``make clock-tree-check`` on its routed database, over every register
-and macro clock pin with extracted parasitics and the 5% late derate (``runs/closing_1_7.rst``).
+The figures below come from ``make clock-tree-check`` on the release's routed database, over every register and macro clock pin
+with extracted parasitics and the 5% late derate.
 
 =======  ========================  ==========  ========================
 corner   ``clk`` arrival (ps)      ``clk``     ``pclk`` arrival (ps)
@@ -258,6 +253,10 @@ accepts nothing: ``tower_ready``, ``cluster_valid`` and ``pready`` are low. Afte
 the first configuration copy has landed from the APB side. ``rst_n`` must meet the tower stream's budget and ``presetn`` the APB
 budget below, so a reset that several copies take from one source is timed to every copy's pin like any other input.
 
+After power-up the registers are unknown until ``presetn`` has acted, and a region whose first beat comes before the reset values
+have landed may use them. A core released before ``presetn`` is first asserted takes the registers' power-up contents as its first
+copy, which no design can tell from programmed values, so ``presetn`` must be asserted at power-up before regions are sent.
+
 Port budgets
 ============
 
@@ -281,17 +280,13 @@ every port                                        scan  own    2 ns (20% of the 
 other clock.
 
 Every port that switches meets a buffer at its pin, placed by the repair stage, and ``scan_en`` drives a buffer tree that the same
-stage builds. In the first pass 51 ports met logic without a buffer and ``scan_en`` reached 11,977 scan-enable pins directly
-(whole sign-off run, ``electrical``). The committed models were built from that database, so they give ``scan_en`` an input
-capacitance of 14.07 pF at SS and the other unbuffered inputs that of the logic behind them, until the closing run's views replace
-them.
+stage builds. The committed SS model gives ``scan_en`` an input capacitance of 1.2277 fF.
 
 Power and bumps
 ===============
 
-A copy draws 63.49 mW at full load at TT, 42.15 mW of it in the memories (whole sign-off run, ``power``), or 90.7 mA per rail at
-0.70 V. The 24 copies draw 1.52 W at full load. The memories' share rests on their typical-only views and on the stated 3 mW and 2
-mW per macro, so the figures are estimates.
+A copy draws 61.48 mW at full load at TT (sign-off ``power``, ``runs/signoff.csv``), or 87.8 mA per rail at 0.70 V, and the 24
+copies draw 1.48 W. The memories' part rests on their typical-only views, so these figures are estimates.
 
 Each copy has 18 bumps of the chip's 40 um array, each a round pad 16 um across, with VDD and VSS in a checkerboard.
 
@@ -311,34 +306,23 @@ falls on a copy at another phase, ``make bump-map BUMP_PHASE="x y"`` writes the 
 checked again with it.
 
 The block's drop limit covers the drop from its bumps to its cells, 2.4% on each rail at full-load power (:doc:`physical_plan`,
-Static drop). The trials of ``runs/ir.rst`` rebuilt the grid on the first pass's routed database:
-
-=============================================  ======  ======  ================================================
-bump map and M8 and M9 straps                  VDD %   VSS %   run
-=============================================  ======  ======  ================================================
-one point a bump, 1.6 um on an 8 um pitch      2.67    2.43    whole sign-off run (``ir``)
-pads at (8, 14), 2 um on a 6.08 um pitch       0.93    1.25    ``runs/ir.rst``, ``so-ir-after``
-pads at (79, 39.5), same grid                  1.98    1.98    ``runs/ir.rst``, ``so-ir-g1p79395``
-=============================================  ======  ======  ================================================
-
-The second row is the map in ``signoff/clu.bumps.toml``, and the third the worst of the phases tried. Any drop in front of the
-bumps, in the package and the bumps themselves, adds to the block's and falls to the chip's own budget. At the worst phase found
-0.42% of the 2.4% is left for it, and at the committed phase 1.47% on VDD and 1.15% on VSS. Phases between those tried were not
-run, and the figures are estimates for the reason above.
+Static drop). With the committed map the release reads 0.92% on VDD and 1.24% on VSS (sign-off ``ir``), so 1.48% and 1.16% of the
+limit are left for any drop in front of the bumps, in the package and the bumps themselves, which falls to the chip's own budget.
+Other phases of the array were tried only on the first pass's grid (``runs/ir.rst``), where the worst read 1.98% on each rail, so
+a copy at another phase needs its own map and a new drop check. The figures are estimates for the reason above.
 
 Scan
 ====
 
-Each copy has nine chains, each from ``scan_in[N]`` to ``scan_out[N]``. Chains 0 to 7 run on ``clk`` and share its 11,532 flops,
-1,441 or 1,442 a chain, and chain 8 runs on ``pclk`` with 90 flops. Shift runs at up to 100 MHz on both clocks with ``scan_en``
+Each copy has nine chains, each from ``scan_in[N]`` to ``scan_out[N]``. Chains 0 to 7 run on ``clk`` and share its 11,544 flops,
+1,443 a chain, and chain 8 runs on ``pclk`` with 90 flops. Shift runs at up to 100 MHz on both clocks with ``scan_en``
 high, which also opens every clock gate, and ``scan_en`` must be low in functional mode. A chain of even length returns
 ``scan_in[N]`` at ``scan_out[N]`` after exactly the chain's length, and a chain of odd length returns its complement, since the
 kit's scan flop has only an inverting output. The order and length of each chain are written by the scan stitch stage to
 ``build/flow/scan_chains.tsv``.
 
 Each chain ends on a flop that its clock's reset clears, the core reset on ``clk`` and ``presetn`` on ``pclk``, so every
-``scan_out`` is known after a functional reset. In the first pass six chains ended on a flop without such a clear, and their
-``scan_out`` stayed unknown after reset (``make four-state``, whole sign-off run).
+``scan_out`` is known after a functional reset (``make four-state``).
 
 Memories with typical-only timing
 =================================
@@ -359,6 +343,6 @@ The constraints derate the memories' delays by 10% each way (0.90 early, 1.10 la
 stands in for the missing corners but does not replace them. A slow view would lengthen the read path beyond 240 ps at SS, and a
 fast view would shorten it below 196 ps at FF, by amounts that no view states. Every path that starts or ends at a memory pin is
 therefore an estimate at SS and FF, and so is every margin that rests on one: the setup and hold slack of such paths, the block's
-Liberty arcs that pass through them, the insertion delay at the 16 memory clock pins, and the power and static drop. In the whole
-sign-off run none of the 15 worst setup paths at SS and none of the 10 worst hold paths at FF touches a memory, so the worst
-slacks reported do not pass through a memory, although views for the real corners could change that.
+Liberty arcs that pass through them, the insertion delay at the 16 memory clock pins, and the power and static drop. The paths of
+least slack in each mode and corner touch no memory, but 4 of the 20 worst setup endpoints at SS are a bank memory's write data
+pins, at +78.3 to +84.2 ps (``runs/paths_1_7.rst``), so views for the real corners could change the worst slack.

@@ -42,15 +42,18 @@ Tower stream
 ``tower_ready`` may be high before ``tower_valid``, and the source may hold ``tower_valid`` low between beats for any number of
 cycles. ``tower_data`` and ``tower_last`` are read only on a transfer. ``tower_ready`` is low while ``rst_n`` or its pipeline is
 asserted, until the first configuration copy has landed after reset, while no event is free at the first beat of a region, while
-the loader completes a short region with zero beats, and for about 26 cycles after a region's last beat while the loader flushes its
-row buffer. Between the beats of one region it is otherwise high, so the loader takes a beat
+the loader completes a short region with zero beats, and for 28 cycles after a region's last beat, or after the zero fill of a short
+region, while the loader flushes its row buffer. ``tower_ready`` is low from the second ``clk`` edge that samples ``rst_n`` low, and
+a transfer can still take place on the first. Between the beats of one region it is otherwise high, so the loader takes a beat
 every cycle.
 
 Cluster stream
 ==============
 
 Once ``cluster_valid`` is high, it stays high and ``cluster_data`` and ``cluster_last`` stay constant until the transfer.
-``cluster_ready`` may be held low for any time and nothing is lost. ``cluster_valid`` is low during reset and its pipeline.
+``cluster_ready`` may be held low for any time and nothing is lost. ``cluster_valid`` is low during reset and its pipeline, from
+the second ``clk`` edge that samples ``rst_n`` low, and a transfer can still take place on the first. The core logic is reset only
+from the third edge, so no port takes a transfer while the logic behind it is in reset.
 
 APB
 ===
@@ -61,7 +64,7 @@ access is taken. Writes take effect at the end of the access phase. Addresses ar
 =======  =============  ======  =============  =========================================================
 address  register       access  reset value    fields
 =======  =============  ======  =============  =========================================================
-0x00     ``ID``         RO      0x434C_000C    7:0 hold ``CANDIDATES`` plus 8 (0x0C for 4)
+0x00     ``ID``         RO      0x434C_000B    7:0 hold ``CANDIDATES`` plus 8 (0x0B for the delivered 3)
 0x04     ``THRESHOLD``  RW      0x0000_0100    15:0 seed threshold in energy counts
 0x08     ``SHARPNESS``  RW      0x0000_0010    7:0 Gaussian coefficient in 1/16 per tower squared
 0x0C     ``STATUS``     RO      0x0000_0000    7:0 regions with seed overflow, 15:8 regions with a framing error,
@@ -73,7 +76,8 @@ Unused bits read as zero and are ignored on write. A write to a read-only regist
 reads zero, writes nothing and completes with ``pslverr`` high. ``pslverr`` is low otherwise.
 
 ``STATUS`` counts a region when its last record is accepted. The counts reach the register through the status crossing, within
-eight ``pclk`` cycles of the record.
+eight ``pclk`` cycles of the last record's transfer, and a read returns what the register holds in its access phase. ``BUSY``
+reads 0 within ten ``pclk`` cycles of the last write or of the later reset release.
 
 Meeting requests
 ================

@@ -48,7 +48,7 @@ Candidates
 ----------
 
 A tower's candidates are the kept seeds within two rows and two columns of it. They are taken in a fixed order of the 25
-offsets ``(dr, dc)`` from the tower to the seed: by ``dr^2 + dc^2`` ascending, then by ``dr`` ascending, then by ``dc``
+offsets ``(dr, dc) = (r_seed - r, c_seed - c)``: by ``dr^2 + dc^2`` ascending, then by ``dr`` ascending, then by ``dc``
 ascending. The first ``CANDIDATES`` seeds found in that order form the tower's list, slot 0 first. Because seeds never touch, a seed
 tower has itself in slot 0.
 
@@ -204,10 +204,11 @@ Events and admission
 
 Two events (parity 0 and 1) can be in flight. Each owns a pair of tower memories (one per lane), a half of every partial-sum bank
 (words 0 to 31 for parity 0, 32 to 63 for parity 1) and an event record. The loader accepts a region's first beat only when an event
-is free and the first configuration copy after reset has landed, and otherwise holds ``tower_ready`` low. On that beat it takes the
-configuration copy. ``THRESHOLD`` is held in the loader for the seed finder, and ``SHARPNESS`` goes into the event record for the
-lanes, so every step of the region uses that copy. An event is
-freed when its region's last record has been accepted at the output. Regions are processed in the order they arrive.
+is free and the first configuration copy after a core reset has landed, and otherwise holds ``tower_ready`` low. On that beat it
+takes the configuration copy. ``THRESHOLD`` is held in the loader for the seed finder, and ``SHARPNESS`` goes into the event record
+for the lanes, so every step of the region uses that copy. An event is freed when its region's last record has been accepted at the
+output, and a first beat waiting for it is accepted from the second ``clk`` edge after that record's transfer. Regions are processed
+in the order they arrive.
 
 Loading
 -------
@@ -268,7 +269,8 @@ total per region, ``T``                              about 417
 
 ``T`` below 480 means that at the stated pace a region never waits for the lanes. The latency from the last beat is the loader's
 tail of about 20 cycles, plus ``T``, plus the final divide and the record stream (about 45), about 482 against 560 cycles. It holds
-while ``cluster_ready`` is high.
+while regions come at most once every 480 cycles, the beats of each in consecutive cycles, and ``cluster_ready`` is high. A region
+behind one whose beats were spread, or closely behind a short region, waits for the lanes.
 
 Memories
 ========
@@ -307,11 +309,12 @@ gate is held open while the pipeline is asserted. ``presetn`` resets the APB reg
 
 Each reset also reaches the other domain through ``clu_sync``, and each end of both crossings is reset by either reset. A reset of
 one domain alone therefore resets that domain's logic and both crossings, but never the other domain's logic. In particular a
-``presetn`` alone leaves the core running, and the registers return to their reset values, which the core then receives. A
-``rst_n`` alone leaves the registers as programmed, and they are sent to the core again.
+``presetn`` alone leaves the core running on its configuration copy, and it goes on taking regions with that copy until the
+registers' reset values have landed. A ``rst_n`` alone leaves the registers as programmed, and they are sent to the core again.
 
 Once both sides are out of reset, the ``pclk`` side sends every configuration register once, and the core sends its status once.
-The loader holds ``tower_ready`` low until the first configuration copy has landed.
+Once both resets have ended, the first configuration copy lands, ``tower_ready`` can rise and ``STATUS`` shows the core's counts
+within ten ``pclk`` cycles of the later release. The loader holds ``tower_ready`` low until that copy has landed.
 
 =============  ===========================  =====================================================================
 reset          minimum length               reason
@@ -331,8 +334,8 @@ Configuration crosses from ``pclk`` to ``clk`` as a request and acknowledge hand
 stable in the ``pclk`` domain while a request toggle passes through ``clu_sync``, the core takes the bundle when it sees the toggle
 change, and returns an acknowledge toggle. A write during a transfer is sent by the next transfer. After a core reset the core
 end of both crossings stays in reset until it has also seen the ``pclk`` end's reset, so that a request toggle left from before the
-reset never lands old values. The first copy after a ``rst_n`` alone can therefore take about three ``pclk`` cycles longer. Status (the region counters)
-crosses back the same way. Every crossing path has a ``set_max_delay`` of 1.25 ns.
+reset never lands old values. Status (the region counters) crosses back the same way. Neither bundle has a reset, so a reset of one
+end never changes a bundle that the other end may still take. Every crossing path has a ``set_max_delay`` of 1.25 ns.
 
 Power and clock gating
 ======================
