@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
   NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
 
-.PHONY: all synth floorplan place cts route final signoff cts_trial flow-ci early check-floorplan model bench slot-gate-check ci clean FORCE
+.PHONY: all synth floorplan place cts route final signoff cts_trial flow-ci early check-floorplan model bench slot-gate-check crossing-check ci clean FORCE
 all: place
 
 # own checks beside sign-off
@@ -176,6 +176,7 @@ signoff: $(FLOW)/final.odb
 	$(MAKE) --no-print-directory power-ratio POWER_NETLIST=$(FLOW)/final.v POWER_UNITS=1 || status=1; \
 	$(MAKE) --no-print-directory view-check || status=1; \
 	$(MAKE) --no-print-directory slot-gate-check || status=1; \
+	$(MAKE) --no-print-directory crossing-check || status=1; \
 	exit $$status
 
 # continuous integration
@@ -197,10 +198,15 @@ early: $(FLOW)/global_place.odb
 bench:
 	signoff run signoff/clu.toml --only lock,design,bench,mutants,coverage --out build/signoff-bench -j 4
 	$(MAKE) --no-print-directory slot-gate-check
+	$(MAKE) --no-print-directory crossing-check
 
 # structural assertions on the sharing slot gates, beside the port-level bench
 slot-gate-check:
 	scripts/slot_gate_check.sh build/checks-slot-gate
+
+# hold of both crossing bundles over every transfer, in the bench and at each pclk phase
+crossing-check:
+	scripts/crossing_check.sh build/checks-crossing
 
 model:
 	python3 model/gen_cases.py

@@ -195,4 +195,33 @@ Change (``rtl/clu_cdc.sv``): the bundle has no reset and loads only on a send wh
 ``config_bundle`` does in the other direction. ``status_pending`` is still set by the link reset and forces a fresh send once
 both ends are out of reset. ``config_bundle`` was already held through both resets, and no other crossing carries data.
 
-Checks on the changed RTL: ``make slot-gate-check`` passed 11 of 11 runs.
+``make crossing-check`` (``scripts/crossing_check.sh``) holds the change. ``tb/clu_cdc_hold_check.sv`` is bound into every
+``clu_cdc`` and requires, in each direction, that a bundle never changes from a send until the receiving end takes it or can no
+longer take it (its link reset has acted and the request toggle is gone), and that no take falls within 1.25 ns of a bundle
+change. It fails a run in which either direction has no send or no take. The script runs it in the eleven bench runs of
+``design.json``, and in ``tb/status_crossing_tb.sv``, which puts a minimum-length core reset 0 to 40 ``clk`` cycles after a
+status send at 14 ``pclk`` phases (0.05 to 9.15 ns, among them 3.37 ns and one on a ``clk`` edge). ``make bench`` runs it after
+the slot gate check.
+
+==========================================  ======================================================================================
+input                                       ``make crossing-check``
+==========================================  ======================================================================================
+changed RTL                                 pass, 25 of 25 runs in 46 s; status transfers sent/taken/dropped 95/90/5 in
+                                            ``test=reset_min``, 165 sent and 1 to 8 dropped at each phase
+``rtl/clu_cdc.sv`` of ``3093df3``           fail, ``test=reset_min`` (``bundle 0x00020100 -> 0x00000000 while the transfer sent at
+                                            1419.375 ns is in flight``, with ``BENCH PASS``) and all 14 phases; at 3.37 ns
+                                            ``taken 0.245 ns after the bundle changed to 0x00000000``
+core-end request synchronizer bypassed      fail, 6 of 11 bench runs (``configuration taken 0.984 ns after the bundle changed``)
+==========================================  ======================================================================================
+
+The bad inputs were copies of the repository, never committed. Two other breaks of the configuration direction pass, a bundle
+cleared by the ``pclk`` end's link reset and a bundle loaded on every write: a configuration transfer lasts 2.5 to 6.2 ns, under
+one ``pclk`` period, so no ``pclk`` edge falls inside one, and no bench run puts a ``presetn`` into one that the core can still
+take. Weaknesses: the unit bench's own value check of ``STATUS`` passes the old RTL in a two-state simulator, since the cleared
+bundle equals the counts under reset, so only the bound checker fails it; in the full bench only ``test=reset_min`` puts a core
+reset into a status transfer (5 times), and the nearest status take to a bundle change is 20 ns; the unit bench never asserts
+``presetn`` or writes a register; and the clocks are ideal, with no insertion or skew.
+
+``make bench`` on the changed RTL: bench 15 of 15 with latency 434 cycles and region interval 407 cycles, mutants 30 of 30 and
+19 of 20 (survivor 108, as before), coverage 99.365% of lines (782 of 787) and 99.048% of branches (416 of 420), slot gate check
+11 of 11.
