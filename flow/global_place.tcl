@@ -29,10 +29,13 @@ puts "synthesis buffers removed: $removed"
 
 # The first pass places the cells without the pins, which then move next to
 # their logic within their edges for the second pass.
-global_placement -skip_io -density $::env(PLACE_DENSITY)
+# Both passes stop at an overflow of 0.2. Below it the Nesterov placer
+# diverged in each pass of this block (wire length up to five times over
+# within 30 iterations), and its divergence check caught only some of them.
+global_placement -skip_io -density $::env(PLACE_DENSITY) -overflow 0.2
 source flow/pins.tcl
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
-global_placement -density $::env(PLACE_DENSITY)
+global_placement -density $::env(PLACE_DENSITY) -overflow 0.2
 
 estimate_parasitics -placement
 report_stage
