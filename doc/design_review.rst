@@ -5,7 +5,7 @@ Design review
 The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault below was shown by a
 failing case and is fixed in the specification. A second round of cases, R16 to R18, came from reading the plan against the
-requirements after the first round. The column "covered by" names the bench run, script or flow run that covers the finding. The column
+requirements after the first round, and R19 from a case worked on the signed-off release 1.7. The column "covered by" names the bench run, script or flow run that covers the finding. The column
 "seen to fail" records the broken copy of the RTL on which that check was seen to fail, where it has been done.
 
 .. list-table::
@@ -126,6 +126,12 @@ requirements after the first round. The column "covered by" names the bench run,
      - The reducer carries the seed's centroid with its sums, and the record uses that copy.
      - ``test=sharpness`` (equal sharing of energy 1)
      - position read from the table at the output: ``test=sharpness`` fails (the next region's seed position)
+   * - R19
+     - serious
+     - A ``rst_n`` alone 14 to 21 cycles after a status send clears the status bundle while the ``pclk`` end, whose link reset comes one to two ``pclk`` cycles later, can still load ``STATUS`` from it, so the 32 unsynchronized flops can take a mix of old counts and zeros. RTL simulation resolves the race for every bit at once, so the port-level bench passes.
+     - The status bundle has no reset and loads only on a send, as the configuration bundle does (``runs/rtl_freeze.rst``).
+     - ``make crossing-check``: a checker bound into ``clu_cdc`` over every bench run and a unit bench of the crossing at 14 ``pclk`` phases
+     - the bundle cleared on the core end's link reset: ``test=reset_min`` and all 14 phases fail (a take 0.245 ns after the clear at 3.37 ns), while the bench passes
 
 The broken copies were made one fault at a time in copies of the repository and run through the bench alone. They are not
 committed.

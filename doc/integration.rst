@@ -6,8 +6,8 @@ The chip time-multiplexes crossings over 24 copies of ``clu``, each taking one r
 hard block of 230.904 x 116.640 um with ten memory macros, its own ``clk``, ``pclk``, resets, APB port and scan chains, and its
 own bumps on a 40 um pitch. The sizes, budgets and margins quoted here are derived in :doc:`physical_plan`.
 
-The block is signed off at release 1.7: ``signoff run signoff/clu.toml --release`` printed ``SIGNOFF PASS`` at tag ``v1.7``
-(``runs/release.rst``). Every figure here is that release's, from its clean run (``runs/closing_1_7.rst``), its sign-off record
+The block is signed off at release 1.8: ``signoff run signoff/clu.toml --release`` printed ``SIGNOFF PASS`` at tag ``v1.8``
+(``runs/release.rst``). Every figure here is that release's, from its clean run (``runs/closing_1_8.rst``), its sign-off record
 (``runs/signoff.csv``) or the views committed from it. Coordinates are in um from the lower left corner of a copy in R0.
 
 Views
@@ -61,12 +61,12 @@ The models need the following care at the top level:
   optimistic by the difference between the late arc and the early figure, given below.
 - The models carry no OCV derate and no clock uncertainty. The top level adds its own.
 - Each output pin carries the capacitance of the block's net behind it, which the top level sees as load in addition to its own
-  wire. In the committed models this is at most 1.1042 fF (``prdata[31]``) at every corner, and 0.0938 fF on
+  wire. In the committed models this is at most 1.4086 fF (``prdata[8]``) at every corner, and 0.0925 fF on
   ``cluster_data[45]``.
 
 Timed on the Liberty alone, a hold check through ``cluster_valid`` is optimistic by the difference between its late arc and its
-early figure. At 10 fF the rising arc is 766.7 ps in the SS model and 459.5 ps in the FF model, against rising early figures of
-464.6 ps and 281.7 ps with no load, so the Liberty overstates the minimum by up to 302.1 ps at SS and 177.8 ps at FF.
+early figure. At 10 fF the rising arc is 763.3 ps in the SS model and 465.5 ps in the FF model, against rising early figures of
+461.9 ps and 284.4 ps with no load, so the Liberty overstates the minimum by up to 301.4 ps at SS and 181.1 ps at FF.
 
 Early figures
 -------------
@@ -96,10 +96,10 @@ two values and the larger of an input's:
 ============================================  ================  ================
 rows                                          SS (ps)           FF (ps)
 ============================================  ================  ================
-early, ``cluster_valid``                      463.6             281.7
-early, every output with a register path      164.2 to 552.2    97.3 to 331.4
-through, ``prdata``                           84.4 to 142.6     44.5 to 81.4
-hold, every input with a register path        -78.7 to 166.3    -32.5 to 128.4
+early, ``cluster_valid``                      461.7             284.4
+early, every output with a register path      183.3 to 575.5    105.2 to 345.8
+through, ``prdata``                           87.8 to 144.0     46.0 to 76.9
+hold, every input with a register path        -132.1 to 177.4   -51.4 to 136.6
 ============================================  ================  ================
 
 Port constraints
@@ -114,13 +114,13 @@ uncertainty, case analysis and the port delays are kept. Internal exceptions, de
 =======  ==================  ===================
 corner   ``clk`` (ps)        ``pclk`` (ps)
 =======  ==================  ===================
-SS       257.5               68.2
-TT       208.2               53.6
-FF       182.9               46.3
+SS       262.2               69.9
+TT       212.8               55.3
+FF       187.5               47.9
 =======  ==================  ===================
 
-These insertions are those of the release's port SDCs. The spread of the arrivals of ``clk`` is 255.1 to 329.5 ps at SS and 176.0 to
-241.2 ps at FF (``make clock-tree-check``), so a top-level tree balanced to the mean sees up to 72 ps of the block's own skew at SS.
+These insertions are those of the release's port SDCs. The spread of the arrivals of ``clk`` is 258.8 to 338.6 ps at SS and 181.8 to
+250.3 ps at FF (``make clock-tree-check``), so a top-level tree balanced to the mean sees up to 76 ps of the block's own skew at SS.
 
 View check
 ----------
@@ -182,25 +182,25 @@ stretch (:doc:`physical_plan`, Pins).
 edge   port                  pins   layer  position
 =====  ====================  =====  =====  =====================
 west   ``clk``               1      M4     y = 91.884
-west   ``rst_n``             1      M4     y = 63.276
-west   ``tower_valid``       1      M4     y = 56.172
-west   ``tower_ready``       1      M4     y = 56.268
-west   ``tower_last``        1      M4     y = 66.156
-west   ``tower_data``        32     M4     y = 24.684 to 68.940
-east   ``cluster_valid``     1      M4     y = 58.668
-east   ``cluster_ready``     1      M4     y = 58.476
-east   ``cluster_last``      1      M4     y = 58.572
-east   ``cluster_data``      48     M4     y = 31.884 to 65.004
-south  ``pclk``              1      M5     x = 53.292
-south  ``presetn``           1      M5     x = 51.660
-south  ``psel``              1      M5     x = 51.468
-south  ``penable``           1      M5     x = 48.780
-south  ``pwrite``            1      M5     x = 50.796
-south  ``paddr``             8      M5     x = 47.628 to 53.196
-south  ``pwdata``            32     M5     x = 47.436 to 54.828
-south  ``prdata``            32     M5     x = 47.532 to 52.908
-south  ``pready``            1      M5     x = 49.164
-south  ``pslverr``           1      M5     x = 47.340
+west   ``rst_n``             1      M4     y = 57.228
+west   ``tower_valid``       1      M4     y = 58.284
+west   ``tower_ready``       1      M4     y = 58.092
+west   ``tower_last``        1      M4     y = 58.188
+west   ``tower_data``        32     M4     y = 52.044 to 56.748
+east   ``cluster_valid``     1      M4     y = 55.884
+east   ``cluster_ready``     1      M4     y = 55.692
+east   ``cluster_last``      1      M4     y = 55.596
+east   ``cluster_data``      48     M4     y = 33.228 to 63.276
+south  ``pclk``              1      M5     x = 47.628
+south  ``presetn``           1      M5     x = 51.468
+south  ``psel``              1      M5     x = 52.524
+south  ``penable``           1      M5     x = 50.988
+south  ``pwrite``            1      M5     x = 47.820
+south  ``paddr``             8      M5     x = 47.436 to 53.292
+south  ``pwdata``            32     M5     x = 47.532 to 54.828
+south  ``prdata``            32     M5     x = 48.108 to 53.004
+south  ``pready``            1      M5     x = 47.340
+south  ``pslverr``           1      M5     x = 49.644
 south  ``scan_en``           1      M5     x = 54.924
 south  ``scan_in``           9      M5     x = 55.020 to 55.788
 south  ``scan_out``          9      M5     x = 70.284 to 71.052
@@ -223,13 +223,13 @@ with extracted parasitics and the 5% late derate.
 corner   ``clk`` arrival (ps)      ``clk``     ``pclk`` arrival (ps)
                                    skew (ps)
 =======  ========================  ==========  ========================
-SS       255.1 to 329.5            74.4        84.1 to 95.3
-FF       176.0 to 241.2            65.2        54.5 to 61.1
+SS       258.8 to 338.6            79.8        83.0 to 96.3
+FF       181.8 to 250.3            68.5        53.9 to 62.5
 =======  ========================  ==========  ========================
 
 The specification holds the ``clk`` insertion delay to 350 ps and its skew to 80 ps at SS and FF, so that the top level can
 balance the copies against its own sinks without padding, and this run meets both. The top level balances each copy's ``clk``
-pin against its own sinks with the latest sink at 329.5 ps at SS and 241.2 ps at FF. The mean insertion from which the port
+pin against its own sinks with the latest sink at 338.6 ps at SS and 250.3 ps at FF. The mean insertion from which the port
 budgets count is given under Views (Port constraints). Inside the block, ``clk`` runs from its pin through a port buffer to a
 source buffer near the die's centre, and from there through the eleven unit gates to one tree per unit (:doc:`physical_plan`,
 Clock structure).
@@ -280,12 +280,12 @@ every port                                        scan  own    2 ns (20% of the 
 other clock.
 
 Every port that switches meets a buffer at its pin, placed by the repair stage, and ``scan_en`` drives a buffer tree that the same
-stage builds. The committed SS model gives ``scan_en`` an input capacitance of 1.2277 fF.
+stage builds. The committed SS model gives ``scan_en`` an input capacitance of 1.2338 fF.
 
 Power and bumps
 ===============
 
-A copy draws 61.48 mW at full load at TT (sign-off ``power``, ``runs/signoff.csv``), or 87.8 mA per rail at 0.70 V, and the 24
+A copy draws 61.61 mW at full load at TT (sign-off ``power``, ``runs/signoff.csv``), or 88.0 mA per rail at 0.70 V, and the 24
 copies draw 1.48 W. The memories' part rests on their typical-only views, so these figures are estimates.
 
 Each copy has 18 bumps of the chip's 40 um array, each a round pad 16 um across, with VDD and VSS in a checkerboard.
@@ -343,6 +343,6 @@ The constraints derate the memories' delays by 10% each way (0.90 early, 1.10 la
 stands in for the missing corners but does not replace them. A slow view would lengthen the read path beyond 240 ps at SS, and a
 fast view would shorten it below 196 ps at FF, by amounts that no view states. Every path that starts or ends at a memory pin is
 therefore an estimate at SS and FF, and so is every margin that rests on one: the setup and hold slack of such paths, the block's
-Liberty arcs that pass through them, the insertion delay at the 16 memory clock pins, and the power and static drop. The paths of
-least slack in each mode and corner touch no memory, but 4 of the 20 worst setup endpoints at SS are a bank memory's write data
-pins, at +78.3 to +84.2 ps (``runs/paths_1_7.rst``), so views for the real corners could change the worst slack.
+Liberty arcs that pass through them, the insertion delay at the 16 memory clock pins, and the power and static drop. The path of
+least setup slack at SS and TT in ``func`` starts at a tower memory's read data, and the path of least hold slack at FF ends at a
+tower memory's write data (``runs/paths_1_8.rst``), so both worst slacks rest on the typical-only view.

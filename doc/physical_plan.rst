@@ -97,6 +97,11 @@ centre line, the dividers east of the table, and the APB registers beside their 
 the two lanes' banks (y = 29.1 to 87.6) holds no macro, which keeps the sharing units' six table reads and the reducer's bank
 reads short.
 
+Both global placement passes stop at an overflow of 0.2, and detailed placement legalizes from there. Below 0.2 the placer diverged
+in every pass on this block, its wire length rising by half or more within ten iterations, and its own divergence check reverted
+only some of those passes. One that was not reverted left the repair stage 7,723 buffers to place where a converged pass needed
+1,551 (``runs/closing_1_8.rst``).
+
 Pins
 ----
 
@@ -1096,6 +1101,10 @@ The release 1.7 clean run (commit 6658312, gates at the source) met the clock at
 the buffers and delay cells (1,234.9 um2), the SLVT share (6.4%) and every check release 1.6 met but one: setup at SS in mode
 ``func`` read +39.2 ps against +54.2 ps, on the reducer's round trip through the centroid table, which drifted 66 ps from global
 route (``runs/closing_1_7.rst``, "Setup at SS").
+
+The release 1.8 clean run (commit 882d305, the status bundle without a reset and global placement stopped at an overflow of 0.2)
+met setup at SS in ``func`` at +99.5 ps and kept the clock within both limits at SS and FF (338.6 ps and 79.8 ps, 250.3 ps and
+68.5 ps), with full-load power 19.429 mW, cell area 12,621.7 um2 and the SLVT share 10.7% (``runs/closing_1_8.rst``).
 
 Scan
 ====

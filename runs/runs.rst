@@ -83,6 +83,11 @@ closing 1.1, stopped       detailed route      not read  not read  not read   0 
 1.7 clean run              detailed route      +38.4     not read  +0.3       0         0          15,570      closing_1_7.rst
 1.7 clean run              ECO, threshold      +39.2     0         +2.1       n/a       n/a        15,570      closing_1_7.rst
 1.7 clean run, extracted   sign-off            +39.2     0         +2.1       0         0          15,570      closing_1_7.rst
+1.8 first start            repair              +10.1     0         -0.8       n/a       n/a        not read    closing_1_8.rst
+1.8 clean run              global route        +100.0    0         +14.0      0         n/a        15,586      closing_1_8.rst
+1.8 clean run              detailed route      +99.3     not read  +4.1       0         0          15,586      closing_1_8.rst
+1.8 clean run              ECO, threshold      +99.5     0         +4.1       n/a       n/a        15,586      closing_1_8.rst
+1.8 clean run, extracted   sign-off            +99.5     0         +4.1       0         0          15,586      closing_1_8.rst
 =========================  ==================  ========  ========  =========  ========  =========  ==========  ===================
 
 Areas include the macros. Slack is at the slow corner (setup) and the fast corner (hold) with ideal clocks up to detailed placement,
@@ -152,3 +157,8 @@ release 1.7 clean run is ``/usr/bin/time -v make signoff SIGNOFF_ARGS=--record``
 release 1.6's netlist unchanged, the tree stage equalled t3's, and the run reached global route with t3's end lines, ran through
 without a stop and ended at 05:26 UTC after 3 h 49 min, with a peak resident memory of 33.0 GB (``closing_1_7.rst``). The
 detailed-route row's figures are the ECO plan's, on its extraction of ``detail_route.odb`` before its swaps.
+
+The release 1.8 clean run is ``/usr/bin/time -v make signoff SIGNOFF_ARGS=--record`` at commit 882d305, started at 13:45 UTC on
+2026-12-27 in a clone of its own with ``build/`` linked to a new empty folder, at the committed thread count. It ran through
+without a stop and ended at 16:11 UTC after 2 h 26 min (``closing_1_8.rst``). Its first start at 8ee541e was stopped at the tree
+stage after a diverged global placement; its row is the repair stage's log.

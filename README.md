@@ -9,61 +9,59 @@ The specification is `doc/specification.rst`, the ports and registers are in `do
 `doc/physical_plan.rst`, the notes for the chip's top level are `doc/integration.rst`, and the review of the plan and the closure
 findings are in `doc/design_review.rst`.
 
-![routed layout of the release 1.7 clean run, cells coloured by unit](runs/routed.png)
+![routed layout of the release 1.8 clean run, cells coloured by unit](runs/routed.png)
 
 ## Status
 
-Release 1.7 (tag `v1.7`) is the latest release, built by one clean `make signoff` at commit `6658312`
-(`runs/closing_1_7.rst`); every figure below comes from that run unless its row names another. The clean run took 3 h 49 min
-wall time from an empty `build/` on ten flow threads and eight sign-off threads, with a peak resident memory of 33.0 GB;
-detailed routing ended with no marker after 12 passes. The run's sign-off failed `rebuilt` alone, on the views committed from
-release 1.6, and at the tagged commit, which holds the new views, `signoff run signoff/clu.toml --release` on that build printed
-`SIGNOFF PASS` (`runs/release.rst`): the block is signed off by the project's sign-off. One of the project's own rows stays open
-beside it, below, and one target of the release's plan is missed.
+Release 1.8 (tag `v1.8`) is the latest release, built by one clean `make signoff` at commit `882d305`
+(`runs/closing_1_8.rst`); every figure below comes from that run unless its row names another. The clean run took 2 h 26 min
+wall time from an empty `build/` on ten flow threads and eight sign-off threads, with a peak resident memory of 32.7 GB;
+detailed routing ended with no violation after nine passes. The run's sign-off failed `rebuilt` alone, on the views committed
+from release 1.7, and at the tagged commit, which holds the new views, `signoff run signoff/clu.toml --release` on that build
+printed `SIGNOFF PASS` (`runs/release.rst`): the block is signed off by the project's sign-off. One of the project's own rows
+stays open beside it, below.
 
-Release 1.7 meets the clock insertion target by a shallower clock path. The eleven unit gates stand single at the mean of their
-sinks near the die's centre, behind a source buffer that the port buffer's wire reaches, and each drives its own tree across its
-unit, so the trunk and the small trees under up to 133 gate copies become one tree per unit and the main path crosses 7.44 cells
-on the mean instead of 9.31 (`doc/physical_plan.rst`, "Clock structure"). Against release 1.6: `clk` 329.5 ps with 74.4 ps of skew at SS
-(358.4 ps, 75.8 ps), 241.2 ps and 65.2 ps at FF, full-load power 19.290 mW (24.290 mW), idle 3.5% and quarter load 38.1% of it,
-cell area 12,605.5 um2 (12,886.9 um2), 666 cells in the clock network (1,122). Missed, with figure and cause in
-`runs/closing_1_7.rst`: setup at SS in `func` is +39.2 ps against the plan's +54.2 ps (+107.3 ps in release 1.6), on the
-reducer's round trip through the centroid table, which drifted 66 ps from global route to routing and starts with 38.8 ps of
-the reduce tree's skew against it. No hold cell lies on a path within 100 ps of the setup limit (`make hold-near-critical`: none of 4,428), as in release
-1.6, against 17 in release 1.5.
+Release 1.8 holds the status crossing's bundle through a reset of either end. The core end used to clear it on its link reset
+while the `pclk` end could still load `STATUS` from it, which could give a count that mixes old bits and zeros; the bundle now
+has no reset, as the configuration bundle has none (`runs/rtl_freeze.rst`). `make crossing-check` holds both bundles over every
+transfer in the bench runs and in a unit bench of the crossing at 14 `pclk` phases, and fails the old RTL. Global placement now
+stops at an overflow of 0.2, since the placer diverged below it on the new netlist (`runs/closing_1_8.rst`). Against release
+1.7: setup at SS +99.5 ps (+39.2 ps), which now meets the plan's +54.2 ps, `clk` 338.6 ps with 79.8 ps of skew at SS (329.5 ps,
+74.4 ps), full-load power 19.429 mW (19.290 mW), cell area 12,621.7 um2 (12,605.5 um2). No hold cell lies on a path within 100
+ps of the setup limit (`make hold-near-critical`: none of 4,709).
 
 Closed: setup and hold at every corner in both modes, clock insertion and skew at SS and FF, slew and capacitance at every
 corner, the clock-pin slew at TT, port-register skew, routing, quarter-load and idle power, IR drop, DRC and LVS, the scan chains
-and the outputs after reset. Open in `signoff/pending`: the Liberty views' missing early arcs (a `tool:` row; the early tables
-stand in). The clock row is removed, since `make clock-tree-check` (which the `signoff` command does not judge) now reads both
-limits met at SS and FF. Paths through the memories, and the power and IR figures, are estimates, since the memories have a
-typical view only.
+and the outputs after reset. The skew at SS is 0.2 ps inside its limit. Open in `signoff/pending`: the Liberty views' missing
+early arcs (a `tool:` row; the early tables stand in). Paths through the memories, and the power and IR figures, are estimates,
+since the memories have a typical view only; the worst setup path at SS starts at a tower memory's read data.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | region interval, back to back | 480 cycles | 407 cycles | clean run, bench `test=workload` |
 | latency, last beat to last record | 560 cycles | 434 cycles | clean run |
-| line and branch coverage | 90% | 99.36%, 99.04% | clean run |
+| line and branch coverage | 90% | 99.37%, 99.05% (782 of 787, 416 of 420) | clean run |
 | mutants caught, all / control | 85% / 70% | 100% / 95% | clean run |
-| cells, synthesized (planned about 50,000, corrected at trial synthesis) | 150,000 | 80,246 | clean run (`size`) |
-| cells as placed | 100,000 | 85,193 | clean run (`make cell-kinds`) |
+| cells, synthesized (planned about 50,000, corrected at trial synthesis) | 150,000 | 79,965 | clean run (`size`) |
+| cells as placed | 100,000 | 85,331 | clean run (`make cell-kinds`) |
 | die area | 27,200 um2 | 26,932.6 um2 | clean run (`placement`) |
-| SLVT share of cells | 32% | 6.4% | `make slvt-share`, clean run |
+| SLVT share of cells | 32% | 10.7% | `make slvt-share`, clean run |
 | outline aspect, utilization | 2:1 at 54% starting | die 1.980, core 1.998; 59.5% routed | `make outline-check`, clean run |
-| setup slack, SS | 0 ps | +39.2 ps func, +875.5 ps scan | clean run (`slack`) |
-| hold slack, all corners | 0 ps | +20.1 ps SS, +12.2 ps TT, +2.1 ps FF, both modes | clean run (`slack`) |
-| clock insertion and skew, SS | 350 ps, 80 ps | 329.5 ps, 74.4 ps; release 1.6 358.4 ps (missed), 75.8 ps | `make clock-tree-check`, clean run |
-| clock insertion and skew, FF | 350 ps, 80 ps | 241.2 ps, 65.2 ps | `make clock-tree-check`, clean run |
-| clock-pin slew at TT | 60 ps | 32.6 ps | clean run (`clocks`) |
-| port-register skew | 62.5 ps | 27.2 ps | clean run (`clocks`) |
-| slew, capacitance, port buffers | Liberty, SDC | no pin over; worst slew 0.296 ns at SS, 0.218 ns at TT, 0.226 ns at FF; worst load 17.5 fF of 23.0 fF | clean run (`electrical`) |
-| idle power, share of full load | 15% | 3.5% of 19.290 mW | `make power-ratio`, clean run |
-| quarter-load power, share of full load | 45% | 38.1% | `make power-ratio`, clean run |
+| setup slack, SS | 0 ps | +99.5 ps func, +895.2 ps scan | clean run (`slack`) |
+| hold slack, all corners | 0 ps | +32.8 ps SS, +19.8 ps TT, +4.1 ps FF, both modes | clean run (`slack`) |
+| clock insertion and skew, SS | 350 ps, 80 ps | 338.6 ps, 79.8 ps | `make clock-tree-check`, clean run |
+| clock insertion and skew, FF | 350 ps, 80 ps | 250.3 ps, 68.5 ps | `make clock-tree-check`, clean run |
+| clock-pin slew at TT | 60 ps | 35.1 ps | clean run (`clocks`) |
+| port-register skew | 62.5 ps | 29.2 ps | clean run (`clocks`) |
+| slew, capacitance, port buffers | Liberty, SDC | no pin over; worst slew 0.294 ns at SS, 0.200 ns at TT, 0.193 ns at FF; worst load 16.4 fF of 23.0 fF | clean run (`electrical`) |
+| idle power, share of full load | 15% | 3.8% of 19.429 mW | `make power-ratio`, clean run |
+| quarter-load power, share of full load | 45% | 38.5% | `make power-ratio`, clean run |
 | static IR drop at full-load power | 2.4% | 1.24% | clean run (`ir`) |
 | DRC, LVS | no marker | none (the sign-off's DRC deck ran on 58 of the die's 288 windows, as it chooses) | clean run (`drc`, `lvs`) |
 | routing | no marker | none on the final or the detailed-route database | clean run (`routing`) |
 | scan chains shifted | 9 of 9 | 9 of 9 | `make scan-shift`, clean run |
 | control outputs known after reset | all | all | `make four-state`, clean run |
+| crossing bundles held over every transfer | all | all, 11 bench runs and 14 `pclk` phases | `make crossing-check`, clean run |
 | timing views against the flat block | 5 ps or 3% | 242 port figures within, SS, TT, FF; 394 early-table figures within, SS, FF | `make view-check` on the committed views against the clean run's final database |
 
 ## Tools
@@ -77,7 +75,8 @@ regenerates `tests/cases/` from the reference model.
 `make final` runs synthesis (`flow/synth.tcl`) and the own stages in order, each from the database of the one before:
 floorplan, grid, taps, scan flops, global placement, scan stitching, repair, detailed placement, clock tree, clock-tree repair,
 global route, detailed route, ECO and final, and streams the GDS with the platform's layer map. Global placement first removes
-synthesis's buffer chains, so that the repair stage buffers high-fanout nets by location. The ECO stage plans its threshold
+synthesis's buffer chains, so that the repair stage buffers high-fanout nets by location, and stops at an overflow of 0.2,
+below which the placer diverges on this block. The ECO stage plans its threshold
 swaps on extracted parasitics in a session of its own (`flow/eco_plan.tcl`): slower flavours where hold is short, and SLVT to
 LVT where setup slack is ample. It applies them to the routed database as loaded (`flow/eco.tcl`), since extraction drops the
 router's patches. Hold is repaired to margins sized from the measured drift of hold at FF (`doc/physical_plan.rst`), and the
@@ -91,8 +90,8 @@ or above 9 ps and setup at SS at or above 97 ps (`doc/physical_plan.rst`). Setti
 a cache folder.
 
 `make signoff` builds the hand-off views (`make views`), runs `signoff run signoff/clu.toml` on the final database and then every
-own check below, and fails at the end if any of them failed. From an empty `build/` it took 3 h 49 min on ten flow threads and eight sign-off
-threads in the release 1.7 clean run, 41 min of it in global route and 1 h 32 min in detailed routing, with a peak of 33.0 GB.
+own check below, and fails at the end if any of them failed. From an empty `build/` it took 2 h 26 min on ten flow threads and eight sign-off
+threads in the release 1.8 clean run, 24 min of it in global route and 57 min in detailed routing, with a peak of 32.7 GB.
 
 The own checks cover what `signoff` does not measure:
 
@@ -107,6 +106,7 @@ The own checks cover what `signoff` does not measure:
 | `make view-check` | `scripts/view_check.tcl` | the LEF and each Liberty view read back, port timing against the flat block at SS, TT and FF, and the early tables against a fresh flat timing at SS and FF |
 | `make check-floorplan` | `scripts/check_floorplan.tcl` | floorplan and scan targets of the placed design (in CI) |
 | `make slot-gate-check` | `scripts/slot_gate_check.sh` | every bench run with structural assertions on the sharing slot gates, in Verilator (with `make bench`) |
+| `make crossing-check` | `scripts/crossing_check.sh` | a checker bound into `clu_cdc` (`tb/clu_cdc_hold_check.sv`): each crossing bundle held from its send until it is taken or dropped, and no take within 1.25 ns of a change, in every bench run and in a unit bench of the crossing (`tb/status_crossing_tb.sv`) with a core reset 0 to 40 cycles after a status send at 14 `pclk` phases, in Verilator (with `make bench`) |
 | `make clock-levels` | `scripts/clock_levels_routed.tcl` | reports `clk` and `pclk` insertion by level on the routed database at SS and FF, against the budget in `doc/physical_plan.rst` (a report without a verdict; it fails on a missing or unrouted database) |
 | `make worst-paths` | `scripts/worst_paths.tcl` | reports the worst setup path at SS and hold path at FF in each mode on the views' parasitics (a report without a verdict; it fails on a missing file or an empty report) |
 | `make trunk-budget` | `scripts/trunk_budget.tcl` | times the designed trunk's plan (`flow/trunk.tcl`) from the layer RC and the libraries at SS and FF, without a database (a report without a verdict; it fails on a missing cell, layer or arrival) |
@@ -148,7 +148,8 @@ Liberty files and the bump map with the ones just built, and `make view-check` c
 
 `bash .ci/run` runs `make ci`:
 
-1. `signoff run signoff/clu.toml --only lock,design,bench,mutants,coverage` (`make bench`),
+1. `signoff run signoff/clu.toml --only lock,design,bench,mutants,coverage`, then `make slot-gate-check` and `make crossing-check`
+   (`make bench`),
 2. synthesis and the own stages through global placement, with `flow/ci_checks.tcl` failing on an unconstrained endpoint, an SDC
    query that matches nothing, an illegal macro or an unconnected supply (`make flow-ci`),
 3. `scripts/check_floorplan.tcl` on the placed database against utilization, outline, keep-outs, pin sides, macro orientation,
