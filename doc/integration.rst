@@ -228,7 +228,7 @@ FF       181.8 to 250.3            68.5        53.9 to 62.5
 =======  ========================  ==========  ========================
 
 The specification holds the ``clk`` insertion delay to 350 ps and its skew to 80 ps at SS and FF, so that the top level can
-balance the copies against its own sinks without padding, and this run meets both. The top level balances each copy's ``clk``
+balance the copies against its own sinks without padding, and the release meets both, its skew at SS by 0.2 ps. The top level balances each copy's ``clk``
 pin against its own sinks with the latest sink at 338.6 ps at SS and 250.3 ps at FF. The mean insertion from which the port
 budgets count is given under Views (Port constraints). Inside the block, ``clk`` runs from its pin through a port buffer to a
 source buffer near the die's centre, and from there through the eleven unit gates to one tree per unit (:doc:`physical_plan`,

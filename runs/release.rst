@@ -7,11 +7,12 @@ status crossing's bundle held through a reset of either end, and global placemen
 off: ``signoff run signoff/clu.toml --release`` printed ``SIGNOFF PASS``.
 
 The build is one ``/usr/bin/time -v make signoff SIGNOFF_ARGS=--record`` at commit ``882d305`` in a clone of its own with a new
-empty ``build/`` (started 13:45 UTC on 2026-12-27, ended 16:11 UTC, 2 h 26 min, peak 32,658,452 kB, 10 flow and 8 sign-off
-threads), which ran through without a stop. Its sign-off failed ``rebuilt`` alone, against release 1.7's committed views. The new
-views and ``runs/signoff.csv`` were committed in ``474f400``, and ``signoff run signoff/clu.toml --release --out
-build/signoff-release -j 8`` was run on that build at that commit, which is tagged ``v1.8``. No stage input differs between
-``882d305`` and ``474f400``. ``make view-check`` on the new views against the same build passed at SS, TT and FF.
+empty ``build/`` (started 13:45 UTC on 2026-12-27, ended 16:11 UTC, 2 h 26 min, peak 32,658,452 kB, 10 flow and 8 sign-off threads),
+which ran through without a stop. Its sign-off failed ``rebuilt`` alone, against release 1.7's committed views. The new views and
+``runs/signoff.csv`` were committed in ``474f400``, and ``signoff run signoff/clu.toml --release --out build/signoff-release -j 8``
+was run on that build at that commit, which is tagged ``v1.8``. No stage input differs between ``882d305`` and ``474f400``. ``make
+view-check`` on the new views against the same build passed at SS, TT and FF. ``.ci/run`` on clean clones with an empty HOME passed
+on ``474f400`` in 14 min (three flow threads) and on ``5901031``, which adds the records, in 14 min (four flow threads).
 
 Against release 1.7: setup at SS +99.5 ps (+39.2 ps), hold at FF +4.1 ps (+2.1 ps), ``clk`` 338.6 ps with 79.8 ps of skew at SS
 (329.5 ps, 74.4 ps) and 250.3 ps with 68.5 ps at FF (241.2 ps, 65.2 ps), full-load power 19.429 mW (19.290 mW), idle 3.8% (3.5%),
