@@ -41,11 +41,12 @@ Tower stream
 
 ``tower_ready`` may be high before ``tower_valid``, and the source may hold ``tower_valid`` low between beats for any number of
 cycles. ``tower_data`` and ``tower_last`` are read only on a transfer. ``tower_ready`` is low while ``rst_n`` or its pipeline is
-asserted, until the first configuration copy has landed after reset, while no event is free at the first beat of a region, while
-the loader completes a short region with zero beats, and for 28 cycles after a region's last beat, or after the zero fill of a short
-region, while the loader flushes its row buffer. ``tower_ready`` is low from the second ``clk`` edge that samples ``rst_n`` low, and
-a transfer can still take place on the first. Between the beats of one region it is otherwise high, so the loader takes a beat
-every cycle.
+asserted, until the first configuration copy has landed after a core reset, while no event is free at the first beat of a region,
+while the loader completes a short region with zero beats, and for 28 cycles after a region's last beat, or after the zero fill of a
+short region, while the loader flushes its row buffer. The beats dropped after a missing ``tower_last`` are accepted during that
+flush, and the next region's first beat waits for its end. ``tower_ready`` is low from the second ``clk`` edge that samples
+``rst_n`` low, and a transfer can still take place on the first. Between the beats of one region it is otherwise high, so the loader
+takes a beat every cycle.
 
 Cluster stream
 ==============

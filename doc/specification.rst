@@ -313,8 +313,8 @@ one domain alone therefore resets that domain's logic and both crossings, but ne
 registers' reset values have landed. A ``rst_n`` alone leaves the registers as programmed, and they are sent to the core again.
 
 Once both sides are out of reset, the ``pclk`` side sends every configuration register once, and the core sends its status once.
-Once both resets have ended, the first configuration copy lands, ``tower_ready`` can rise and ``STATUS`` shows the core's counts
-within ten ``pclk`` cycles of the later release. The loader holds ``tower_ready`` low until that copy has landed.
+Once both resets have ended, the registers land in the core, ``tower_ready`` can rise and ``STATUS`` shows the core's counts
+within ten ``pclk`` cycles of the later release. After a core reset the loader holds ``tower_ready`` low until they have landed.
 
 =============  ===========================  =====================================================================
 reset          minimum length               reason

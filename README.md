@@ -21,14 +21,12 @@ from release 1.7, and at the tagged commit, which holds the new views, `signoff 
 printed `SIGNOFF PASS` (`runs/release.rst`): the block is signed off by the project's sign-off. One of the project's own rows
 stays open beside it, below.
 
-Release 1.8 holds the status crossing's bundle through a reset of either end. The core end used to clear it on its link reset
-while the `pclk` end could still load `STATUS` from it, which could give a count that mixes old bits and zeros; the bundle now
-has no reset, as the configuration bundle has none (`runs/rtl_freeze.rst`). `make crossing-check` holds both bundles over every
-transfer in the bench runs and in a unit bench of the crossing at 14 `pclk` phases, and fails the old RTL. Global placement now
-stops at an overflow of 0.2, since the placer diverged below it on the new netlist (`runs/closing_1_8.rst`). Against release
-1.7: setup at SS +99.5 ps (+39.2 ps), which now meets the plan's +54.2 ps, `clk` 338.6 ps with 79.8 ps of skew at SS (329.5 ps,
-74.4 ps), full-load power 19.429 mW (19.290 mW), cell area 12,621.7 um2 (12,605.5 um2). No hold cell lies on a path within 100
-ps of the setup limit (`make hold-near-critical`: none of 4,709).
+Release 1.8 holds the status crossing's bundle through a reset of either end: like the configuration bundle, it has no reset
+(`runs/rtl_freeze.rst`). `make crossing-check` holds both bundles over every transfer in the bench runs and in a unit bench of
+the crossing at 14 `pclk` phases. Global placement stops both passes at an overflow of 0.2 (`runs/closing_1_8.rst`). Against
+release 1.7: setup at SS +99.5 ps (+39.2 ps), which meets the plan's +54.2 ps, `clk` 338.6 ps with 79.8 ps of skew at SS (329.5
+ps, 74.4 ps), full-load power 19.429 mW (19.290 mW), cell area 12,621.7 um2 (12,605.5 um2). No hold cell lies on a path within
+100 ps of the setup limit (`make hold-near-critical`: none of 4,709).
 
 Closed: setup and hold at every corner in both modes, clock insertion and skew at SS and FF, slew and capacitance at every
 corner, the clock-pin slew at TT, port-register skew, routing, quarter-load and idle power, IR drop, DRC and LVS, the scan chains
