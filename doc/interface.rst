@@ -91,7 +91,8 @@ is in flight
 write, then a region's first beat                          the region uses the new value if its first beat is accepted more
                                                            than 40 ``clk`` cycles after the write's access phase, the old
                                                            value if before the write, and either in between (the order is
-                                                           free); ``BUSY`` reads 0 once every write has landed
+                                                           free), and a ``presetn`` within those 40 cycles may drop the write;
+                                                           ``BUSY`` reads 0 once every write has landed
 two writes to one register within a transfer               the last value written is sent; the first may never reach the core
 write to ``THRESHOLD`` and ``SHARPNESS`` close together    each register's value lands whole; they may land in one transfer
                                                            or in two
